@@ -1,0 +1,163 @@
+Bolson-HVX design review
+========================
+
+The design was reviewed against its requirements by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the boundaries and corners, the clock and power plans, and the hazards of the
+drain handshake and the resets. Only faults that could be shown with a failing
+case were reported. The design was changed for each of them, and the
+specification and the Bolson-HVX interface describe the design as fixed.
+
+.. list-table:: First review
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The stage schedule counted six registers a tile. Tile 1's R0 is a
+       register of its own behind tile 0's R6, so a vector reaches it in cycle
+       9 and not 8, which put tile 7's action words 7 cycles early and the
+       block latency at 52 cycles instead of 60.
+     - high
+     - Tiles are 7 cycles apart and the block latency is 60. The interface,
+       the reference model and the in-flight count use this schedule.
+     - Top testbench ``test=schedule``, and the latency assertion in every top
+       run
+   * - R2
+     - With the pipe idle, the drain acknowledge rose one cycle after the
+       hold. The upstream may still send for 4 cycles after it sees the hold,
+       and its vector was then treated as a violation.
+     - high
+     - The acknowledge waits until the hold has been asserted for a fixed
+       number of cycles and the in-flight count is zero. The wait was first 8
+       cycles and is 72 since S1.
+     - Top testbench ``test=drain`` (a vector presented 66 cycles after the
+       hold is delivered)
+   * - R3
+     - A release dropped the drain request while the ring side's synchronizer
+       still read the acknowledge as 1 for two more edges. A write taken in
+       that window was sent into a running pipe.
+     - high
+     - The ring master answers a release, and so takes the next write, only
+       after its synchronized acknowledge reads 0.
+     - Top testbench ``test=drain`` (a release followed at once by a write)
+   * - R4
+     - Sixteen predicates, their complements and the always-true case need 33
+       codes, which a 5-bit predicate select cannot hold.
+     - medium
+     - The predicate select has 6 bits (bit 5 always true, bit 4 invert, bits
+       3:0 index), which leaves one reserved bit in the 80-bit action word.
+     - Tile testbench ``test=predicates``
+   * - R5
+     - A write to tile 2 left that stop with hop 0. Tiles 3 to 7 then also saw
+       hop 0 and wrote their own word, and a read returned tile 7's word.
+     - high
+     - A stop takes a frame only when hop is 0 and rsp is clear, and forwards
+       a frame with rsp set unchanged.
+     - Top testbench ``test=ring``
+   * - R6
+     - Both resets at their minimum length from a random state with the drain
+       request at 0. The core left reset in RUN well before the ring master's
+       drain request came out of the ring's own synchronizer, so for about 10
+       cycles vectors passed unconfigured tiles, and ``hv_in_hold`` was unknown
+       in four-state simulation.
+     - high
+     - The raw ``ring_rst_n`` is ORed into the drain request ahead of the
+       core's synchronizer, so the core sees a drain request within 3 cycles
+       of any ring reset.
+     - Top testbench ``test=resets``, and the four-state reset simulation
+       (``make xcheck``)
+   * - R7
+     - A vector with bad parity got drop and parity error set in byte 68. A
+       later slot that wrote byte 68 to set mirror cleared both, and the
+       egress sent the vector out with fresh, good parity. A vector that
+       arrived while the pipe was drained was also passed through the tiles
+       while their configuration could change.
+     - high
+     - Context bits 31:26 are protected from the merge, the egress forces drop
+       when the parity error bit is set, and the ingress discards a vector that
+       arrives while drained and sets a sticky flag that the status request
+       returns.
+     - Top testbench ``test=errors``
+   * - R8
+     - The north budgets left out the tile's clock insertion. A flag output
+       allows the tile flop about 35 ps of clock lateness, but with equal
+       arrival at the tile clock pins the tile's own tree makes it 150 to 250
+       ps late. Every flag output failed, and hold from the ingress to tile 0
+       failed at FF.
+     - high
+     - The top's tree reaches each tile clock pin early by the tile's
+       insertion delay from its Liberty view, and the tile budgets are derived
+       on that basis.
+     - Flat timing (``make flat-timing``), and the top's sign-off timing
+   * - R9
+     - The first tile area of 5,700 um2 for 40,000 cells could not hold its
+       flops. Candidate registers after a first crossbar level gave 9,000 to
+       12,000 scan flops, which left less than 0.09 um2 for each logic cell
+       and 64 to 77% utilization at the floorplan.
+     - medium
+     - The crossbar takes one cycle from R1 to R2 without candidate registers.
+       The tile is estimated at 7,000 flops and 33,000 logic cells in about
+       85 x 118 um at 62%, and is resized from the first synthesis.
+     - First synthesis count (``runs/synthesis.rst``), and the floorplan check
+       (``make check-floorplan``)
+   * - R10
+     - The top's share of the IR drop was too small for the virus power. Each
+       rail's bump columns are 100 um apart, so current spreads 50 um sideways
+       on M8 and the tiles' M6, and with 2 um M8 straps that alone costs about
+       1.0 to 1.5%.
+     - high
+     - The 2.4% at virus power is shared as 0.6% for the tile and 1.8% for the
+       top. M8 and M9 straps are grouped to cover about a third of the layer
+       for each rail, with the sources at the bump pads.
+     - Placed IR estimates in ``runs/``, and the sign-off IR check
+
+A second review worked further cases through the drain handshake and the
+resets. Each of its three cases was held for the design, that is, confirmed by
+reasoning through the design, and each was fixed.
+
+.. list-table:: Second review
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A pipe of sixteen stages is two copies in series, A feeding B. A has no
+       hold input, no backpressure and 60 cycles of latency, so with a hold
+       wait of 8 cycles B acknowledged while a legal vector was still inside
+       A, and discarded it when it arrived.
+     - high
+     - The hold goes to the source of the pipe, and drain control waits 72
+       cycles of hold before the acknowledge. That covers 4 cycles of
+       upstream reaction, 60 cycles of the first copy and 2 routing registers,
+       66 in all, with margin.
+     - Top testbench ``test=drain`` (a vector presented 66 cycles after the
+       hold is delivered)
+   * - S2
+     - After a core reset, a write frame issued on a stale acknowledge could
+       reach a tile while vectors accepted after the restart were inside it.
+     - high
+     - ``hv_in_hold`` is 1 throughout a core reset. When the drain request is
+       asserted, drain control restarts in DRAINED and the ingress discards
+       every vector until the release. The upstream sends nothing after a
+       reset until it sees the hold at 0.
+     - Top testbench ``test=resets`` (a core reset while a write frame is on
+       the ring)
+   * - S3
+     - A release that arrived before the acknowledge had risen could be
+       answered on the stale 0, and the next write was then sent on a stale 1
+       into a running pipe.
+     - high
+     - On a release with the drain request asserted, the ring master first
+       waits until the synchronized acknowledge reads 1, then drops the
+       request, and answers only after the acknowledge reads 0.
+     - Top testbench ``test=drain`` (a release before the acknowledge, then a
+       write)

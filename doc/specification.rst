@@ -1,0 +1,561 @@
+Bolson-HVX specification
+========================
+
+Bolson-HVX is the header vector action datapath for eight match-action stages
+of a switch chip. A 576-bit header vector enters on the west edge in every
+cycle, passes through eight identical tiles in a row and leaves on the east
+edge. Each tile applies up to SLOTS slot operations to the vector, with action
+words that the match-table neighbour delivers on the north edge, and returns
+16 condition flags to that neighbour for its next-table choice. A register
+ring on its own clock holds the slot enables and immediates of every tile.
+
+The chip has four pipes of sixteen match-action stages. One copy of this block
+is half a pipe, so each pipe is two copies in series and the chip carries
+eight copies. The block is built in ASAP7 for 1.47 GHz (680 ps) and has about
+340,000 cells in eight hardened tiles and the top, with no macros.
+
+What is seen at the ports and in the configuration registers is specified in
+the Bolson-HVX interface, which is binding for the RTL, the reference model
+and the testbench. This document tells you how the block is built and how its
+main sizes and margins follow from the targets.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and sign-off name
+     - Instances
+     - Planned cells
+     - Notes
+   * - ``hvx_tile``
+     - ``u_tile0`` to ``u_tile7``
+     - 40,000 at SLOTS = 4
+     - Hardened once and placed eight times in the same orientation
+   * - ``bolson_hvx``
+     - top
+     - 20,000 of its own
+     - Holds the tiles as hardened blocks
+
+Each level is a module of the same name. The design configuration of the top
+is ``design.json`` and that of the tile ``designs/hvx_tile.json``. Sign-off is
+configured in ``signoff/bolson_hvx.toml`` and ``signoff/hvx_tile.toml``, and
+the locked limits stand in ``signoff/bolson_hvx.limits.toml`` and
+``signoff/hvx_tile.limits.toml``.
+
+SLOTS is a localparam of the package ``hvx_pkg`` and is never overridden at
+instantiation. Its range is 2 to 5 and its planned value 4. At 2 slots a tile
+is expected near 24,000 cells, so one slot costs about 8,000 cells. After the
+first synthesis SLOTS is set to the value whose tile count lies nearest
+40,000. If the count is still far off, the planned size is corrected, and no
+logic is added or removed to reach it.
+
+Tile pipeline
+-------------
+
+A vector spends exactly 6 cycles in a tile, from its input register R0 to its
+output register R6, so a tile holds seven register stages. The hop from one
+tile's R6 to the next tile's R0 adds a cycle, and the tiles are 7 cycles
+apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - R0
+     - Input registers for the vector at the west edge and for the action
+       words at the north edge
+   * - R0 to R1
+     - Transport and fan-out. The header bytes go to the crossbar column, the
+       action words go from the north edge to their slots, and the selects are
+       predecoded. R1 holds the header copy and the action words, which the
+       delay line needs in any case.
+   * - R1 to R2
+     - Operand crossbar, one 72-to-1 byte select for each operand byte (2 x 4
+       x SLOTS of them), into the A and B operand registers of each slot
+   * - R2 to R3
+     - Slot ALU, 32 bits
+   * - R3 to R4
+     - Saturation, min and max and compare select, predicate evaluation, and
+       alignment of the result to the destination offset
+   * - R4 to R5
+     - Byte write enables and collision priority for each destination byte
+   * - R5 to R6
+     - Merge multiplexer into the output register at the east edge and the
+       flag register at the north edge
+
+All slots read the vector as it entered the tile, so there is no forwarding
+inside a tile. The vector is carried from R1 to R5 in delay registers, which
+are clock-gated by the valid bit of their stage. Slot registers are also gated
+by the enable of their slot.
+
+Register ring and configuration
+-------------------------------
+
+Each tile stores 32 configuration words of 32 bits (1,024 bits) in
+``ring_clk`` flops, which sit with the ring stop along the south edge of the
+tile below the ALUs. The ring carries one 44-bit frame a cycle from the ring
+master through the stops of tiles 0 to 7 and back to the master. A stop is
+addressed by hop count, so the tiles need no tile number pins and one hardened
+tile serves all eight positions. The frame format, the host requests and the
+drain handshake are given in Register ring and Drain handshake of the
+Bolson-HVX interface.
+
+The datapath reads the configuration words straight from the ring flops. This
+is a quasi-static crossing. A word is written only while drain control reports
+the pipe drained, so no vector inside a tile sees it change. The crossing is
+declared static with that reason, bounded with ``set_max_delay`` and exercised
+by the testbench. The other crossings go through synchronizers.
+
+.. list-table:: Clock domain crossings
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Crossing
+   * - Drain request
+     - ``ring_clk``
+     - ``clk``
+     - ``hvx_sync``, two flops, with the raw ``ring_rst_n`` ORed in ahead of
+       it
+   * - Drain acknowledge
+     - ``clk``
+     - ``ring_clk``
+     - ``hvx_sync``, two flops
+   * - Drain violation flag
+     - ``clk``
+     - ``ring_clk``
+     - ``hvx_sync``, two flops
+   * - Configuration words
+     - ``ring_clk``
+     - ``clk``
+     - Static while drained, ``set_max_delay``
+   * - ``rst_n``, ``ring_rst_n``
+     - pin
+     - own domain
+     - ``hvx_reset_sync``, three flops
+
+The OR of the raw ring reset into the drain request cannot glitch when the
+reset ends, because the internal ring reset has already set the ring master's
+drain request by then.
+
+Top logic
+---------
+
+The top's own logic sits in the west and east bays and in the south strip, and
+its north port buffers in the north margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``hvx_ingress``
+     - Registers the vector and its 72 parity bits at the west edge, checks
+       even parity of each byte, sets the drop and parity error bits, and
+       drives tile 0 from a second register stage. Discards a vector that
+       arrives while the pipe is drained.
+   * - ``hvx_egress``
+     - Registers the vector from tile 7, forces drop on a parity error,
+       generates the parity of each byte and drives the output register at
+       the east edge
+   * - ``hvx_ring_master``
+     - Host request and response ports, frame issue and return, drain
+       request. One request is outstanding at a time.
+   * - ``hvx_drain_ctrl``
+     - In-flight count, hold wait, ``hv_in_hold`` (from a register at the west
+       edge), drain acknowledge, violation flag
+   * - ``hvx_reset_sync``
+     - Reset synchronizers and their registered distribution to the tiles and
+       the top's units
+   * - ``hvx_test_ctrl``
+     - Buffering of ``scan_en`` and ``test_mode`` to the tiles
+
+A vector takes 60 cycles through the block: two ingress stages, eight tiles of
+7 cycles and two egress stages.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` period
+     - ``ring_clk`` period
+   * - ``func``
+     - 0
+     - 0
+     - 680 ps
+     - 5 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Each level has one SDC file for each mode
+(``constraints/NAME_func.sdc`` and ``constraints/NAME_shift.sdc``), arranged by
+clock and by interface.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous at the pins of the top. Each is
+synchronized in its own domain by ``hvx_reset_sync`` and distributed through
+registered stages, so every flop sees a synchronous reset. The tiles receive
+both resets as synchronous inputs. In test mode the synchronizers are bypassed.
+Only control state is reset, that is valid bits, state machines, counters and
+flags.
+
+What each reset does, its minimum length and the first transfer after it are
+specified in Clocks and resets of the Bolson-HVX interface. The minimum lengths
+are derived below.
+
+Scan and clock gating
+---------------------
+
+The design uses full scan. Every flop is the kit's mux-D scan flop SDFH, whose
+only output is the inverting QN, so each chain inverts its data once per flop.
+The chains are stitched by location after placement, in each clock domain and
+from west to east.
+
+Each tile has 8 ``clk`` chains and 2 ``ring_clk`` chains. At the top, chain i
+of tile k feeds chain i of tile k + 1, and the top's own flops form 2 ``clk``
+chains and 1 ``ring_clk`` chain. The numbering of the 13 chains at the top
+ports is given in Scan of the Bolson-HVX interface. A tile holds about 5,900
+``clk`` flops and about 1,100 ``ring_clk`` flops, so each ``clk`` chain takes
+about 740 flops a tile and about 5,900 from end to end, and each ``ring_clk``
+chain about 4,400 (estimates).
+
+Clock gates are the kit's integrated clock gate (ICG) behind the wrapper
+``hvx_clock_gate``, with the test enable (SE) tied to ``scan_en``.
+Synchronizers are behind the wrapper ``hvx_sync``. No chain ends on the first
+stage of a synchronizer, because that flop can be metastable after a capture
+and would drive ``scan_out`` directly.
+
+Floorplan
+---------
+
+The eight tiles stand in one row between a west bay for the ingress and an
+east bay for the egress. A strip along the south edge holds the rest of the
+top's logic, and a narrow margin along the north edge holds the port buffers
+of the match interface.
+
+::
+
+   +-------------------------------------------------------------------+
+   |                          north margin                             |
+   |      +-------+ +-------+ +-------+       +-------+ +-------+      |
+   | west | tile0 | | tile1 | | tile2 |  ...  | tile6 | | tile7 | east |
+   | bay  |       | |       | |       |       |       | |       | bay  |
+   |      +-------+ +-------+ +-------+       +-------+ +-------+      |
+   |                          south strip                              |
+   +---------------------------------^---------------------------------+
+                                clk, ring_clk
+
+.. list-table:: Floorplan (estimates)
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Tile
+     - about 85 x 118 um
+   * - Die
+     - about 800 x 132 um, about 6 to 1
+   * - Channels between tiles
+     - 10 um, at most 12 um
+   * - North margin
+     - 4 um of top rows between the die edge and the tiles
+   * - West and east bays
+     - 24 um wide, level with the tiles
+   * - South strip
+     - 10 um high, the full width of the die, for the ring master, drain
+       control, reset and test control, clock trunks and ring links
+
+Tile utilization starts at 62% because the crossbar is bound by wires. The
+tile is resized from the first synthesis as its cell area divided by 0.62.
+
+Byte lanes run west to east. Byte 0 is at the south end of each vertical edge
+and byte 71 at the north end, with every byte at the same y on the west and
+east edges, so the wires between tiles are straight. The context bytes
+therefore sit next to the north edge, where the action word and flag registers
+are. The west, east and north pin orders of the tile and the top follow this
+rule and are written by script.
+
+Inside a tile, logic is placed in stage columns from west to east: input
+registers, crossbar, ALUs, alignment, merge and output registers. The ring
+stop and the configuration words sit along the south edge below the ALUs.
+
+.. list-table:: Routing layers
+   :header-rows: 1
+
+   * - Level
+     - Signals
+     - Power
+   * - ``hvx_tile``
+     - M1 to M6
+     - M1, M2, M5 and M6
+   * - ``bolson_hvx``
+     - M1 to M7
+     - M1, M2 and M7 to M9. M8 and M9 carry power only.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1, M2
+     - Rails along the cell rows
+     - Rails in the bays and strips
+   * - M3, M4
+     - No straps, the crossbar needs these layers
+     -
+   * - M5
+     - Vertical straps
+     -
+   * - M6
+     - Horizontal straps, which are also the tile's power pins
+     -
+   * - M7
+     -
+     - Vertical straps over the whole die, landing on the tiles' M6 pins
+   * - M8
+     -
+     - Horizontal straps
+   * - M9
+     -
+     - Vertical straps under the bump columns
+
+M8 and M9 straps are at most 2 um wide, the layer's MAXWIDTH in the kit's LEF.
+Each rail therefore uses groups of parallel straps that cover about a third of
+the layer. The package bumps are at 50 um pitch over the whole die, in columns
+that alternate between VDD and VSS, and land on M9. In the top's IR analysis
+the bumps are the only sources, each as the points on its net's M9 straps
+under the bump's pad.
+
+Under the virus load the worst drop is expected where the crossbar rows meet
+the leaf clock buffers, and strap tracks there come from the congested layers.
+Hot spots are cleared by added straps and vias and by spreading the clock
+buffers, with timing kept closed in every mode.
+
+Clock plan
+----------
+
+``clk`` and ``ring_clk`` enter at the middle of the south edge. Each trunk runs
+along the south strip, feeds the clock pin of every tile (at the middle of the
+tile's south edge) and branches to the bays.
+
+The top's tree is balanced to the tile registers, not to the tile clock pins.
+Each tile pin is reached earlier than the top's own registers by the tile's
+insertion delay, as the tile's Liberty view gives it, so that tile and top
+registers share one mean arrival within 20 ps. The north budgets and hold from
+the ingress to tile 0 depend on this (see Clock insertion and the north budget
+below). Both clocks are built this way.
+
+The path from one tile's R6 to the next tile's R0 is register to register over
+a channel, so the skew between neighbouring tiles must stay below the hold
+margin of that path. Flat timing across the hierarchy (``make flat-timing``)
+checks it in both modes at the slow and fast corners.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Setup corner
+     - SS, 0.63 V, 100 C, 5% OCV on cells and nets
+   * - Hold corners
+     - SS and FF
+   * - Liberty corners
+     - SS, TT and FF
+   * - Setup and hold uncertainty
+     - 20 ps and 8 ps, in both modes
+   * - West edge (``hv_in_*``)
+     - 290 ps input and output delay
+   * - East edge (``hv_out_*``)
+     - 290 ps output delay
+   * - North edge (``act_*``, ``flag_*``)
+     - 442 ps input and output delay
+   * - South edge (``ring_req_*``, ``ring_rsp_*``)
+     - 2.5 ns input and output delay on ``ring_clk``
+   * - Tile latency
+     - 6 cycles from R0 to R6
+   * - Throughput
+     - One vector per cycle (1.47 billion vectors per second)
+   * - SLVT cells
+     - At most 32% of the cells of each level. LVT is the base flavour for
+       flops and clock buffers.
+   * - Static IR drop
+     - At most 3% per rail at 1.25 times the virus power, shared as 0.6% for
+       the tile and 1.8% for the top at the virus power itself
+   * - Cell count ceilings
+     - 80,000 for the tile and 40,000 for the top's own logic
+
+The port budgets are measured from the mean clock arrival at the registers.
+The tile's budgets are derived below and are not locked.
+
+Derivation of sizes and margins
+-------------------------------
+
+The figures in this section are estimates. The synthesis and layout runs
+replace them with measured figures, which are recorded in ``runs/``.
+
+Tile area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+At SLOTS = 4 a tile holds about 7,000 flops and 33,000 logic cells.
+
+* Flops: 7,000 x 0.36 um2 (scan flop) = 2,520 um2.
+* Logic: 33,000 x 0.09 um2 = 2,970 um2.
+* Total: 5,490 um2 of synthesized cells, taken as about 6,100 um2 with an
+  allowance of about 11% for the clock tree, tap cells and repair buffers
+  that the layout adds.
+* At 62% utilization: 6,100 / 0.62 = about 9,840 um2, rounded to 10,000 um2.
+
+The die height is the tile height h plus 14 um of margin and strip, and the
+die width is 8 tile widths w plus 118 um of channels and bays. Holding the die
+near 6 to 1 with w x h = 10,000 um2 gives h = 118 um and w = 85 um. The tile
+has 437 cell rows of 0.27 um, about six rows for each byte lane. The first
+synthesis corrects these figures.
+
+Die size
+~~~~~~~~
+
+* Width: 8 tiles x 85 um + 7 channels x 10 um + 2 bays x 24 um = 798 um,
+  about 800 um.
+* Height: 118 um + 4 um north margin + 10 um south strip = 132 um.
+* Area: about 0.106 mm2, with an aspect ratio of 6.0.
+
+Pin pitch
+~~~~~~~~~
+
+The west and east tile edges take their pins on a horizontal layer and the
+north edge on a vertical one. M3 and M4 carry no straps, so each edge fits its
+pins on one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length
+     - Mean pitch
+     - Tracks per pin
+   * - Tile west, east
+     - 577 (vector and valid)
+     - 118 um
+     - 0.20 um
+     - 4.3 on M4 (48 nm), 3.2 on M6 (64 nm)
+   * - Tile north
+     - 336 (SLOTS x 80 + 16)
+     - 85 um
+     - 0.25 um
+     - 7.0 on M3 (36 nm), 5.3 on M5 (48 nm)
+   * - Top west
+     - 650 (vector, parity, valid, hold)
+     - 118 um beside the tiles
+     - 0.18 um
+     - 3.8 on M4
+
+At SLOTS = 5 the tile north edge has 416 pins at 0.20 um, still 5.7 M3
+tracks a pin.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Between tiles, the register to register path from R6 to the next R0 has the
+period less the setup uncertainty, 680 - 20 = 660 ps. With an output budget X
+on ``hv_out`` and an input budget Y on ``hv_in``, the two tiles keep
+660 - X and 660 - Y, and the channel wire and its load take about 20 ps.
+Then X + Y = 660 + 20 = 680 ps, about 340 ps each. That leaves about 320 ps
+inside each tile, which is ample because R0 and R6 sit at their edges.
+
+On the north edge the top's port buffer and the wire across the north margin
+take about 40 ps. The tile therefore sees 442 + 40 = about 482 ps outside it,
+which leaves 680 - 20 - 482 = about 178 ps inside, from the ``act_in`` pin to
+R0 and from the flag register to the ``flag_out`` pin.
+
+Clock insertion and the north budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flag output has 680 - 442 - 20 = 218 ps from the mean clock arrival at the
+top's registers to the top's port. The data path from the tile's flag flop
+through the tile's and the top's buffers takes about 180 ps at the slow
+corner with OCV, which leaves about 35 ps for the tile flop to be clocked
+later than the top's registers. The tile's own tree takes 150 to 250 ps. If
+the top balanced its tree to the tile clock pins, the tile flops would be late
+by that much, every flag output would fail, and hold from the ingress's second
+stage to tile 0's R0 would fail at FF. The top's tree must therefore reach
+each tile pin early by the tile's insertion delay.
+
+IR drop split
+~~~~~~~~~~~~~
+
+Static IR drop scales with the current. The limit of 3% at 1.25 times the
+virus power is 3 / 1.25 = 2.4% at the virus power, which is what sign-off
+measures. The drops of the tile and the top add, so the 2.4% is shared as
+0.6% for the tile and 1.8% for the top.
+
+The top takes the larger share because bump columns alternate between rails,
+so each rail's columns are 100 um apart. Current spreads up to 50 um sideways
+on M8 and on the tiles' M6 to reach a column. With M8 straps of at most 2 um
+covering a third of the layer, that spread alone costs about 1.0 to 1.5%. The
+tile's own drop, from its M6 pins through the via stacks to the rails, is
+about 0.3 to 0.5%. The placed IR estimate of each level checks this split.
+
+Virus power
+~~~~~~~~~~~
+
+The virus drives every slot in every cycle on random bytes, inverts the data
+each cycle and toggles the predicates, so nearly every node switches every
+cycle.
+
+* Flops: about 3 fJ a flop a cycle, 7,000 x 3 fJ x 1.47 GHz = about 31 mW a
+  tile.
+* Logic: about 0.5 fJ a logic cell a cycle (assumed for the crossbar's long
+  wires), 33,000 x 0.5 fJ x 1.47 GHz = about 24 mW a tile.
+* Tile: about 55 mW over 0.01 mm2, 5 to 6 W/mm2.
+* Die: 8 x 55 mW = 0.44 W, and with the top's own logic about 0.5 W.
+
+Hold wait of the drain
+~~~~~~~~~~~~~~~~~~~~~~
+
+The upstream may present vectors for 4 cycles after it sees the hold. The
+source of the pipe may be one more copy of this block away, which is 60
+cycles of latency and 2 routing registers. A vector can therefore arrive
+4 + 60 + 2 = 66 cycles after ``hv_in_hold`` rises. The hold wait of 72 cycles
+leaves 6 cycles of margin for registers on the route of the hold to the
+source.
+
+In-flight count
+~~~~~~~~~~~~~~~
+
+The in-flight count holds the vectors that the ingress input register has
+accepted and that have not left the egress. With 60 cycles of latency and one
+vector a cycle it reaches at most 61, which needs 6 bits. The hold wait
+counter needs 7 bits to count to 72.
+
+Reset minimum lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+A reset passes 3 synchronizer stages and 2 distribution stages, and the pin
+must stay low until the reset has reached the logic and held it for one cycle.
+The shortest reset that does this is 3 + 2 + 1 = 6 cycles of its clock.
+
+* ``rst_n``: 16 ``clk`` cycles, 10 cycles of margin over the 6.
+* ``ring_rst_n``: 8 ``ring_clk`` cycles, 2 cycles of margin. The 6 cycles also
+  let the internal ring reset set the ring master's drain request before the
+  raw reset stops forcing it.
