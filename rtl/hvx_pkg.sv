@@ -95,4 +95,45 @@ package hvx_pkg;
   localparam int TOP_RING_CHAINS = 1;
   localparam int SCAN_CHAINS = TILE_CHAINS + TOP_CLK_CHAINS + TOP_RING_CHAINS;
 
+  // Tile internals
+  localparam int OPND_BYTES = 4;                   // bytes of an operand or a result
+  localparam int OP_BITS = 5;                      // operation, opcode bits 4:0
+  localparam int PRED_SEL_BITS = 6;
+  localparam int DEST_BITS = 7;
+  localparam int MASK_BITS = 4;
+  localparam int PRED_BITS = 16;                   // p[15:0]
+  localparam int XB_LO_BITS = 3;                   // select bits 2:0: byte inside a group of 8
+  localparam int XB_LO = 8;
+  localparam int XB_GROUPS = BYTES / XB_LO;        // select bits 6:3: 9 groups, 9 to 15 read zero
+  localparam int LANE_BYTES = BYTES - 2;           // merge byte lanes, the predicate bytes aside
+
+  // Operation controls of the slot ALU, decoded from the operation at R1 to R2
+  typedef struct packed {
+    logic inv;       // B inverted with carry in: A - B
+    logic arith;     // adder sum into X
+    logic tt3;       // logic table: A = 1, B = 1
+    logic tt2;       // logic table: A = 1, B = 0
+    logic tt1;       // logic table: A = 0, B = 1
+    logic shift;     // shifter into X
+    logic right;     // shift or rotate to the right
+    logic sar;       // fill with bit 31
+    logic rot;       // rotate: no fill
+    logic y_b;       // Y = B (min and max)
+    logic y_satu;    // Y = 0xFFFFFFFF (ADDSU)
+    logic y_sats;    // Y = 0x7FFFFFFF or 0x80000000 from A[31] (ADDSS, SUBSS)
+  } alu_ctrl_t;
+
+  // Result select and compare controls, decoded at R2 to R3 for R3 to R4
+  typedef struct packed {
+    logic y_on_carry;    // ADDSU, MINU: Y on carry out of A + B or A - B
+    logic y_on_borrow;   // SUBSU, MAXU: Y without carry out of A - B
+    logic y_on_ovf;      // ADDSS, SUBSS: Y on signed overflow
+    logic y_on_ge_s;     // MINS: Y when A >= B signed
+    logic y_on_lt_s;     // MAXS: Y when A < B signed
+    logic use_eq;        // compare outcome terms: A = B
+    logic use_ltu;       // A < B unsigned
+    logic use_lts;       // A < B signed
+    logic invert;        // NE
+  } res_ctrl_t;
+
 endpackage

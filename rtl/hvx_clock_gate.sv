@@ -1,0 +1,18 @@
+// Bolson-HVX clock gate: the kit's integrated clock gate behind one wrapper.
+// test_enable is tied to scan_en by the caller, so the clock runs in shift.
+
+module hvx_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

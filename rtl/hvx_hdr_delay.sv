@@ -1,0 +1,50 @@
+// Bolson-HVX tile header delay line R1 to R5: the vector as it entered the
+// tile, for the crossbar (R1) and for the bytes that the merge passes through
+// (R5). Each register is clock-gated by the valid bit of the vector it takes.
+
+module hvx_hdr_delay
+  import hvx_pkg::*;
+(
+  input  logic               clk,
+  input  logic               scan_en,
+  input  logic [4:0]         valid,     // valid[k]: Rk holds a vector, k = 0 to 4
+  input  logic [HV_BITS-1:0] hv_r0,
+  output logic [HV_BITS-1:0] hdr_r1,
+  output logic [HV_BITS-1:0] hdr_r5
+);
+
+  logic [5:1]         gclk;
+  logic [HV_BITS-1:0] hdr_r2;
+  logic [HV_BITS-1:0] hdr_r3;
+  logic [HV_BITS-1:0] hdr_r4;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_cg
+    hvx_clock_gate u_cg (
+      .clk         (clk),
+      .enable      (valid[k-1]),
+      .test_enable (scan_en),
+      .gated_clk   (gclk[k])
+    );
+  end
+
+  always_ff @(posedge gclk[1]) begin
+    hdr_r1 <= hv_r0;
+  end
+
+  always_ff @(posedge gclk[2]) begin
+    hdr_r2 <= hdr_r1;
+  end
+
+  always_ff @(posedge gclk[3]) begin
+    hdr_r3 <= hdr_r2;
+  end
+
+  always_ff @(posedge gclk[4]) begin
+    hdr_r4 <= hdr_r3;
+  end
+
+  always_ff @(posedge gclk[5]) begin
+    hdr_r5 <= hdr_r4;
+  end
+
+endmodule
