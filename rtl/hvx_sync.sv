@@ -1,0 +1,17 @@
+// Two-flop synchronizer
+
+module hvx_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  // Resample twice in the receiving domain
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q <= meta;
+  end
+
+endmodule
