@@ -177,7 +177,8 @@ module hvx_ring_master
 
   assign ring_req_ready = ready;
   assign ring_rsp_valid = rsp_valid;
-  assign ring_rsp_error = rsp_error;
+  // Qualify the error with the response, since its register has no reset
+  assign ring_rsp_error = rsp_valid & rsp_error;
   assign ring_rsp_rdata = data;
 
   assign ring_out_valid = frame_valid;
