@@ -1,0 +1,57 @@
+include = "signoff/hvx_tile.limits.toml"
+design = "designs/hvx_tile.json"
+
+[files]
+synth = "build/hvx_tile/1_synth/hvx_tile.v"
+def = "build/hvx_tile/final/hvx_tile.def"
+gds = "build/hvx_tile/final/hvx_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hvx_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hvx_tile_shift.sdc"]
+
+[[timing.port]]
+name = ["hv_in_*", "hv_out_*", "rst_n"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["act_in*", "flag_out*"]
+input_ns = [0.0, 0.482]
+output_ns = [0.0, 0.482]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*", "ring_rst_n"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in[8]", "scan_in[9]", "scan_out[8]", "scan_out[9]"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["clk", "ring_clk"]
+driver = "BUFx8_ASAP7_75t_L"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 2
