@@ -1,0 +1,145 @@
+# Bolson-HVX build
+
+include tools/tools.mk
+
+THREADS ?= 4
+OPENROAD_CMD ?= openroad
+
+.DEFAULT_GOAL := help
+.PHONY: help FORCE
+
+# Tile
+TILE := hvx_tile
+TILE_OUT ?= build/$(TILE)
+TILE_CFG := flow/$(TILE).cfg.tcl
+TILE_SDC ?= constraints/$(TILE)_func.sdc
+TILE_SDC_FILES = $(wildcard constraints/$(TILE)*.sdc constraints/drivers.sdc)
+TILE_SYNTH_NETLIST := build/$(TILE)/1_synth/$(TILE).v
+TILE_NETLIST ?= $(TILE_SYNTH_NETLIST)
+TILE_PICTURE_WIDTH ?= 360
+TILE_SYNTH ?= yes
+TILE_COMMON := flow/common/setup.tcl $(TILE_CFG)
+TILE_LOGS = $(TILE_OUT)/logs
+TILE_STAMPS = $(TILE_OUT)/stamps
+
+# Stage databases
+TILE_FLOORPLAN := $(TILE_OUT)/2_floorplan/$(TILE).odb
+TILE_PDN := $(TILE_OUT)/3_pdn/$(TILE).odb
+TILE_SWAP := $(TILE_OUT)/4_1_scan_swap/$(TILE).odb
+TILE_STITCH := $(TILE_OUT)/4_2_scan_stitch/$(TILE).odb
+TILE_PLACE := $(TILE_OUT)/5_place/$(TILE).odb
+
+# Top, whose rules come with its own settings
+-include flow/top.mk
+
+# Stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so a stage reruns on new content, never on new dates alone.
+define write_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Run one stage: script, input, output folder, log name
+tile_run = mkdir -p $(3) $(TILE_LOGS) && \
+  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
+  $(PNR_CMD) -exit flow/tile/$(1).tcl > $(TILE_LOGS)/$(4).log 2>&1 || \
+  { tail -n 20 $(TILE_LOGS)/$(4).log; exit 1; }
+
+# Synthesis of each level, by the rule in tools/tools.mk
+define synth_level
+$(1)_SYNTH_INPUTS = $$(wildcard rtl/*.sv) $$(wildcard constraints/*.sdc) tools/synth.tcl
+build/$(2)/stamps/synth.sha: FORCE
+	$$(call write_stamp,$$($(1)_SYNTH_INPUTS))
+build/$(2)/stamps/synth.done: build/$(2)/stamps/synth.sha
+	rm -f build/$(2)/1_synth/$(2).v
+	$$(MAKE) --no-print-directory synth LEVEL=$(2) TOOL_THREADS=$$(THREADS)
+	touch $$@
+endef
+$(eval $(call synth_level,TILE,$(TILE)))
+$(eval $(call synth_level,TOP,bolson_hvx))
+
+.PHONY: tile-synth top-synth
+tile-synth: build/$(TILE)/stamps/synth.done
+top-synth: build/bolson_hvx/stamps/synth.done
+
+# The floorplan waits for synthesis when it reads synthesis's netlist, unless
+# TILE_SYNTH=no takes that netlist as it stands
+TILE_NETLIST_READY := $(if $(filter yes,$(TILE_SYNTH)),$(if $(filter $(TILE_SYNTH_NETLIST),$(TILE_NETLIST)),build/$(TILE)/stamps/synth.done))
+
+# Tile stages
+$(TILE_STAMPS)/floorplan.sha: $(TILE_NETLIST_READY) FORCE
+	$(call write_stamp,flow/tile/floorplan.tcl $(TILE_COMMON) $(TILE_NETLIST))
+$(TILE_FLOORPLAN) $(TILE_FLOORPLAN:.odb=.def) $(TILE_OUT)/pins/west.txt &: $(TILE_STAMPS)/floorplan.sha
+	$(call tile_run,floorplan,$(TILE_NETLIST),$(@D),2_floorplan)
+
+$(TILE_STAMPS)/pdn.sha: $(TILE_FLOORPLAN) FORCE
+	$(call write_stamp,flow/tile/pdn.tcl $(TILE_COMMON) $<)
+$(TILE_PDN) $(TILE_PDN:.odb=.def) &: $(TILE_STAMPS)/pdn.sha
+	$(call tile_run,pdn,$(TILE_FLOORPLAN),$(@D),3_pdn)
+
+$(TILE_STAMPS)/scan_swap.sha: $(TILE_PDN) FORCE
+	$(call write_stamp,flow/tile/scan_swap.tcl $(TILE_COMMON) $<)
+$(TILE_SWAP) $(TILE_SWAP:.odb=.def) &: $(TILE_STAMPS)/scan_swap.sha
+	$(call tile_run,scan_swap,$(TILE_PDN),$(@D),4_1_scan_swap)
+
+$(TILE_STAMPS)/scan_stitch.sha: $(TILE_SWAP) FORCE
+	$(call write_stamp,flow/tile/scan_stitch.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+$(TILE_STITCH) $(TILE_STITCH:.odb=.def) &: $(TILE_STAMPS)/scan_stitch.sha
+	$(call tile_run,scan_stitch,$(TILE_SWAP),$(@D),4_2_scan_stitch)
+
+$(TILE_STAMPS)/place.sha: $(TILE_STITCH) FORCE
+	$(call write_stamp,flow/tile/place.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+$(TILE_PLACE) $(TILE_PLACE:.odb=.def) &: $(TILE_STAMPS)/place.sha
+	$(call tile_run,place,$(TILE_STITCH),$(@D),5_place)
+
+# Static IR estimate of the placed grid at the virus activity
+$(TILE_STAMPS)/ir.sha: $(TILE_PLACE) FORCE
+	$(call write_stamp,flow/tile/ir.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+$(TILE_OUT)/ir/ir.rpt: $(TILE_STAMPS)/ir.sha
+	$(call tile_run,ir,$(TILE_PLACE),$(@D),ir)
+
+# Picture of the placed tile, drawn by OpenROAD from the DEF
+$(TILE_STAMPS)/picture.sha: $(TILE_PLACE) FORCE
+	$(call write_stamp,flow/common/picture.tcl $(TILE_CFG) $(TILE_PLACE:.odb=.def))
+$(TILE_OUT)/pictures/$(TILE)_place.png: $(TILE_STAMPS)/picture.sha
+	mkdir -p $(TILE_LOGS)
+	QT_QPA_PLATFORM=offscreen FLOW_CFG=$(TILE_CFG) PICTURE_DEF=$(TILE_PLACE:.odb=.def) \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(TILE_PICTURE_WIDTH) $(OPENROAD_CMD) -no_splash -exit \
+	  flow/common/picture.tcl > $(TILE_LOGS)/picture.log 2>&1 || { tail -n 20 $(TILE_LOGS)/picture.log; exit 1; }
+
+.PHONY: tile-floorplan tile-pdn tile-scan tile-place tile-ir tile-picture tile-check-floorplan tile-clean
+tile-floorplan: $(TILE_FLOORPLAN)
+tile-pdn: $(TILE_PDN)
+tile-scan: $(TILE_STITCH)
+tile-place: $(TILE_PLACE)
+tile-ir: $(TILE_OUT)/ir/ir.rpt
+tile-picture: $(TILE_OUT)/pictures/$(TILE)_place.png
+
+# Check the placed tile against the floorplan and scan targets
+tile-check-floorplan: $(TILE_SWAP) $(TILE_PLACE)
+	$(OPENROAD_CMD) -no_splash -python scripts/check_floorplan.py \
+	  --floorplan $(TILE_SWAP:.odb=.def) --placed $(TILE_PLACE:.odb=.def)
+
+# Remove the tile's layout stages; synthesis's folder stays
+tile-clean:
+	rm -rf $(TILE_OUT)/2_* $(TILE_OUT)/3_* $(TILE_OUT)/4_* $(TILE_OUT)/5_* $(TILE_OUT)/pins \
+	  $(TILE_OUT)/ir $(TILE_OUT)/pictures $(TILE_LOGS) $(filter-out %/synth.sha %/synth.done,$(wildcard $(TILE_STAMPS)/*))
+
+# Both levels
+.PHONY: floorplan pdn scan place check-floorplan
+floorplan: tile-floorplan top-floorplan
+pdn: tile-pdn top-pdn
+scan: tile-scan top-scan
+place: tile-place top-place
+check-floorplan: tile-check-floorplan
+
+# A top stage that flow/top.mk does not define yet
+top-%:
+	@echo "flow/top.mk has no rule for top-$*" >&2; exit 1
+
+help:
+	@echo "make tile-STAGE or top-STAGE, or STAGE for both levels; stages in order:"
+	@echo "  synth floorplan pdn scan place (tile-ir, tile-picture, check-floorplan after place)"
+	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"

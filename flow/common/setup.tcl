@@ -1,0 +1,59 @@
+# Stage setup
+
+# Read settings
+source $::env(FLOW_CFG)
+set stage_in $::env(FLOW_IN)
+set stage_out $::env(FLOW_OUT)
+file mkdir $stage_out
+set_thread_count $::env(THREADS)
+
+proc read_libraries {corner} {
+  foreach lib $::lib_files($corner) {
+    read_liberty $lib
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+}
+
+# Open the previous stage's database, timed at one corner
+proc open_stage {corner sdc} {
+  read_libraries $corner
+  read_db $::stage_in
+  read_sdc $sdc
+  source $::platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_dont_use $::dont_use_cells
+}
+
+proc save_stage {} {
+  set base $::stage_out/$::design
+  write_db $base.odb
+  write_def $base.def
+  puts "saved $base.odb and $base.def"
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {um} {
+  return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Scan twin of a plain flop master (DFFHQNx2_ASAP7_75t_L to SDFHx2_ASAP7_75t_L)
+proc scan_master_name {name} {
+  if {[regexp {^DFFHQNx([0-9])_(ASAP7_75t_[A-Z]+)$} $name -> drive suffix]} {
+    return SDFHx${drive}_$suffix
+  }
+  return ""
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
