@@ -71,8 +71,14 @@ module hvx_alu
 
   // Adder: the carry in rides in a bit below the operands, so the sum has two
   // rows
-  assign bx = opb ^ {32{ctrl.inv}};
-  assign {cout, sum, unused_sum_lsb} = {1'b0, opa, 1'b1} + {1'b0, bx, ctrl.inv};
+  // Invert B byte by byte, each byte from its own copy of the control
+  always_comb begin
+    for (int j = 0; j < OPND_BYTES; j++) begin
+      bx[31-8*j -: 8] = opb[31-8*j -: 8] ^ {8{ctrl.inv[j]}};
+    end
+  end
+
+  assign {cout, sum, unused_sum_lsb} = {1'b0, opa, 1'b1} + {1'b0, bx, ctrl.inv[OPND_BYTES-1]};
   assign ovf = (opa[31] == bx[31]) & (sum[31] != opa[31]);
   assign eq = opa == opb;
 

@@ -109,7 +109,7 @@ package hvx_pkg;
 
   // Operation controls of the slot ALU, decoded from the operation at R1 to R2
   typedef struct packed {
-    logic inv;       // B inverted with carry in: A - B
+    logic [OPND_BYTES-1:0] inv;  // B inverted with carry in, one copy per operand byte for fan-out
     logic arith;     // adder sum into X
     logic tt3;       // logic table: A = 1, B = 1
     logic tt2;       // logic table: A = 1, B = 0

@@ -75,7 +75,7 @@ module hvx_xbar
       end
       OP_SUB: begin
         ctrl_d.arith = 1'b1;
-        ctrl_d.inv = 1'b1;
+        ctrl_d.inv = '1;
       end
       OP_ADDSU: begin
         ctrl_d.arith = 1'b1;
@@ -83,7 +83,7 @@ module hvx_xbar
       end
       OP_SUBSU: begin
         ctrl_d.arith = 1'b1;
-        ctrl_d.inv = 1'b1;
+        ctrl_d.inv = '1;
       end
       OP_ADDSS: begin
         ctrl_d.arith = 1'b1;
@@ -91,7 +91,7 @@ module hvx_xbar
       end
       OP_SUBSS: begin
         ctrl_d.arith = 1'b1;
-        ctrl_d.inv = 1'b1;
+        ctrl_d.inv = '1;
         ctrl_d.y_sats = 1'b1;
       end
       OP_AND: begin
@@ -126,7 +126,7 @@ module hvx_xbar
         ctrl_d.rot = 1'b1;
       end
       OP_MINU, OP_MAXU, OP_MINS, OP_MAXS: begin
-        ctrl_d.inv = 1'b1;
+        ctrl_d.inv = '1;
         ctrl_d.tt3 = 1'b1;
         ctrl_d.tt2 = 1'b1;
         ctrl_d.y_b = 1'b1;
@@ -136,7 +136,7 @@ module hvx_xbar
         ctrl_d.tt1 = 1'b1;
       end
       OP_LTU, OP_LEU, OP_LTS, OP_LES: begin
-        ctrl_d.inv = 1'b1;
+        ctrl_d.inv = '1;
       end
       default: begin
         ctrl_d = '0;
