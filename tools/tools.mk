@@ -32,3 +32,23 @@ $(SYNTH_OUT)/$(LEVEL).v: $(wildcard $(SYNTH_RTL)/*.sv) $(wildcard constraints/*.
 	bash -o pipefail -c '$(SYNTH_CMD) tools/synth.tcl $(LEVEL) $(SYNTH_OUT) $(SYNTH_RTL) $(TOOL_THREADS) $(SLVT_LIMIT) 2>&1 | tee $(SYNTH_OUT)/synth.log' || { rm -f $@; exit 1; }
 
 .DEFAULT_GOAL := $(tools_saved_goal)
+
+# Four-state reset check of each level, in the simulator
+# The file list is the level's RTL from its design file, with a model of the
+# kit's clock gate cell, which the RTL instantiates.
+XCHECK_OUT ?= build/xcheck
+.PHONY: xcheck tile-xcheck top-xcheck
+xcheck: tile-xcheck top-xcheck
+tile-xcheck:
+	@$(MAKE) --no-print-directory xcheck-level XCHECK_TOP=hvx_tile XCHECK_DESIGN=designs/hvx_tile.json
+top-xcheck:
+	@$(MAKE) --no-print-directory xcheck-level XCHECK_TOP=bolson_hvx XCHECK_DESIGN=design.json
+
+.PHONY: xcheck-level
+xcheck-level:
+	@mkdir -p $(XCHECK_OUT)
+	@python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + ["tests/models/ICGx1_ASAP7_75t_L.sv"]))' $(XCHECK_DESIGN) > $(XCHECK_OUT)/$(XCHECK_TOP).f
+	@echo "xcheck: $(XCHECK_TOP) in four states"
+	@$(SIM_CMD) sim -f $(XCHECK_OUT)/$(XCHECK_TOP).f tests/xcheck/$(XCHECK_TOP)_xcheck_tb.sv --top $(XCHECK_TOP)_xcheck_tb > $(XCHECK_OUT)/$(XCHECK_TOP).log 2>&1 || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
+	@grep -q '^XCHECK PASS' $(XCHECK_OUT)/$(XCHECK_TOP).log || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
+	@tail -n 2 $(XCHECK_OUT)/$(XCHECK_TOP).log
