@@ -143,3 +143,8 @@ help:
 	@echo "make tile-STAGE or top-STAGE, or STAGE for both levels; stages in order:"
 	@echo "  synth floorplan pdn scan place (tile-ir, tile-picture, check-floorplan after place)"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
+
+# Continuous integration, as the README gives it
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
