@@ -25,8 +25,8 @@ specification and the Bolson-HVX interface describe the design as fixed.
      - high
      - Tiles are 7 cycles apart and the block latency is 60. The interface,
        the reference model and the in-flight count use this schedule.
-     - Top testbench ``test=schedule``, and the latency assertion in every top
-       run
+     - Top testbench ``test=traffic`` (every tile's actions on the schedule),
+       and the latency check in every top run
    * - R2
      - With the pipe idle, the drain acknowledge rose one cycle after the
        hold. The upstream may still send for 4 cycles after it sees the hold,
@@ -35,8 +35,8 @@ specification and the Bolson-HVX interface describe the design as fixed.
      - The acknowledge waits until the hold has been asserted for a fixed
        number of cycles and the in-flight count is zero. The wait was first 8
        cycles and is 72 since S1.
-     - Top testbench ``test=drain`` (a vector presented 66 cycles after the
-       hold is delivered)
+     - Top testbench ``test=hold_edge`` (vectors presented 4 and 66 cycles
+       after the hold are delivered)
    * - R3
      - A release dropped the drain request while the ring side's synchronizer
        still read the acknowledge as 1 for two more edges. A write taken in
@@ -44,14 +44,15 @@ specification and the Bolson-HVX interface describe the design as fixed.
      - high
      - The ring master answers a release, and so takes the next write, only
        after its synchronized acknowledge reads 0.
-     - Top testbench ``test=drain`` (a release followed at once by a write)
+     - Top testbench ``test=release_write`` (a release followed at once by a
+       write)
    * - R4
      - Sixteen predicates, their complements and the always-true case need 33
        codes, which a 5-bit predicate select cannot hold.
      - medium
      - The predicate select has 6 bits (bit 5 always true, bit 4 invert, bits
        3:0 index), which leaves one reserved bit in the 80-bit action word.
-     - Tile testbench ``test=predicates``
+     - Tile testbench ``test=merge`` (all 64 predicate selects)
    * - R5
      - A write to tile 2 left that stop with hop 0. Tiles 3 to 7 then also saw
        hop 0 and wrote their own word, and a read returned tile 7's word.
@@ -69,7 +70,7 @@ specification and the Bolson-HVX interface describe the design as fixed.
      - The raw ``ring_rst_n`` is ORed into the drain request ahead of the
        core's synchronizer, so the core sees a drain request within 3 cycles
        of any ring reset.
-     - Top testbench ``test=resets``, and the four-state reset simulation
+     - Top testbench ``test=both_reset``, and the four-state reset simulation
        (``make xcheck``)
    * - R7
      - A vector with bad parity got drop and parity error set in byte 68. A
@@ -82,7 +83,8 @@ specification and the Bolson-HVX interface describe the design as fixed.
        when the parity error bit is set, and the ingress discards a vector that
        arrives while drained and sets a sticky flag that the status request
        returns.
-     - Top testbench ``test=errors``
+     - Top testbench ``test=parity`` (bad parity with byte 68 writes) and
+       ``test=hold_edge`` (a vector sent while drained)
    * - R8
      - The north budgets left out the tile's clock insertion. A flag output
        allows the tile flop about 35 ps of clock lateness, but with equal
@@ -103,7 +105,7 @@ specification and the Bolson-HVX interface describe the design as fixed.
      - The crossbar takes one cycle from R1 to R2 without candidate registers.
        The tile is estimated at 7,000 flops and 33,000 logic cells in about
        85 x 118 um at 62%, and is resized from the first synthesis.
-     - First synthesis count (``runs/synthesis.rst``), and the floorplan check
+     - First synthesis count (the run record First synthesis), and the floorplan check
        (``make check-floorplan``)
    * - R10
      - The top's share of the IR drop was too small for the virus power. Each
@@ -139,8 +141,8 @@ reasoning through the design, and each was fixed.
        cycles of hold before the acknowledge. That covers 4 cycles of
        upstream reaction, 60 cycles of the first copy and 2 routing registers,
        66 in all, with margin.
-     - Top testbench ``test=drain`` (a vector presented 66 cycles after the
-       hold is delivered)
+     - Top testbench ``test=hold_edge`` (a vector presented 66 cycles after
+       the hold is delivered)
    * - S2
      - After a core reset, a write frame issued on a stale acknowledge could
        reach a tile while vectors accepted after the restart were inside it.
@@ -149,8 +151,8 @@ reasoning through the design, and each was fixed.
        asserted, drain control restarts in DRAINED and the ingress discards
        every vector until the release. The upstream sends nothing after a
        reset until it sees the hold at 0.
-     - Top testbench ``test=resets`` (a core reset while a write frame is on
-       the ring)
+     - Top testbench ``test=core_reset`` (a core reset while a write frame is
+       on the ring)
    * - S3
      - A release that arrived before the acknowledge had risen could be
        answered on the stale 0, and the next write was then sent on a stale 1
@@ -159,5 +161,5 @@ reasoning through the design, and each was fixed.
      - On a release with the drain request asserted, the ring master first
        waits until the synchronized acknowledge reads 1, then drops the
        request, and answers only after the acknowledge reads 0.
-     - Top testbench ``test=drain`` (a release before the acknowledge, then a
-       write)
+     - Top testbench ``test=early_release`` (a release before the
+       acknowledge, then a write)

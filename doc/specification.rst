@@ -31,12 +31,18 @@ Levels and names
      - Notes
    * - ``hvx_tile``
      - ``u_tile0`` to ``u_tile7``
-     - 40,000 at SLOTS = 4
+     - 40,000 at SLOTS = 4 (38,693 at the first synthesis)
      - Hardened once and placed eight times in the same orientation
    * - ``bolson_hvx``
      - top
-     - 20,000 of its own
+     - 6,000 of its own (5,817 at the first synthesis)
      - Holds the tiles as hardened blocks
+
+The top was first planned at 20,000 cells of its own. Its logic is the west
+and east vector stages, the ring master and drain control, with little logic
+between registers, and the first synthesis gave 5,817 cells, so the planned
+size was corrected to 6,000. Placement adds about 4,100 port buffers. The
+locked cell ceiling of the top (40,000) still holds the corrected figure.
 
 Each level is a module of the same name. The design configuration of the top
 is ``design.json`` and that of the tile ``designs/hvx_tile.json``. Sign-off is
@@ -265,9 +271,9 @@ of the match interface.
    * - Item
      - Size
    * - Tile
-     - about 85 x 118 um
+     - 87.75 x 117.99 um, from the first synthesis (planned about 85 x 118 um)
    * - Die
-     - about 800 x 132 um, about 6 to 1
+     - 820.85 x 132.84 um, 6.2 to 1 (planned about 800 x 132 um)
    * - Channels between tiles
      - 10 um, at most 12 um
    * - North margin
