@@ -10,7 +10,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Loads
 # Every port meets a neighbouring block's port buffer up to about 25 um from the
-# die edge: some 4 fF of wire and 1 fF of pin.
+# die edge, which adds some 4 fF of wire and 1 fF of pin.
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 
@@ -20,12 +20,12 @@ if {![info exists ::without_drivers]} {
     source constraints/drivers.sdc
 }
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# West edge, vectors in and the upstream hold
+# West edge, vectors and hold
 set west_in [get_ports {hv_in_valid hv_in_data* hv_in_parity*}]
 set_input_delay {*}$core -max 290 $west_in
 set_input_delay {*}$core -min 0 $west_in

@@ -15,9 +15,9 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan budgets
 # The chains carry no data here, but the pins still meet the tiles' first and last flops.
 # They get the tiles' budgets less the port buffer and wire to the tile (about 40 ps),
-# rounded down: 290 ps in clk, as on the west edge, and 2400 ps in ring_clk.
+# rounded down to 290 ps in clk, as on the west edge, and to 2400 ps in ring_clk.
 set scan_core 290
 set scan_ring 2400
 
-# Margins, loads, drivers, port budgets and crossings
+# Shared constraints
 source constraints/bolson_hvx.sdc

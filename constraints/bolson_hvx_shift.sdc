@@ -20,6 +20,6 @@ set_case_analysis 1 [get_ports test_mode]
 set scan_core 3000
 set scan_ring 3000
 
-# Margins, loads, drivers, port budgets and crossings
+# Shared constraints
 # The functional budgets stand in shift too, and the 10 ns period meets them with ease.
 source constraints/bolson_hvx.sdc

@@ -10,7 +10,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Loads
 # Every port meets a neighbour's pin across a 10 um channel or a short wire of
-# the top: some 1.5 fF of wire and 0.5 fF of pin.
+# the top, which adds some 1.5 fF of wire and 0.5 fF of pin.
 set_load 2 [all_inputs]
 set_load 2 [all_outputs]
 
@@ -20,12 +20,12 @@ if {![info exists ::without_drivers]} {
     source constraints/drivers.sdc
 }
 
-# Budgets count from the mean clock arrival at the registers
+# Budgets from mean clock arrival
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# West and east edges, tile to tile
+# West and east edges
 # R6 of one tile feeds R0 of the next across the channel, so an input and an output
 # budget add up to the period less setup uncertainty plus the hop's wire and buffers:
 # 680 - 20 + 20 = 680 ps, split evenly.

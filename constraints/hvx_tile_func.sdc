@@ -18,5 +18,5 @@ set_case_analysis 0 [get_ports test_mode]
 set scan_core 340
 set scan_ring 2500
 
-# Margins, loads, drivers, port budgets and crossings
+# Shared constraints
 source constraints/hvx_tile.sdc

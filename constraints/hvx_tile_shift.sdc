@@ -20,6 +20,6 @@ set_case_analysis 1 [get_ports test_mode]
 set scan_core 5000
 set scan_ring 5000
 
-# Margins, loads, drivers, port budgets and crossings
+# Shared constraints
 # The functional budgets stand in shift too, and the 10 ns period meets them with ease.
 source constraints/hvx_tile.sdc

@@ -151,7 +151,7 @@ def package_mismatches(values):
 SLOTS = read_package()["SLOTS"]
 
 
-# Vector helpers
+# Vector bytes and parity
 
 def to_bytes(vector):
     return bytearray(vector.to_bytes(BYTES, "little"))
@@ -441,7 +441,7 @@ class Block:
         self.release_pending = False
         self.drain_violation = False
 
-    # Ring and drain control, at the transaction level
+    # Ring and drain, per transaction
 
     def read_config(self, tile, word):
         return self.tiles[tile].config[word]
@@ -499,7 +499,7 @@ class Block:
         act = list(act) if act is not None else [0] * TILES
         hold = int(self.state != "RUN")
 
-        # Run the tiles that sample their action words now
+        # Run the sampling tiles
         for flight in self.flights:
             tile = flight.next_tile
             if tile < TILES and flight.accepted + FIRST_TILE_CYCLE + TILE_SPACING * tile == cycle:
@@ -514,7 +514,7 @@ class Block:
         for _, tile, flags in due:
             self.flags[tile] = flags
 
-        # Present the vector that leaves now
+        # Present the leaving vector
         valid = 0
         leaving = [f for f in self.flights if f.accepted + BLOCK_LATENCY == cycle]
         if leaving:

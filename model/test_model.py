@@ -1,4 +1,4 @@
-# Directed checks of the Bolson-HVX model
+# Directed model checks
 
 import random
 
@@ -237,7 +237,7 @@ def test_merge_priority():
     words = [model.encode_action("MOV", b_sel=tuple(range(4 * s, 4 * s + 4)), dest=60)
              for s in range(SLOTS)]
 
-    # Check the highest acting slot on one byte
+    # Highest acting slot wins
     output, _ = new_tile().apply(vector, words)
     assert get_word(output, 60) == 0x10101010 * SLOTS
     losing = list(words)
@@ -247,7 +247,7 @@ def test_merge_priority():
     output, _ = new_tile().apply(pred_vector, losing)
     assert get_word(output, 60) == 0x10101010 * (SLOTS - 1)
 
-    # Check that a masked byte does not squash a lower slot
+    # Masked bytes keep lower slots
     words = [0] * SLOTS
     words[0] = model.encode_action("MOV", b_sel=(0, 1, 2, 3), dest=20)
     words[1] = model.encode_action("MOV", b_sel=(4, 5, 6, 7), dest=22, mask=0b1010)
@@ -256,7 +256,7 @@ def test_merge_priority():
     assert get_byte(output, 24) == get_byte(vector, 24)
     assert get_byte(output, 25) == 0x20
 
-    # Check a compare against a byte write of 67
+    # Compare against byte 67 write
     true_compare = model.encode_action("EQ", (72,) * 4, (72,) * 4, dest=3)
     false_compare = model.encode_action("NE", (72,) * 4, (72,) * 4, dest=19)
     byte_zero = model.encode_action("MOV", b_sel=(72, 72, 72, 72), dest=64, mask=0b1000)
@@ -358,7 +358,7 @@ def test_parity_check_and_forced_drop():
         assert data ^ vector == (flags ^ get_byte(vector, 68)) << (68 * 8)
         assert parity == even_parity(data)
 
-    # Check that a tile clearing drop is overridden at egress
+    # Egress overrides a cleared drop
     clear_drop = model.encode_action("AND", (72,) * 4, (72,) * 4, dest=68, mask=1)
     act = [0] * 8
     act[3] = model.pack_actions(only_slot(clear_drop))
@@ -427,7 +427,7 @@ def test_drain_and_violation():
     with pytest.raises(RuntimeError):
         block.write_config(0, 1, 5)
 
-    # Check that a vector sent in hold is kept and the drain waits for it
+    # Vector sent during hold
     block.request_drain()
     block.step(1, vector, even_parity(vector))
     outputs = block.drain()
@@ -455,7 +455,7 @@ def test_case_files_replay(tmp_path):
     assert gen_cases.check_all(tmp_path) == []
     original = first.read_text()
 
-    # Flip one bit of the first expected output
+    # Flip one expected bit
     lines = original.splitlines()
     entries = [i for i, line in enumerate(lines) if not line.startswith("//")]
     target = entries[1 + 32 + 2]
@@ -463,7 +463,7 @@ def test_case_files_replay(tmp_path):
     first.write_text("\n".join(lines) + "\n")
     assert any("does not match the model" in p for p in gen_cases.check_all(tmp_path))
 
-    # Add a line that is not an entry
+    # Add a stray line
     first.write_text(original + "0x12\n")
     assert any("not a hexadecimal entry" in p for p in gen_cases.check_all(tmp_path))
 
@@ -471,7 +471,7 @@ def test_case_files_replay(tmp_path):
     second.unlink()
     assert gen_cases.check_all(tmp_path)
 
-    # Check that the coverage goals catch a short record list
+    # Coverage catches short lists
     config, records = gen_cases.read_cases(first)
     assert gen_cases.missing_coverage("a", config, records) == []
     assert gen_cases.missing_coverage("a", config, records[:40])

@@ -77,7 +77,7 @@ module bolson_hvx
   logic                                 accepted;
   logic                                 violation;
 
-  // Fields of the returned frame that the master does not read
+  // Unread return frame fields
   logic [1:0]                           return_op_unused;
   logic [HOP_BITS-1:0]                  return_hop_unused;
   logic [CFG_ADDR_BITS-1:0]             return_addr_unused;
@@ -108,7 +108,7 @@ module bolson_hvx
     .rst_n_out (ring_sync_rst_n)
   );
 
-  // Serve host requests on the ring
+  // Serve host requests
   hvx_ring_master u_ring_master (
     .ring_clk        (ring_clk),
     .rst_n           (ring_sync_rst_n),
@@ -151,7 +151,7 @@ module bolson_hvx
     .drain_violation (drain_violation)
   );
 
-  // Check and stage vectors at the west edge
+  // Check and stage input vectors
   hvx_ingress u_ingress (
     .clk          (clk),
     .rst_n        (core_rst_n),
@@ -399,7 +399,7 @@ module bolson_hvx
     .ring_out_data  (ring_data[TILES])
   );
 
-  // Register and mark vectors at the east edge
+  // Mark and register output vectors
   hvx_egress u_egress (
     .clk           (clk),
     .rst_n         (core_rst_n),

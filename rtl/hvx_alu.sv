@@ -1,14 +1,4 @@
-// Bolson-HVX slot ALU, R2 to R3, one per slot.
-// X is the primary result: the adder's sum (A + B, or A - B with B inverted and
-// a carry in), the logic table (AND, OR, XOR, ANDN, and the moves of A for
-// min and max and of B for MOV), or the shifter. Y is the alternative that
-// R3 to R4 may pick: B for min and max, the saturation value otherwise. The
-// adder's carry out, signed overflow and sign, and A = B, go to R3 for the
-// saturation, min/max and compare decisions, with their controls decoded here.
-// The shifter is one left rotator by B[4:0]; a right shift reverses the bits
-// before and after it. A shift clears, or for SAR fills with A[31], the bits
-// that wrap around. The R3 slot registers are clock-gated by the stage's valid
-// bit and the slot enable.
+// Slot ALU
 
 module hvx_alu
   import hvx_pkg::*;
@@ -61,6 +51,7 @@ module hvx_alu
   logic        is_wr;
   logic        is_cmp;
 
+  // Bit reversal
   function automatic logic [31:0] bitrev(input logic [31:0] v);
     logic [31:0] r;
     for (int i = 0; i < 32; i++) begin
@@ -69,29 +60,37 @@ module hvx_alu
     return r;
   endfunction
 
-  // Adder: the carry in rides in a bit below the operands, so the sum has two
-  // rows
-  // Invert B byte by byte, each byte from its own copy of the control
+  // Invert B per byte
+  // Each byte takes its own copy of the control, to share out the fan-out.
   always_comb begin
     for (int j = 0; j < OPND_BYTES; j++) begin
       bx[31-8*j -: 8] = opb[31-8*j -: 8] ^ {8{ctrl.inv[j]}};
     end
   end
 
+  // Adder
+  // The carry in rides in an extra bit below the operands, so the sum has two rows.
   assign {cout, sum, unused_sum_lsb} = {1'b0, opa, 1'b1} + {1'b0, bx, ctrl.inv[OPND_BYTES-1]};
+
+  // Overflow and equality
   assign ovf = (opa[31] == bx[31]) & (sum[31] != opa[31]);
   assign eq = opa == opb;
 
   // Logic table
+  // Besides AND, OR, XOR and ANDN, the table moves A for min and max and B for MOV.
   assign logic_res = ({32{ctrl.tt3}} & opa & opb)
                    | ({32{ctrl.tt2}} & opa & ~opb)
                    | ({32{ctrl.tt1}} & ~opa & opb);
 
   // Shifter
+  // One left rotator by B[4:0] serves every shift. A right shift reverses the bits
+  // before and after it, and a shift clears the bits that wrap around, or fills
+  // them with A[31] for SAR.
   assign sh = opb[4:0];
   assign sh_in = ctrl.right ? bitrev(opa) : opa;
   assign sh_fill = ctrl.sar & opa[31];
 
+  // Rotate left
   always_comb begin
     rot = sh_in;
     for (int k = 0; k < 5; k++) begin
@@ -101,23 +100,27 @@ module hvx_alu
     end
   end
 
+  // Mask the wrapped bits
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       sh_keep[i] = ctrl.rot | (5'(i) >= sh);
     end
   end
 
+  // Fill and reverse back
   assign sh_out = (rot & sh_keep) | ({32{sh_fill}} & ~sh_keep);
   assign shift_res = ctrl.right ? bitrev(sh_out) : sh_out;
 
-  // Results
+  // Results X and Y
+  // Y is B for min and max and the saturation value otherwise. R3 to R4 may pick
+  // it in place of X.
   assign x_d = ({32{ctrl.arith}} & sum) | logic_res | ({32{ctrl.shift}} & shift_res);
   assign y_d = ({32{ctrl.y_b}} & opb)
              | {32{ctrl.y_satu}}
              | ({32{ctrl.y_sats}} & {opa[31], {31{~opa[31]}}});
 
-  // Controls of R3 to R4: when Y replaces X, how a compare decides, and the
-  // class of the action (NOP and the reserved operations do nothing)
+  // Decode the result controls
+  // NOP and the reserved operations neither write nor compare.
   always_comb begin
     rctl_d = '0;
     is_wr = 1'b0;

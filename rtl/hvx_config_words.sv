@@ -1,8 +1,4 @@
-// Bolson-HVX tile configuration words: 32 words of 32 bits in ring_clk flops,
-// written only by the ring stop. Each word has its own clock gate, opened by a
-// write to it. Word 0 holds the slot enables, words 1 to 31 the immediates.
-// The datapath reads slot_en and imm_words directly: they change only while the
-// pipe is drained (quasi-static crossing into the clk domain).
+// Tile configuration words
 
 module hvx_config_words
   import hvx_pkg::*;
@@ -22,7 +18,9 @@ module hvx_config_words
   logic [CFG_WORDS-1:0]       word_wr;
   logic [CFG_WORDS-1:0]       gclk;
 
+  // Clock-gated words
   for (genvar w = 0; w < CFG_WORDS; w++) begin : g_word
+    // Open on a write
     assign word_wr[w] = wr_en & (wr_addr == CFG_ADDR_BITS'(w));
 
     hvx_clock_gate u_cg (
@@ -41,7 +39,12 @@ module hvx_config_words
     assign word[w] = word_q;
   end
 
+  // Ring stop read port
   assign rd_data = word[rd_addr];
+
+  // Slot enables and immediates
+  // The clk domain reads these without a synchronizer. They change only while the
+  // pipe is drained, so the crossing is quasi-static.
   assign slot_en = word[0][SLOTS-1:0];
   assign imm_words = word[CFG_WORDS-1:1];
 

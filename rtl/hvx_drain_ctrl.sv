@@ -52,7 +52,7 @@ module hvx_drain_ctrl
     .q   (request)
   );
 
-  // Count vectors between the input register and hv_out
+  // Count vectors in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= '0;
@@ -107,9 +107,10 @@ module hvx_drain_ctrl
     endcase
   end
 
-  // Enter DRAINED straight from reset on a request
-  // The pipe is empty in reset, so the acknowledge can follow the request there and
-  // the first vector after the reset is already discarded.
+  // Register the state
+  // A request during reset enters DRAINED at once. The pipe is empty in reset, so the
+  // acknowledge can follow the request there, and the first vector after the reset is
+  // already discarded.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= request ? DRAINED : HOLD;
@@ -121,7 +122,7 @@ module hvx_drain_ctrl
   assign hv_in_hold = state[0];
   assign drain_ack = state[1];
 
-  // Keep the violation flag until a core reset
+  // Sticky violation flag
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_violation <= 1'b0;

@@ -39,7 +39,7 @@ module hvx_egress
     end
   end
 
-  // Force drop on a parity error
+  // Force drop on parity error
   always_comb begin
     marked = staged_data;
     marked[FLAGS_LSB + FLAG_BIT_DROP] = staged_data[FLAGS_LSB + FLAG_BIT_DROP] | staged_data[FLAGS_LSB + FLAG_BIT_PARITY];
@@ -52,7 +52,7 @@ module hvx_egress
     end
   end
 
-  // Register data groups behind clock gates
+  // Clock-gated data groups
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int LSB = group * GROUP_BITS;
     localparam int PARITY_LSB = group * GROUP_BYTES;
@@ -81,7 +81,7 @@ module hvx_egress
       staged_group <= tile_data[LSB +: GROUP_BITS];
     end
 
-    // Hold the outputs while no vector leaves
+    // Hold while idle
     always_ff @(posedge out_clk) begin
       out_group <= marked[LSB +: GROUP_BITS];
       parity_group <= parity[PARITY_LSB +: GROUP_BYTES];

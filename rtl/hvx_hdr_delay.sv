@@ -1,16 +1,14 @@
-// Bolson-HVX tile header delay line R1 to R5: the vector as it entered the
-// tile, for the crossbar (R1) and for the bytes that the merge passes through
-// (R5). Each register is clock-gated by the valid bit of the vector it takes.
+// Tile header delay line
 
 module hvx_hdr_delay
   import hvx_pkg::*;
 (
   input  logic               clk,
   input  logic               scan_en,
-  input  logic [4:0]         valid,     // valid[k]: Rk holds a vector, k = 0 to 4
+  input  logic [4:0]         valid,     // valid[k] set while Rk holds a vector, k = 0 to 4
   input  logic [HV_BITS-1:0] hv_r0,
-  output logic [HV_BITS-1:0] hdr_r1,
-  output logic [HV_BITS-1:0] hdr_r5
+  output logic [HV_BITS-1:0] hdr_r1,    // entering vector for the crossbar
+  output logic [HV_BITS-1:0] hdr_r5     // entering vector for the bytes that the merge passes
 );
 
   logic [5:1]         gclk;
@@ -18,6 +16,7 @@ module hvx_hdr_delay
   logic [HV_BITS-1:0] hdr_r3;
   logic [HV_BITS-1:0] hdr_r4;
 
+  // Gate on the valid bits
   for (genvar k = 1; k <= 5; k++) begin : g_cg
     hvx_clock_gate u_cg (
       .clk         (clk),
@@ -27,6 +26,7 @@ module hvx_hdr_delay
     );
   end
 
+  // Stages R1 to R5
   always_ff @(posedge gclk[1]) begin
     hdr_r1 <= hv_r0;
   end

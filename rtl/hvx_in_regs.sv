@@ -1,6 +1,4 @@
-// Bolson-HVX tile input registers R0: the vector at the west edge and the
-// action words at the north edge, captured straight from the ports in every
-// cycle. The reserved bit of each action word is not stored.
+// Tile input registers R0
 
 module hvx_in_regs
   import hvx_pkg::*;
@@ -12,6 +10,8 @@ module hvx_in_regs
   output logic [SLOTS-1:0][ACT_RESERVED-1:0] act_r0
 );
 
+  // Capture in every cycle
+  // The reserved bit of each action word is not stored.
   always_ff @(posedge clk) begin
     hv_r0 <= hv_in_data;
     for (int s = 0; s < SLOTS; s++) begin

@@ -34,7 +34,7 @@ module hvx_ingress
   logic               parity_error;
   logic [HV_BITS-1:0] checked;
 
-  // Flag a vector presented while drained
+  // Flag vectors while drained
   assign violation = hv_in_valid & drained;
 
   // Register valid bits
@@ -65,7 +65,7 @@ module hvx_ingress
     checked[FLAGS_LSB + FLAG_BIT_PARITY] = in_data[FLAGS_LSB + FLAG_BIT_PARITY] | parity_error;
   end
 
-  // Register data groups behind clock gates
+  // Clock-gated data groups
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int LSB = group * GROUP_BITS;
     localparam int PARITY_LSB = group * GROUP_BYTES;

@@ -1,12 +1,4 @@
-// Bolson-HVX merge, R5 to R6, with the output register R6 at the east edge and
-// the flag register at the north edge.
-// Each output byte lane takes result byte j of its winning slot s, where the
-// slot's destination offset d gives d + j = the lane, or the input byte (R5
-// header copy) when no slot wins it. In byte 68 only bits 1:0 (drop, mirror)
-// can be written. Each predicate bit takes, from its winning slot, the compare
-// outcome or the bit of the slot's byte write, or else its input value. R6 and
-// the flags load only with a valid vector and hold while none leaves; the
-// flags, p[15:0] of the output vector, are 0 after reset.
+// Result merge
 
 module hvx_merge
   import hvx_pkg::*;
@@ -34,11 +26,13 @@ module hvx_merge
   logic [HV_BITS-1:0]              merged;
   logic [PRED_BITS-1:0]            pred_out;
 
-  // Byte lane l is vector byte l below the predicate bytes, l + 2 above them
+  // Lane to vector byte
+  // Lanes skip the predicate bytes 66 and 67.
   function automatic int lane_byte(input int l);
     return (l < CTX_BYTE_PRED_HI) ? l : l + 2;
   endfunction
 
+  // Decode the destination per byte
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int i = 0; i < BYTES; i++) begin
@@ -47,9 +41,11 @@ module hvx_merge
     end
   end
 
-  // Predicate bits first (p[k] is bit k mod 8 of byte 67 - k / 8), then the
-  // byte lanes
+  // Merge the results
   always_comb begin
+    // Predicate bits
+    // p[k] is bit k mod 8 of byte 67 - k / 8. It takes the winning compare outcome
+    // or byte write, else its input value.
     for (int k = 0; k < PRED_BITS; k++) begin
       logic acc;
       logic any;
@@ -70,6 +66,9 @@ module hvx_merge
     end
     merged[8*CTX_BYTE_PRED_HI +: 8] = pred_out[15:8];
     merged[8*CTX_BYTE_PRED_LO +: 8] = pred_out[7:0];
+
+    // Byte lanes
+    // Lane d + j takes result byte j of the winning slot, else the R5 header byte.
     for (int l = 0; l < LANE_BYTES; l++) begin
       logic [7:0] acc;
       logic       any;
@@ -85,6 +84,7 @@ module hvx_merge
         end
         any = any | lane_win[s][l];
       end
+      // Protect byte 68 bits 7:2
       if (i == CTX_BYTE_FLAGS) begin
         merged[8*i +: 8] = (acc & ~FLAGS_PROTECTED) | (hdr[8*i +: 8] & ({8{~any}} | FLAGS_PROTECTED));
       end else begin

@@ -10,7 +10,7 @@ package hvx_pkg;
   localparam int HV_BITS = BYTES * 8;
   localparam int HEADER_BYTES = 64;
 
-  // Context word, as vector byte offsets
+  // Context word byte offsets
   localparam int CTX_BYTE_FLAGS = 68;
   localparam int CTX_BYTE_PRED_HI = 66;
   localparam int CTX_BYTE_PRED_LO = 67;
@@ -18,8 +18,8 @@ package hvx_pkg;
   localparam int FLAG_BIT_MIRROR = 1;
   localparam int FLAG_BIT_PARITY = 2;
 
-  // Bits 7:2 of byte 68 (context bits 31:26) are never written by the merge
-  localparam logic [7:0] FLAGS_PROTECTED = 8'hFC;
+  // Merge-protected flag bits
+  localparam logic [7:0] FLAGS_PROTECTED = 8'hFC;  // context bits 31:26
 
   // Action word
   localparam int ACT_BITS = 80;
@@ -32,7 +32,7 @@ package hvx_pkg;
   localparam int ACT_PRED = 73;
   localparam int ACT_RESERVED = 79;
 
-  // Opcode bit 5 selects the immediate form of operand B
+  // Immediate form of operand B
   localparam int OP_IMM_BIT = 5;
 
   typedef enum logic [4:0] {
@@ -102,35 +102,35 @@ package hvx_pkg;
   localparam int DEST_BITS = 7;
   localparam int MASK_BITS = 4;
   localparam int PRED_BITS = 16;                   // p[15:0]
-  localparam int XB_LO_BITS = 3;                   // select bits 2:0: byte inside a group of 8
+  localparam int XB_LO_BITS = 3;                   // select bits 2:0, the byte in a group of 8
   localparam int XB_LO = 8;
-  localparam int XB_GROUPS = BYTES / XB_LO;        // select bits 6:3: 9 groups, 9 to 15 read zero
-  localparam int LANE_BYTES = BYTES - 2;           // merge byte lanes, the predicate bytes aside
+  localparam int XB_GROUPS = BYTES / XB_LO;        // select bits 6:3, where groups 9 to 15 read zero
+  localparam int LANE_BYTES = BYTES - 2;           // merge byte lanes, less the predicate bytes
 
-  // Operation controls of the slot ALU, decoded from the operation at R1 to R2
+  // Slot ALU controls
   typedef struct packed {
     logic [OPND_BYTES-1:0] inv;  // B inverted with carry in, one copy per operand byte for fan-out
     logic arith;     // adder sum into X
-    logic tt3;       // logic table: A = 1, B = 1
-    logic tt2;       // logic table: A = 1, B = 0
-    logic tt1;       // logic table: A = 0, B = 1
+    logic tt3;       // logic table entry for A = 1, B = 1
+    logic tt2;       // logic table entry for A = 1, B = 0
+    logic tt1;       // logic table entry for A = 0, B = 1
     logic shift;     // shifter into X
     logic right;     // shift or rotate to the right
     logic sar;       // fill with bit 31
-    logic rot;       // rotate: no fill
+    logic rot;       // rotate, no fill
     logic y_b;       // Y = B (min and max)
     logic y_satu;    // Y = 0xFFFFFFFF (ADDSU)
     logic y_sats;    // Y = 0x7FFFFFFF or 0x80000000 from A[31] (ADDSS, SUBSS)
   } alu_ctrl_t;
 
-  // Result select and compare controls, decoded at R2 to R3 for R3 to R4
+  // Result select and compare controls
   typedef struct packed {
-    logic y_on_carry;    // ADDSU, MINU: Y on carry out of A + B or A - B
-    logic y_on_borrow;   // SUBSU, MAXU: Y without carry out of A - B
-    logic y_on_ovf;      // ADDSS, SUBSS: Y on signed overflow
-    logic y_on_ge_s;     // MINS: Y when A >= B signed
-    logic y_on_lt_s;     // MAXS: Y when A < B signed
-    logic use_eq;        // compare outcome terms: A = B
+    logic y_on_carry;    // Y on carry out of A + B or A - B (ADDSU, MINU)
+    logic y_on_borrow;   // Y without carry out of A - B (SUBSU, MAXU)
+    logic y_on_ovf;      // Y on signed overflow (ADDSS, SUBSS)
+    logic y_on_ge_s;     // Y when A >= B signed (MINS)
+    logic y_on_lt_s;     // Y when A < B signed (MAXS)
+    logic use_eq;        // compare outcome terms, A = B
     logic use_ltu;       // A < B unsigned
     logic use_lts;       // A < B signed
     logic invert;        // NE

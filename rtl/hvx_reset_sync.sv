@@ -17,7 +17,7 @@ module hvx_reset_sync (
     stages <= {stages[1:0], rst_n_in};
   end
 
-  // Bypass the synchronizer in test mode
+  // Bypass in test mode
   assign synced = test_mode ? rst_n_in : stages[2];
 
   // Register for distribution

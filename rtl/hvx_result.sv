@@ -1,9 +1,4 @@
-// Bolson-HVX slot result select, R3 to R4, one per slot.
-// Picks Y over X for a saturation (ADDSU on carry out, SUBSU on borrow, ADDSS
-// and SUBSS on signed overflow) and for min and max (B when it is the smaller
-// or larger), and evaluates the compares. The action class (write or compare,
-// each only with its predicate true) passes on. The R4 slot registers are
-// clock-gated by the stage's valid bit and the slot enable.
+// Slot result select
 
 module hvx_result
   import hvx_pkg::*;
@@ -41,17 +36,21 @@ module hvx_result
   logic [31:0] res_d;
   logic        outcome_d;
 
-  // A - B: no borrow (carry out) when A >= B unsigned; signed less from the
-  // sign of the difference corrected by overflow
+  // Less than, from A - B
+  // A carry out of A - B means no borrow, so A >= B unsigned. The signed result is
+  // the sign of the difference corrected by overflow.
   assign ltu = ~cout;
   assign lts = sign ^ ovf;
 
+  // Select Y or X
   assign use_y = (rctl.y_on_carry & cout)
                | (rctl.y_on_borrow & ~cout)
                | (rctl.y_on_ovf & ovf)
                | (rctl.y_on_ge_s & ~lts)
                | (rctl.y_on_lt_s & lts);
   assign res_d = use_y ? y : x;
+
+  // Evaluate the compare
   assign outcome_d = ((rctl.use_eq & eq) | (rctl.use_ltu & ltu) | (rctl.use_lts & lts)) ^ rctl.invert;
 
   // R4 slot registers

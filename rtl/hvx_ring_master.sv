@@ -30,7 +30,7 @@ module hvx_ring_master
   input  logic                     ring_in_rsp,
   input  logic [31:0]              ring_in_data,
 
-  // Drain handshake, acknowledge and violation from the clk domain
+  // Drain handshake, partly from clk
   output logic                     drain_req,
   input  logic                     drain_ack,
   input  logic                     drain_violation
@@ -147,7 +147,7 @@ module hvx_ring_master
     end
   end
 
-  // Capture the request into the frame
+  // Capture the request
   always_ff @(posedge ring_clk) begin
     if (accept) begin
       frame_write <= ring_req_op == HOST_OP_WRITE;

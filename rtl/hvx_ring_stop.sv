@@ -1,10 +1,4 @@
-// Bolson-HVX tile ring stop. Takes a valid frame with hop 0 and rsp clear:
-// a write stores its data in the addressed configuration word, a read returns
-// the word's value as data, and any frame taken leaves with rsp set (op codes
-// 2 and 3 change no word). A frame with rsp set passes unchanged, any other
-// valid frame passes with hop decreased by one. The frame is registered once,
-// so it spends one ring_clk cycle in the tile. While the stop is in reset it
-// takes no frame and forwards none.
+// Tile ring stop
 
 module hvx_ring_stop
   import hvx_pkg::*;
@@ -27,7 +21,7 @@ module hvx_ring_stop
   output logic [CFG_ADDR_BITS-1:0] out_addr,
   output logic [31:0]              out_data,
 
-  // Configuration words: write port, and the read port's address and data
+  // Configuration word ports
   output logic                     cfg_wr_en,
   output logic [CFG_ADDR_BITS-1:0] cfg_addr,
   output logic [31:0]              cfg_wr_data,
@@ -37,12 +31,17 @@ module hvx_ring_stop
   logic take;
   logic frame_clk;
 
+  // Take a request with hop 0
+  // A stop in reset takes no frame. Op codes 2 and 3 are taken and answered but
+  // change no word.
   assign take = in_valid & rst_n & ~in_rsp & (in_hop == '0);
+
+  // Word access
   assign cfg_wr_en = take & (in_op == RING_OP_WRITE);
   assign cfg_addr = in_addr;
   assign cfg_wr_data = in_data;
 
-  // Frame valid bit, reset
+  // Frame valid bit, with reset
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -51,7 +50,7 @@ module hvx_ring_stop
     end
   end
 
-  // Frame fields, loaded only with a valid frame
+  // Gate the frame fields
   hvx_clock_gate u_cg (
     .clk         (ring_clk),
     .enable      (in_valid),
@@ -59,6 +58,7 @@ module hvx_ring_stop
     .gated_clk   (frame_clk)
   );
 
+  // Answer or forward the frame
   always_ff @(posedge frame_clk) begin
     out_op <= in_op;
     out_addr <= in_addr;

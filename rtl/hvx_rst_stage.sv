@@ -1,6 +1,4 @@
-// Bolson-HVX tile reset stage: the tile's one distribution register of a reset
-// that the top has already synchronized. In test mode the reset comes straight
-// from the pin.
+// Tile reset stage
 
 module hvx_rst_stage (
   input  logic clk,
@@ -11,10 +9,13 @@ module hvx_rst_stage (
 
   logic rst_n_q;
 
+  // Register for distribution
+  // The top has already synchronized this reset, so one register is enough.
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n_in;
   end
 
+  // Bypass in test mode
   assign rst_n_out = test_mode ? rst_n_in : rst_n_q;
 
 endmodule

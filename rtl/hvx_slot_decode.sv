@@ -1,12 +1,4 @@
-// Bolson-HVX slot decode, R0 to R1, one per slot.
-// Predecodes the eight 7-bit byte selects of the action word into a two-level
-// one-hot form for the crossbar: hi (select bits 6:3, 9 groups of 8 bytes; 9
-// to 15 give no group, so selects 72 to 127 read zero) and lo (bits 2:0, the
-// byte inside the group). In the immediate form the B selects pick nothing and
-// the immediate is configuration word n, n = bits 4:0 of B select 0 (n = 0
-// gives 0). The predicate is evaluated here from p[15:0] of the vector as it
-// entered the tile. The R1 slot registers are clock-gated by the stage's valid
-// bit and the slot enable.
+// Slot decode
 
 module hvx_slot_decode
   import hvx_pkg::*;
@@ -42,11 +34,15 @@ module hvx_slot_decode
   logic [31:0]                          imm_d;
   logic                                 pred_d;
 
+  // Action word fields
   assign is_imm = act[OP_IMM_BIT];
   assign imm_n = act[ACT_B_SEL +: CFG_ADDR_BITS];
   assign psel = act[ACT_PRED +: PRED_SEL_BITS];
 
-  // Byte selects, two-level one-hot
+  // Predecode the byte selects
+  // Select bits 6:3 give a one-hot group of 8 bytes and bits 2:0 the byte in it.
+  // Only groups 0 to 8 exist, so selects 72 to 127 read zero. In the immediate
+  // form the B selects pick nothing.
   always_comb begin
     for (int j = 0; j < OPND_BYTES; j++) begin
       for (int h = 0; h < XB_GROUPS; h++) begin
@@ -60,7 +56,9 @@ module hvx_slot_decode
     end
   end
 
-  // Immediate: configuration word n, none for n = 0 or the register form
+  // Select the immediate
+  // The immediate is configuration word n, n being bits 4:0 of B select 0. Word 0
+  // holds the slot enables, so n = 0 gives 0, as does the register form.
   always_comb begin
     imm_d = '0;
     for (int w = 1; w < CFG_WORDS; w++) begin
@@ -68,7 +66,7 @@ module hvx_slot_decode
     end
   end
 
-  // Predicate: always, p[i], or not p[i]
+  // Evaluate the predicate
   assign pred_d = psel[PRED_ALWAYS_BIT] | (pred_bits[psel[3:0]] ^ psel[PRED_INVERT_BIT]);
 
   // R1 slot registers

@@ -8,7 +8,7 @@ module hvx_sync (
 
   logic meta;
 
-  // Resample twice in the receiving domain
+  // Resample twice
   always_ff @(posedge clk) begin
     meta <= d;
     q <= meta;

@@ -15,7 +15,7 @@ module hvx_test_ctrl
   assign tile_scan_en = {TILES{scan_en}};
   assign tile_test_mode = {TILES{test_mode}};
 
-  // Fan out to the top units
+  // Fan out to the top
   assign top_scan_en = scan_en;
   assign top_test_mode = test_mode;
 

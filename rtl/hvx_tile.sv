@@ -1,22 +1,4 @@
-// Bolson-HVX tile
-//
-// Applies the action slots of one match-action stage to the header vector.
-// A vector on hv_in in cycle n, with its action words on act_in in the same
-// cycle, leaves on hv_out in cycle n + 7, and its flags show on flag_out from
-// cycle n + 7.
-//
-//   R0        input registers: vector (west), action words (north)
-//   R0 to R1  header copy; slot decode: select predecode, immediate, predicate
-//   R1 to R2  operand crossbar into operand registers A and B
-//   R2 to R3  slot ALU
-//   R3 to R4  saturation, min/max and compare select
-//   R4 to R5  byte write enables and collision priority
-//   R5 to R6  merge, output register R6 (east), flag register (north)
-//
-// The ring stop and the configuration words run on ring_clk. The datapath
-// reads the configuration words directly: they change only while the pipe is
-// drained. Header registers R1 to R5 are clock-gated by the valid bit of their
-// stage, slot registers also by the slot enable.
+// Datapath tile
 
 module hvx_tile
   import hvx_pkg::*;
@@ -39,7 +21,7 @@ module hvx_tile
   output logic [HV_BITS-1:0]         hv_out_data,
 
   // North edge
-  input  logic [SLOTS*ACT_BITS-1:0]  act_in,
+  input  logic [SLOTS*ACT_BITS-1:0]  act_in,     // in the same cycle as the vector
   output logic [15:0]                flag_out,
 
   // South edge, ring
@@ -61,10 +43,10 @@ module hvx_tile
   logic                                         core_rst_n;
   logic                                         ring_rst_local_n;
 
-  // Valid bits of R0 to R6
+  // Valid bits, R0 to R6
   logic [6:0]                                   valid;
 
-  // R0
+  // R0 registers
   logic [HV_BITS-1:0]                           hv_r0;
   logic [SLOTS-1:0][ACT_RESERVED-1:0]           act_r0;
 
@@ -72,7 +54,7 @@ module hvx_tile
   logic [HV_BITS-1:0]                           hdr_r1;
   logic [HV_BITS-1:0]                           hdr_r5;
 
-  // Configuration
+  // Configuration words
   logic                                         cfg_wr_en;
   logic [CFG_ADDR_BITS-1:0]                     cfg_addr;
   logic [31:0]                                  cfg_wr_data;
@@ -121,7 +103,7 @@ module hvx_tile
   logic [SLOTS-1:0][DEST_BITS-1:0]              dest_r4;
   logic [SLOTS-1:0][MASK_BITS-1:0]              mask_r4;
 
-  // R5 merge control and slot registers
+  // R5 registers
   logic [SLOTS-1:0][LANE_BYTES-1:0]             lane_win_r5;
   logic [SLOTS-1:0][PRED_BITS-1:0]              pred_win_r5;
   logic [SLOTS-1:0][31:0]                       res_r5;
@@ -130,15 +112,16 @@ module hvx_tile
   logic [SLOTS-1:0]                             cmp_r5;
   logic [SLOTS-1:0]                             outcome_r5;
 
-  // Scan chains are stitched after placement: scan_out is 0 here and
-  // scan_in has no reader in the RTL
+  // Unread scan inputs
   logic unused_scan_in;
 
+  // Tie off scan
+  // The chains are stitched after placement, so the RTL drives scan_out at 0 and
+  // reads scan_in nowhere.
   assign scan_out = '0;
   assign unused_scan_in = ^scan_in;
 
-  // ---------------------------------------------------------------- resets
-
+  // Reset stages
   hvx_rst_stage u_core_rst (
     .clk       (clk),
     .test_mode (test_mode),
@@ -153,8 +136,7 @@ module hvx_tile
     .rst_n_out (ring_rst_local_n)
   );
 
-  // ---------------------------------------------------------------- R0
-
+  // Valid, R0 and header copies
   hvx_valid_pipe u_valid (
     .clk      (clk),
     .rst_n    (core_rst_n),
@@ -179,10 +161,10 @@ module hvx_tile
     .hdr_r5  (hdr_r5)
   );
 
-  // ---------------------------------------------------------------- slots
-
+  // Slot pipelines
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
 
+    // R0 to R1, decode
     hvx_slot_decode u_dec (
       .clk       (clk),
       .scan_en   (scan_en),
@@ -202,6 +184,7 @@ module hvx_tile
       .mask      (mask_r1[s])
     );
 
+    // R1 to R2, operand crossbar
     hvx_xbar u_xbar (
       .clk     (clk),
       .scan_en (scan_en),
@@ -226,6 +209,7 @@ module hvx_tile
       .mask_q  (mask_r2[s])
     );
 
+    // R2 to R3, ALU
     hvx_alu u_alu (
       .clk     (clk),
       .scan_en (scan_en),
@@ -251,6 +235,7 @@ module hvx_tile
       .mask_q  (mask_r3[s])
     );
 
+    // R3 to R4, result select
     hvx_result u_res (
       .clk       (clk),
       .scan_en   (scan_en),
@@ -277,8 +262,7 @@ module hvx_tile
 
   end
 
-  // ---------------------------------------------------------------- R4 to R6
-
+  // R4 to R5, write control
   hvx_write_ctrl u_wctl (
     .clk        (clk),
     .scan_en    (scan_en),
@@ -299,6 +283,7 @@ module hvx_tile
     .outcome_q  (outcome_r5)
   );
 
+  // R5 to R6, merge
   hvx_merge u_merge (
     .clk         (clk),
     .rst_n       (core_rst_n),
@@ -316,10 +301,10 @@ module hvx_tile
     .flag_out    (flag_out)
   );
 
+  // Output after 7 cycles
   assign hv_out_valid = valid[6];
 
-  // ---------------------------------------------------------------- ring
-
+  // Ring side, in ring_clk
   hvx_ring_stop u_stop (
     .ring_clk    (ring_clk),
     .rst_n       (ring_rst_local_n),

@@ -1,13 +1,13 @@
-// Bolson-HVX tile valid bits: one per register stage, R0 to R6.
-// valid[k] says that register Rk holds a vector.
+// Tile valid bits
 
 module hvx_valid_pipe (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       in_valid,
-  output logic [6:0] valid
+  output logic [6:0] valid     // valid[k] set while Rk holds a vector
 );
 
+  // Shift one bit per stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;

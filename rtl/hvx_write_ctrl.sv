@@ -1,16 +1,4 @@
-// Bolson-HVX write control, R4 to R5, for all slots.
-// Byte write enables: an acting write of slot s writes vector byte d + j for
-// each result byte j with its mask bit set and d + j at most 71. A compare
-// writes predicate bit p[d mod 16] and no byte. Collision priority per
-// destination: the highest acting slot that writes a byte lane, or a predicate
-// bit (by a compare or by a write of byte 66 or 67), wins. The slot enable is
-// applied here, because the slot registers of a disabled slot keep old values.
-// R5 holds the winners (clock-gated by the stage's valid bit) and each slot's
-// result, destination and compare (clock-gated by valid and the slot enable).
-// The destination goes to R5 predecoded, as one-hot group (bits 6:3, 9 groups
-// of 8 bytes, none from 72 on) and one-hot byte in the group (bits 2:0), so
-// that the merge aligns the result with one gate level of decode.
-// Byte lanes are the 70 bytes other than the predicate bytes 66 and 67.
+// Write control
 
 module hvx_write_ctrl
   import hvx_pkg::*;
@@ -54,12 +42,19 @@ module hvx_write_ctrl
       for (int i = 0; i < BYTES; i++) begin
         dec[s][i] = dest[s] == DEST_BITS'(i);
       end
+
+      // Predecode the destination
+      // R5 keeps it as a one-hot group from bits 6:3, none from byte 72 on, and a
+      // one-hot byte from bits 2:0, so that the merge aligns the result with one
+      // gate level.
       for (int h = 0; h < XB_GROUPS; h++) begin
         dest_hi[s][h] = dest[s][DEST_BITS-1:XB_LO_BITS] == (DEST_BITS-XB_LO_BITS)'(h);
       end
       for (int l = 0; l < XB_LO; l++) begin
         dest_lo[s][l] = dest[s][XB_LO_BITS-1:0] == XB_LO_BITS'(l);
       end
+
+      // Byte write enables
       for (int i = 0; i < BYTES; i++) begin
         byte_we[s][i] = 1'b0;
         for (int j = 0; j < OPND_BYTES; j++) begin
@@ -67,8 +62,13 @@ module hvx_write_ctrl
             byte_we[s][i] = byte_we[s][i] | (mask[s][j] & dec[s][i-j]);
           end
         end
+        // Apply the slot enable here, because a disabled slot's registers keep old values.
         byte_we[s][i] = byte_we[s][i] & wr[s] & slot_en[s];
       end
+
+      // Predicate bit write enables
+      // A compare writes p[d mod 16] and no byte. A byte write of 66 or 67 writes
+      // the predicate bits in it.
       for (int k = 0; k < PRED_BITS; k++) begin
         pred_we[s][k] = byte_we[s][CTX_BYTE_PRED_LO - k/8]
                       | (cmp[s] & slot_en[s] & (dest[s][3:0] == 4'(k)));
@@ -76,11 +76,14 @@ module hvx_write_ctrl
     end
   end
 
-  // Priority: the highest slot wins
+  // Highest acting slot wins
   always_comb begin
+    // Lanes skip bytes 66 and 67
     for (int s = 0; s < SLOTS; s++) begin
       lane_we[s] = {byte_we[s][BYTES-1:CTX_BYTE_PRED_LO+1], byte_we[s][CTX_BYTE_PRED_HI-1:0]};
     end
+
+    // Clear what a higher slot writes
     for (int s = 0; s < SLOTS; s++) begin
       lane_win[s] = lane_we[s];
       pred_win[s] = pred_we[s];

@@ -1,12 +1,4 @@
-// Bolson-HVX operand crossbar, R1 to R2, one per slot.
-// Each of the 4 A and 4 B operand bytes is a 72-to-1 byte select from the R1
-// header copy, built as a balanced AND-OR tree on the two-level one-hot select:
-// the lo one-hot picks a byte inside each group of 8, the hi one-hot picks the
-// group. B takes the immediate too; in the immediate form the B selects pick
-// nothing and otherwise the immediate is 0, so the two are ORed. Operand byte 0
-// is the most significant. The ALU controls are decoded from the operation here.
-// The R2 slot registers are clock-gated by the stage's valid bit and the slot
-// enable.
+// Operand crossbar
 
 module hvx_xbar
   import hvx_pkg::*;
@@ -36,13 +28,15 @@ module hvx_xbar
   output logic [MASK_BITS-1:0]                 mask_q
 );
 
-  logic      load;
-  logic      gclk;
+  logic        load;
+  logic        gclk;
   logic [31:0] opa_d;
   logic [31:0] opb_d;
-  alu_ctrl_t ctrl_d;
+  alu_ctrl_t   ctrl_d;
 
-  // One operand byte: 72-to-1 select, 0 when no group is picked
+  // Pick one byte of 72
+  // The select is a balanced AND-OR tree, with lo picking a byte in each group of 8
+  // and hi picking the group. No group gives 0.
   function automatic logic [7:0] pick(input logic [HV_BITS-1:0]  v,
                                       input logic [XB_GROUPS-1:0] hi,
                                       input logic [XB_LO-1:0]     lo);
@@ -59,6 +53,9 @@ module hvx_xbar
     return acc;
   endfunction
 
+  // Select the operands
+  // Byte 0 is the most significant. B is ORed with the immediate, because one of
+  // the two is always 0.
   always_comb begin
     for (int j = 0; j < OPND_BYTES; j++) begin
       opa_d[31-8*j -: 8] = pick(hdr, a_hi[j], a_lo[j]);
@@ -66,7 +63,7 @@ module hvx_xbar
     end
   end
 
-  // ALU controls
+  // Decode the ALU controls
   always_comb begin
     ctrl_d = '0;
     case (op)

@@ -40,7 +40,7 @@ module bolson_hvx_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Start the ring clock off phase to keep the two clocks unrelated
+  // Unrelated ring clock
   initial begin
     #1.1;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
@@ -89,7 +89,7 @@ module bolson_hvx_tb;
     .ring_rsp_valid, .ring_rsp_error, .ring_rsp_rdata
   );
 
-  // Random numbers, xorshift so that runs repeat on every simulator
+  // Xorshift, repeatable on every simulator
   longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
 
   function automatic logic [31:0] random32();
@@ -136,7 +136,8 @@ module bolson_hvx_tb;
     end
   endtask
 
-  // Configuration model, written only from host responses
+  // Configuration model
+  // Only host responses update it.
   localparam int WORD_UNWRITTEN = 0;
   localparam int WORD_KNOWN = 1;
   localparam int WORD_EITHER = 2;
@@ -151,7 +152,7 @@ module bolson_hvx_tb;
     return 1'b0;
   endfunction
 
-  // Vector history, indexed by the cycle the vector was presented
+  // Vector history by input cycle
   bit rec_valid [HISTORY];
   int rec_cycle [HISTORY];
   bit rec_discard [HISTORY];
@@ -160,7 +161,7 @@ module bolson_hvx_tb;
   logic [15:0] rec_flags [HISTORY][TILES];
   actions_t rec_act [HISTORY][TILES];
 
-  // Resets, requested by the tests and applied on the falling edge of each clock
+  // Reset requests and edges
   int core_reset_request = 0;
   int ring_reset_request = 0;
   int core_fall = 0;
@@ -169,8 +170,8 @@ module bolson_hvx_tb;
   int ring_rise = 10;
   int ring_fall_clk = 0;
 
-  // Drain request as the host knows it: 1 asserted, 0 dropped, -1 changing
-  int drain_request = 1;
+  // Drain request, host view
+  int drain_request = 1;  // 1 asserted, 0 dropped, -1 changing
 
   // Rules for hv_in_hold
   int hold_rule = HOLD_ANY;
@@ -220,7 +221,7 @@ module bolson_hvx_tb;
   logic [15:0] flag_expected [TILES];
   initial for (int k = 0; k < TILES; k++) flag_expected[k] = '0;
 
-  // Gate-level runs fill unset variables with random values
+  // Clear the history, because gate-level runs fill unset variables with random values
   initial for (int i = 0; i < HISTORY; i++) begin
     rec_valid[i] = 1'b0;
     rec_cycle[i] = -1;
@@ -301,7 +302,7 @@ module bolson_hvx_tb;
     return flips;
   endfunction
 
-  // Fate of a vector presented in cycle at, seen at its point due, across the latest core reset
+  // Fate across core resets
   function automatic int vector_fate(int index, int due);
     int at = rec_cycle[index];
     if (rec_discard[index]) return NEVER;
@@ -315,7 +316,7 @@ module bolson_hvx_tb;
     return at >= 0 && rec_valid[index] && rec_cycle[index] == at;
   endfunction
 
-  // Vectors still inside the block that were presented before cycle limit
+  // Count vectors still inside
   function automatic int vectors_inside(int limit);
     int count = 0;
     for (int at = cycle - LATENCY; at < limit && at <= cycle; at++)
@@ -323,7 +324,7 @@ module bolson_hvx_tb;
     return count;
   endfunction
 
-  // Clock domain: resets, output checks, then the upstream
+  // clk domain
   always @(negedge clk) begin
     int index;
     int at;
@@ -428,7 +429,7 @@ module bolson_hvx_tb;
       end
     end
 
-    // Upstream keeps to the hold: it stops within traffic_lag cycles of seeing it
+    // Upstream stops on the hold
     if (hv_in_hold === 1'b1 && !upstream_hold_seen) begin
       upstream_hold_seen = 1'b1;
       upstream_hold_at = cycle;
@@ -449,14 +450,14 @@ module bolson_hvx_tb;
       TRAFFIC_SINGLE: send = !single_sent && upstream_hold_seen && (cycle - upstream_hold_at == single_at);
       default: send = 1'b0;
     endcase
-    // Send in the first cycle that the hold reads 0 after a reset
+    // First vector after a reset
     if (first_low_after_reset == cycle && traffic_mode == TRAFFIC_RANDOM) begin
       send = 1'b1;
       first_vector_after_reset = cycle;
     end
 
     index = cycle & (HISTORY - 1);
-    // Set the default first: Verilator 5.046 loses pops written as if-else around pop_front.
+    // Set the default first, because Verilator 5.046 loses pops written as if-else around pop_front.
     stim = '0;
     if (send && traffic_mode == TRAFFIC_QUEUE) stim = stim_q.pop_front();
     rec_valid[index] = send;
@@ -498,7 +499,7 @@ module bolson_hvx_tb;
       hv_in_parity = BYTES'({random32(), random32(), random32()});
     end
 
-    // Action words on the stage schedule, junk in the other cycles
+    // Action words, junk off schedule
     for (int k = 0; k < TILES; k++) begin
       at = cycle - 2 - 7 * k;
       if (history_has(at)) act[k] = rec_act[at & (HISTORY - 1)][k];
@@ -541,7 +542,7 @@ module bolson_hvx_tb;
         release_clk_cycle = cycle;
         release_drained = (drain_request != 0);
         if (drain_request == 1) drain_request = -1;
-        // The hold falls before the release is answered
+        // The hold falls before the release is answered.
         if (hold_rule == HOLD_HIGH) set_hold_rule(HOLD_ANY, 0);
       end
     end
@@ -610,7 +611,7 @@ module bolson_hvx_tb;
     endcase
   endtask
 
-  // Ring domain: ring reset, response checks
+  // ring_clk domain
   always @(negedge ring_clk) begin
     ring_negedge_time = $realtime;
     if (ring_reset_request > 0) begin
@@ -660,7 +661,7 @@ module bolson_hvx_tb;
     end
   end
 
-  // One host request, sent in the first cycle that ring_req_ready reads 1
+  // One host request
   task automatic host_request(logic [1:0] op, int tile, int addr, logic [31:0] wdata,
                               output logic [31:0] rdata, output bit answered);
     int answers = rsp_count;
@@ -689,7 +690,7 @@ module bolson_hvx_tb;
     rdata = rsp_data;
   endtask
 
-  // A request that a reset may cut off
+  // Request open to a reset
   task automatic host_try(logic [1:0] op, int tile, int addr, logic [31:0] wdata);
     logic [31:0] rdata;
     bit answered;
@@ -716,7 +717,9 @@ module bolson_hvx_tb;
     if (!answered) report_mismatch("ring_clk cycle", ring_cycle, "release answered", "1", "0");
   endtask
 
-  // Status: bit 0 drain request, bit 1 acknowledge, bit 2 violation, bits 11:8 SLOTS
+  // Check the status word
+  // Bit 0 is the drain request, bit 1 the acknowledge, bit 2 the violation and
+  // bits 11:8 hold SLOTS.
   task automatic host_status(logic [2:0] expected, logic [2:0] mask);
     logic [31:0] rdata;
     bit answered;
@@ -728,7 +731,7 @@ module bolson_hvx_tb;
       report_mismatch("ring_clk cycle", ring_cycle, $sformatf("status (mask %h)", care), $sformatf("%h", want), $sformatf("%h", rdata));
   endtask
 
-  // Helpers
+  // Waits
   task automatic clk_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -768,7 +771,7 @@ module bolson_hvx_tb;
     endcase
   endfunction
 
-  // Write the pool words (or all) of every tile, with all slots enabled in most tiles
+  // Write the configuration
   task automatic configure(bit all_words, bit all_enabled);
     for (int k = 0; k < TILES; k++)
       for (int addr = 0; addr < CFG_WORDS; addr++)
@@ -782,7 +785,8 @@ module bolson_hvx_tb;
         end
   endtask
 
-  // Both resets are low from time 0. The host writes the configuration, then releases.
+  // Power up and release
+  // Both resets are low from time 0.
   task automatic power_up(bit all_words, bit all_enabled);
     logic [31:0] value;
     ring_cycles(12);
@@ -803,7 +807,7 @@ module bolson_hvx_tb;
     host_write(tile, addr, value);
   endtask
 
-  // Random traffic in all tiles, parity errors, reads in flight and drains
+  // Random traffic
   task automatic test_traffic();
     logic [31:0] value;
     power_up(seed % 2 == 1, 1'b0);
@@ -824,7 +828,7 @@ module bolson_hvx_tb;
     traffic_for(300);
   endtask
 
-  // Parity errors with slots that write byte 68 in every tile
+  // Parity errors and byte 68
   task automatic test_parity();
     power_up(1'b0, 1'b1);
     for (int n = 0; n < 600; n++) begin
@@ -841,7 +845,7 @@ module bolson_hvx_tb;
       for (int k = 0; k < TILES; k++) begin
         for (int s = 0; s < SLOTS; s++) begin
           int offset = below(4);
-          // Slots try to clear drop and the parity error, or to set mirror
+          // Clear drop and parity, or set mirror
           logic [5:0] opcode = (below(2) == 0) ? 6'd19 : 6'h20 | 6'(1 + below(19));
           stim.actions[k][ACT_BITS*s +: ACT_BITS] = make_action(opcode,
               random_select(), random_select(), random_select(), random_select(),
@@ -863,7 +867,7 @@ module bolson_hvx_tb;
     traffic_for(1500);
   endtask
 
-  // Ring reads and writes, one word in every tile, reads and status while traffic runs
+  // Ring reads and writes
   task automatic test_ring();
     logic [31:0] value;
     logic [31:0] distinct [TILES];
@@ -872,7 +876,7 @@ module bolson_hvx_tb;
       for (int addr = 0; addr < CFG_WORDS; addr++) host_read(k, addr, value);
     $display("[%0t] top: all 256 words read back", $realtime);
 
-    // A distinct value in one word of each tile, read back from all eight
+    // Distinct word per tile
     foreach (imm_pool[i]) begin
       int addr = imm_pool[i];
       for (int k = 0; k < TILES; k++) begin
@@ -907,7 +911,7 @@ module bolson_hvx_tb;
     end
   endtask
 
-  // A release followed at once by a write, with traffic reading that word in every slot
+  // Release, then write at once
   task automatic test_release_write();
     power_up(1'b0, 1'b1);
     imm_only = 1'b1;
@@ -930,7 +934,7 @@ module bolson_hvx_tb;
     traffic_for(200);
   endtask
 
-  // A release during the drain that a ring reset started, then a write
+  // Early release after ring reset
   task automatic test_early_release();
     power_up(1'b0, 1'b1);
     traffic_mode = TRAFFIC_RANDOM;
@@ -964,7 +968,7 @@ module bolson_hvx_tb;
     imm_only = 1'b0;
   endtask
 
-  // A vector in the last legal cycle after the hold, and one sent while drained
+  // Vectors at the hold edge
   task automatic test_hold_edge();
     power_up(1'b0, 1'b1);
     imm_only = 1'b1;
@@ -987,7 +991,7 @@ module bolson_hvx_tb;
                         $sformatf("%0d", vectors_out));
       $display("[%0t] top: vector %0d cycles after hold delivered", $realtime, last);
 
-      // Continuous traffic up to the last legal cycle
+      // Traffic up to the limit
       host_release();
       traffic_lag = 66;
       traffic_mode = TRAFFIC_RANDOM;
@@ -995,7 +999,7 @@ module bolson_hvx_tb;
       host_write(below(8), imm_only_word, random32());
       host_status(3'b011, 3'b111);
 
-      // A vector while drained is discarded and sets the violation flag
+      // Violation while drained
       traffic_mode = TRAFFIC_RANDOM;
       violate = 1'b1;
       traffic_rate = 5;
@@ -1010,7 +1014,7 @@ module bolson_hvx_tb;
       traffic_mode = TRAFFIC_RANDOM;
       traffic_for(200);
 
-      // Only a core reset clears the flag
+      // Core reset clears the flag
       traffic_mode = TRAFFIC_OFF;
       core_reset_request = 20;
       clk_cycles(80);
@@ -1022,7 +1026,7 @@ module bolson_hvx_tb;
     imm_only = 1'b0;
   endtask
 
-  // Core reset alone in every phase of the drain handshake
+  // Core reset in every phase
   task automatic test_core_reset();
     power_up(1'b0, 1'b1);
     traffic_mode = TRAFFIC_RANDOM;
@@ -1039,7 +1043,7 @@ module bolson_hvx_tb;
       $display("[%0t] top: core reset in RUN (%0d cycles), first vector at cycle %0d", $realtime, length,
                first_vector_after_reset);
 
-      // In HOLD, while a write waits for the acknowledge
+      // In HOLD, write waiting
       background_done = 1'b0;
       fork
         begin
@@ -1065,7 +1069,7 @@ module bolson_hvx_tb;
       traffic_for(200);
       $display("[%0t] top: core reset in DRAINED done", $realtime);
 
-      // While the release waits for the acknowledge to fall
+      // During a release
       host_write(below(8), imm_pool[below(imm_pool.size())], random32());
       background_done = 1'b0;
       fork
@@ -1082,7 +1086,7 @@ module bolson_hvx_tb;
       traffic_for(200);
       $display("[%0t] top: core reset during release done", $realtime);
 
-      // While a write frame is on the ring, with vectors offered all the time
+      // With a write frame out
       host_write(below(8), imm_pool[below(imm_pool.size())], random32());
       background_done = 1'b0;
       fork
@@ -1106,7 +1110,7 @@ module bolson_hvx_tb;
     end
   endtask
 
-  // Ring reset alone in every phase of the drain handshake
+  // Ring reset in every phase
   task automatic test_ring_reset();
     logic [31:0] value;
     logic [31:0] old;
@@ -1117,7 +1121,7 @@ module bolson_hvx_tb;
     for (int round = 0; round < 2; round++) begin
       int length = 8 + below(8);
 
-      // Running, with a read on the ring
+      // In RUN with a read
       traffic_lag = below(5);
       traffic_for(200);
       background_done = 1'b0;
@@ -1136,7 +1140,7 @@ module bolson_hvx_tb;
       traffic_for(200);
       $display("[%0t] top: ring reset in RUN (%0d cycles) done, %0d vectors out", $realtime, length, vectors_out);
 
-      // In HOLD: the write has not been sent, so the word keeps its value
+      // In HOLD, write not sent
       tile = below(8);
       addr = imm_pool[below(imm_pool.size())];
       old = cfg_model[tile][addr];
@@ -1158,7 +1162,7 @@ module bolson_hvx_tb;
       traffic_for(200);
       $display("[%0t] top: ring reset in HOLD done", $realtime);
 
-      // In DRAINED, with a write frame on the ring
+      // In DRAINED, write frame out
       host_write(below(8), imm_pool[below(imm_pool.size())], random32());
       background_done = 1'b0;
       fork
@@ -1179,7 +1183,7 @@ module bolson_hvx_tb;
       traffic_for(200);
       $display("[%0t] top: ring reset in DRAINED done", $realtime);
 
-      // While the release waits for the acknowledge to fall
+      // During a release
       host_write(below(8), imm_pool[below(imm_pool.size())], random32());
       background_done = 1'b0;
       fork
@@ -1198,7 +1202,7 @@ module bolson_hvx_tb;
     end
   endtask
 
-  // Both resets at their minimum lengths from a random state, with vectors offered throughout
+  // Both resets at minimum length
   task automatic test_both_reset();
     logic [31:0] value;
     power_up(1'b0, 1'b1);
@@ -1240,7 +1244,7 @@ module bolson_hvx_tb;
     end
   endtask
 
-  // Power virus: every slot acts every cycle, the data is inverted each cycle
+  // Power virus
   task automatic test_workload();
     int count = 4000;
     int sent;

@@ -44,13 +44,14 @@ package hvx_ref_pkg;
     return word;
   endfunction
 
-  // Saturate a 33-bit signed sum to 32 bits
+  // Signed saturation
   function automatic logic [31:0] saturate(logic [32:0] sum);
     if (sum[32] == sum[31]) return sum[31:0];
     return sum[32] ? 32'h8000_0000 : 32'h7FFF_FFFF;
   endfunction
 
-  // Evaluate one operation; kind is 0 for no write, 1 for a byte write, 2 for a compare
+  // Evaluate one operation
+  // kind is 0 for no write, 1 for a byte write and 2 for a compare.
   function automatic void operate(logic [4:0] op, logic [31:0] a, logic [31:0] b,
                                   output int kind, output logic [31:0] result);
     logic [32:0] wide;
@@ -81,17 +82,35 @@ package hvx_ref_pkg;
       5'd17: result = ($signed(a) < $signed(b)) ? a : b;
       5'd18: result = ($signed(a) > $signed(b)) ? a : b;
       5'd19: result = b;
-      5'd20: begin kind = 2; result = 32'(a == b); end
-      5'd21: begin kind = 2; result = 32'(a != b); end
-      5'd22: begin kind = 2; result = 32'(a < b); end
-      5'd23: begin kind = 2; result = 32'(a <= b); end
-      5'd24: begin kind = 2; result = 32'($signed(a) < $signed(b)); end
-      5'd25: begin kind = 2; result = 32'($signed(a) <= $signed(b)); end
+      5'd20: begin
+        kind = 2;
+        result = 32'(a == b);
+      end
+      5'd21: begin
+        kind = 2;
+        result = 32'(a != b);
+      end
+      5'd22: begin
+        kind = 2;
+        result = 32'(a < b);
+      end
+      5'd23: begin
+        kind = 2;
+        result = 32'(a <= b);
+      end
+      5'd24: begin
+        kind = 2;
+        result = 32'($signed(a) < $signed(b));
+      end
+      5'd25: begin
+        kind = 2;
+        result = 32'($signed(a) <= $signed(b));
+      end
       default: kind = 0;
     endcase
   endfunction
 
-  // Apply one tile's slots to a vector
+  // Apply one tile
   function automatic vector_t tile_step(vector_t vector, actions_t actions, words_t words);
     vector_t result = vector;
     logic [15:0] pred_in = predicates_of(vector);
@@ -121,7 +140,7 @@ package hvx_ref_pkg;
 
       operate(word[4:0], a, b, kind, r);
 
-      // Merge, later slots overwrite earlier ones
+      // Merge, later slots win
       if (kind == 1) begin
         for (int j = 0; j < 4; j++) begin
           int index = int'(dest) + j;
@@ -139,7 +158,7 @@ package hvx_ref_pkg;
     return result;
   endfunction
 
-  // Ingress marks a vector with a bad byte as dropped with a parity error
+  // Ingress parity check
   function automatic vector_t ingress(vector_t vector, logic [BYTES-1:0] parity);
     if ((parity_of(vector) ^ parity) != '0) begin
       vector[8*BYTE_FLAGS + FLAG_BIT_DROP] = 1'b1;
@@ -148,7 +167,7 @@ package hvx_ref_pkg;
     return vector;
   endfunction
 
-  // Egress forces drop on a parity error
+  // Egress forced drop
   function automatic vector_t egress(vector_t vector);
     if (vector[8*BYTE_FLAGS + FLAG_BIT_PARITY]) vector[8*BYTE_FLAGS + FLAG_BIT_DROP] = 1'b1;
     return vector;

@@ -27,7 +27,7 @@ module hvx_tile_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Start the ring clock off phase to keep the two clocks unrelated
+  // Unrelated ring clock
   initial begin
     #1.1;
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
@@ -64,7 +64,7 @@ module hvx_tile_tb;
 
   hvx_tile dut (.*);
 
-  // Random numbers, xorshift so that runs repeat on every simulator
+  // Xorshift, repeatable on every simulator
   longint unsigned rng = 64'h2545_F491_4F6C_DD1D;
 
   function automatic logic [31:0] random32();
@@ -121,19 +121,21 @@ module hvx_tile_tb;
   int first_out_cycle = -1;
   int last_out_cycle = -1;
 
+  // Input records by cycle
   bit rec_valid [32];
   vector_t rec_out [32];
   bit frame_rec_valid [16];
 
-  // Gate-level runs fill unset variables with random values
+  // Clear the valid records, because gate-level runs fill unset variables with random values
   initial begin
     for (int i = 0; i < 32; i++) rec_valid[i] = 1'b0;
     for (int i = 0; i < 16; i++) frame_rec_valid[i] = 1'b0;
   end
+
   bit frame_rec_data [16];
   frame_t frame_rec [16];
 
-  // Reset control, set by the tests at a rising edge and applied at the next falling edge
+  // Reset requests and edges
   int core_reset_request = 0;
   int ring_reset_request = 0;
   int core_fall = 0;
@@ -165,7 +167,7 @@ module hvx_tile_tb;
       end
   endtask
 
-  // Fate of a vector presented in cycle at and due out in cycle due, across the latest core reset.
+  // Fate across core resets
   // The tile takes up to 2 cycles to enter or leave reset, so those edges may go either way.
   function automatic int vector_fate(int at, int due);
     if (due > core_fall && due <= core_fall + 3) return MAYBE;
@@ -181,7 +183,7 @@ module hvx_tile_tb;
     return MUST;
   endfunction
 
-  // Clock domain: reset, output check and drive, in that order
+  // clk domain
   always @(negedge clk) begin
     int index;
     int fate;
@@ -214,7 +216,7 @@ module hvx_tile_tb;
     end
 
     // Drive
-    // Set the idle value first: Verilator 5.046 loses pops written as if-else around pop_front.
+    // Set the idle value first, because Verilator 5.046 loses pops written as if-else around pop_front.
     stim = '{valid: 1'b0, data: random_vector(), actions: random_actions(), given: 1'b0, expected: '0};
     if (stim_q.size() > 0) stim = stim_q.pop_front();
     hv_in_valid = stim.valid;
@@ -244,7 +246,7 @@ module hvx_tile_tb;
     return result;
   endfunction
 
-  // Ring domain: reset, output check and drive
+  // ring_clk domain
   always @(negedge ring_clk) begin
     int index;
     int fate;
@@ -296,7 +298,7 @@ module hvx_tile_tb;
     frame_rec_data[index] = data_known;
   end
 
-  // Test helpers
+  // Waits and frames
   task automatic clk_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -319,7 +321,7 @@ module hvx_tile_tb;
     return '{valid: 1'b1, op: op, hop: HOP_BITS'(hop), rsp: rsp, addr: CFG_ADDR_BITS'(addr), data: data};
   endfunction
 
-  // Write words through the ring while no vector is in the tile, then read them all back
+  // Configure and read back
   task automatic configure(words_t words);
     drain_vectors();
     @(posedge ring_clk);
@@ -354,12 +356,12 @@ module hvx_tile_tb;
     stim_q.push_back('{valid: 1'b0, data: random_vector(), actions: random_actions(), given: 1'b0, expected: '0});
   endtask
 
-  // Limit queued stimulus so that the queue stays short
+  // Limit queued stimulus
   task automatic throttle();
     while (stim_q.size() > 64) @(posedge clk);
   endtask
 
-  // Operand values at the edges of every operation
+  // Edge operand values
   function automatic logic [31:0] edge_value(int index);
     case (index)
       0: return 32'h0000_0000;
@@ -430,7 +432,7 @@ module hvx_tile_tb;
     return actions;
   endfunction
 
-  // Vectors with runs of edge bytes to reach the saturation corners
+  // Vectors with edge bytes
   function automatic vector_t biased_vector();
     vector_t vector = random_vector();
     for (int i = 0; i < BYTES; i++)
@@ -444,7 +446,7 @@ module hvx_tile_tb;
     return vector;
   endfunction
 
-  // Opcodes: each base code in both forms over pairs of edge operands
+  // Opcodes over edge operands
   task automatic test_opcodes();
     words_t words;
     int checked = 0;
@@ -466,7 +468,7 @@ module hvx_tile_tb;
           logic [4:0] word_index;
           data[8*(4*s) +: 32] = {a_value[7:0], a_value[15:8], a_value[23:16], a_value[31:24]};
           data[8*(20+4*s) +: 32] = {b_value[7:0], b_value[15:8], b_value[23:16], b_value[31:24]};
-          // Take immediates from both copies of the edge values, and zero from word 0
+          // Immediates from both copies
           word_index = (b_index == 0) ? 5'd0 : 5'(b_index + ((group % 2 == 1 && b_index >= 1) ? 16 : 0));
           if (b_index == 15) word_index = (group % 2 == 1) ? 5'd31 : 5'd15;
           actions[ACT_BITS*s +: ACT_BITS] = make_action(6'(op),
@@ -481,7 +483,7 @@ module hvx_tile_tb;
     end
     $display("[%0t] tile: %0d opcode vectors queued", $realtime, checked);
 
-    // Selects of 71, 72 and 127, offsets 68 to 71 and past, every byte mask
+    // Selects, offsets and masks
     for (int trial = 0; trial < 1024; trial++) begin
       actions_t actions;
       for (int s = 0; s < SLOTS; s++) begin
@@ -514,12 +516,12 @@ module hvx_tile_tb;
     $display("[%0t] tile: select, offset and mask vectors done", $realtime);
   endtask
 
-  // Collisions, predicate selects and slot enables
+  // Collisions, predicates and enables
   task automatic test_merge();
     words_t words = random_words(1'b1);
     configure(words);
 
-    // Slots collide on bytes 60 to 71, predicate bits and byte 68
+    // Collisions near the context word
     for (int trial = 0; trial < 3000; trial++) begin
       actions_t actions;
       for (int s = 0; s < SLOTS; s++) begin
@@ -547,7 +549,7 @@ module hvx_tile_tb;
     end
     $display("[%0t] tile: collision vectors queued", $realtime);
 
-    // A compare and a write of byte 66 or 67 on one predicate bit, in both slot orders
+    // Compare against byte write
     for (int bit_index = 0; bit_index < 16; bit_index++)
       for (int order = 0; order < 2; order++)
         for (int trial = 0; trial < 4; trial++) begin
@@ -568,7 +570,7 @@ module hvx_tile_tb;
         end
     $display("[%0t] tile: predicate bit collisions queued", $realtime);
 
-    // Every predicate select in every slot
+    // Every predicate select
     for (int pred = 0; pred < 64; pred++)
       for (int trial = 0; trial < 8; trial++) begin
         actions_t actions;
@@ -582,7 +584,7 @@ module hvx_tile_tb;
     drain_vectors();
     $display("[%0t] tile: predicate select sweep done", $realtime);
 
-    // Every enable pattern, with the unused bits of word 0 random
+    // Every enable pattern
     for (int pattern = 0; pattern < (1 << SLOTS); pattern++) begin
       write_word(0, (random32() & ~32'((1 << SLOTS) - 1)) | 32'(pattern));
       for (int trial = 0; trial < 150; trial++) begin
@@ -594,7 +596,7 @@ module hvx_tile_tb;
     $display("[%0t] tile: enable patterns done", $realtime);
   endtask
 
-  // Random traffic with reads in flight and new configurations between bursts
+  // Random traffic
   task automatic test_random();
     for (int round = 0; round < 8; round++) begin
       configure(random_words(below(3) != 0));
@@ -610,7 +612,7 @@ module hvx_tile_tb;
     end
   endtask
 
-  // Frames of every kind back to back, then a ring reset among reads
+  // Ring frames and resets
   task automatic test_ring();
     configure(random_words(1'b1));
     for (int trial = 0; trial < 3000; trial++) begin
@@ -627,7 +629,7 @@ module hvx_tile_tb;
     drain_frames();
     $display("[%0t] tile: %0d frames checked", $realtime, frames_out);
 
-    // Check the words by reading them and by traffic on their immediates
+    // Read and use the words
     for (int addr = 0; addr < CFG_WORDS; addr++)
       frame_q.push_back(make_frame(RING_OP_READ, 0, 1'b0, addr, random32()));
     drain_frames();
@@ -635,7 +637,7 @@ module hvx_tile_tb;
     for (int trial = 0; trial < 600; trial++) begin
       frame_t frame = make_frame(2'(random32()), below(2) == 0 ? 0 : below(8), 1'(below(3) == 0),
                                  below(CFG_WORDS), random32());
-      // Keep the words still while vectors read them
+      // No writes under traffic
       if (frame.op == RING_OP_WRITE && frame.hop == 0 && !frame.rsp) frame.op = RING_OP_READ;
       send(biased_vector(), random_slots());
       if (trial % 4 == 0) frame_q.push_back(frame);
@@ -644,7 +646,7 @@ module hvx_tile_tb;
     drain_vectors();
     drain_frames();
 
-    // A ring reset drops the frames and keeps the words
+    // Ring resets keep the words
     for (int round = 0; round < 4; round++) begin
       for (int trial = 0; trial < 40; trial++)
         frame_q.push_back(make_frame(RING_OP_READ, below(2) == 0 ? 0 : below(8), 1'(below(3) == 0),
@@ -660,7 +662,7 @@ module hvx_tile_tb;
     $display("[%0t] tile: ring resets done, %0d frames checked", $realtime, frames_out);
   endtask
 
-  // Core and ring resets in mid-traffic, with a vector in the first cycle after each
+  // Resets in mid-traffic
   task automatic test_reset();
     configure(random_words(1'b1));
     for (int round = 0; round < 12; round++) begin
@@ -681,7 +683,7 @@ module hvx_tile_tb;
                vectors_out);
     end
 
-    // Ring reset alone, then the words read back and used
+    // Ring reset alone
     ring_reset_request = 5;
     ring_cycles(10);
     for (int addr = 0; addr < CFG_WORDS; addr++)
@@ -694,7 +696,7 @@ module hvx_tile_tb;
     drain_vectors();
   endtask
 
-  // Cases from the reference model, with their expected outputs
+  // Reference model cases
   vector_t case_mem [1 + CFG_WORDS + 4 * MAX_CASES];
 
   task automatic run_case_file(string path);
@@ -722,7 +724,7 @@ module hvx_tile_tb;
     configure(words);
     $display("[%0t] tile: %0d cases read from %s", $realtime, count, path);
 
-    // Compare the bench model with the file, and the flags in the file with its vectors
+    // Check the file itself
     for (int n = 0; n < count; n++) begin
       int base = 1 + CFG_WORDS + 4 * n;
       vector_t own = tile_step(case_mem[base], case_mem[base + 1][SLOTS*ACT_BITS-1:0], cfg_model);
@@ -737,7 +739,7 @@ module hvx_tile_tb;
     if (model_mismatches > 0)
       $display("BENCH FAIL bench model disagrees with %s on %0d of %0d cases", path, model_mismatches, count);
 
-    // The dut is held to the file's outputs
+    // Replay the file
     for (int n = 0; n < count; n++) begin
       int base = 1 + CFG_WORDS + 4 * n;
       send_expecting(case_mem[base], case_mem[base + 1][SLOTS*ACT_BITS-1:0], case_mem[base + 2]);
@@ -753,7 +755,7 @@ module hvx_tile_tb;
     else foreach (CASE_FILES[i]) run_case_file(CASE_FILES[i]);
   endtask
 
-  // Power virus: every slot acts every cycle, the data is inverted each cycle
+  // Power virus
   task automatic test_workload();
     words_t words = random_words(1'b1);
     vector_t data = random_vector();

@@ -1,4 +1,4 @@
-// Clock gate cell model for simulation
+// Clock gate cell model
 
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
@@ -8,7 +8,7 @@ module ICGx1_ASAP7_75t_L (
 );
   logic enable_latch;
 
-  // Open the latch while the clock is low
+  // Transparent while the clock is low
   always_latch begin
     if (!CLK) begin
       enable_latch = ENA | SE;

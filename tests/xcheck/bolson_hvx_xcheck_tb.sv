@@ -67,7 +67,7 @@ module bolson_hvx_xcheck_tb;
       end
     join
 
-    // Wait out the synchronizers and distribution stages, then watch
+    // Wait out the synchronizers
     repeat (4) @(posedge ring_clk);
     for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
       @(negedge clk);

@@ -43,7 +43,7 @@ module hvx_tile_xcheck_tb;
     .ring_out_rsp(ring_out_rsp), .ring_out_addr(ring_out_addr), .ring_out_data(ring_out_data)
   );
 
-  // Check control outputs on every clk edge after reset
+  // Check the control outputs
   task automatic check_controls(input int cycle);
     if ($isunknown(hv_out_valid)) begin
       $error("cycle %0d: hv_out_valid is unknown", cycle);
@@ -64,13 +64,13 @@ module hvx_tile_xcheck_tb;
   endtask
 
   initial begin
-    $display("xcheck: tile, both resets held for %0d clk cycles", RESET_CYCLES);
+    $display("xcheck: tile, both resets held for %0d ring_clk cycles", RESET_CYCLES);
     repeat (RESET_CYCLES) @(posedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
 
-    // Let the reset stage release, then watch
+    // Release, then watch
     repeat (2) @(posedge clk);
     for (int cycle = 0; cycle < WATCH_CYCLES; cycle++) begin
       @(negedge clk);
