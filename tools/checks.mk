@@ -1,0 +1,137 @@
+# Bolson-HVX checks
+
+CHECK_THREADS ?= $(TOOL_THREADS)
+EQUIV_OUT ?= build/equiv
+EQUIV_BUDGET ?= 3600
+SCAN_SIM_OUT ?= build/scan_sim
+SCAN_SIM_SEED ?= 1
+FLAT_OUT ?= build/flat
+FLAT_CMD ?= $(PNR_CMD)
+FLAT_CLOCKS ?= propagated
+
+checks_saved_goal := $(.DEFAULT_GOAL)
+
+# Latest netlist of each level
+# The routed netlist comes first, then the scan-stitched placed one, then synthesis's. A routed or
+# placed netlist is written from its database into EQUIV_OUT/STAGE.
+stitched = $(and $(wildcard build/$(1)/4_2_scan_stitch/$(1).odb),$(wildcard build/$(1)/5_place/$(1).odb))
+check_netlist = $(or $(wildcard build/$(1)/final/$(1).v),$(if $(wildcard build/$(1)/final/$(1).odb),$(EQUIV_OUT)/final/$(1).v),$(if $(call stitched,$(1)),$(EQUIV_OUT)/5_place/$(1).v),build/$(1)/1_synth/$(1).v)
+TILE_CHECK_NETLIST ?= $(call check_netlist,hvx_tile)
+TOP_CHECK_NETLIST ?= $(call check_netlist,bolson_hvx)
+
+# Write a netlist from its database, every time, since the layout may have moved on
+# No stage of the flow is named as a prerequisite, so a check never reruns the layout.
+stage_of = $(notdir $(patsubst %/,%,$(dir $(1))))
+define export_netlist
+	@echo "checks: writing $(2) from build/$(1)/$(call stage_of,$(2))/$(1).odb"
+	@mkdir -p $(dir $(2))
+	@EXPORT_DB=build/$(1)/$(call stage_of,$(2))/$(1).odb EXPORT_NETLIST=$(2) FLOW_CFG=flow/$(1).cfg.tcl \
+	  $(PNR_CMD) -exit tools/export_netlist.tcl > $(2:.v=.log) 2>&1 || { tail -n 20 $(2:.v=.log); exit 1; }
+endef
+exported = $(if $(filter $(EQUIV_OUT)/%,$(2)),$(call export_netlist,$(1),$(2)))
+
+# Equivalence of each level with its RTL
+# At the top the tiles are black boxes in both designs.
+.PHONY: equiv tile-equiv top-equiv
+equiv: tile-equiv top-equiv
+tile-equiv:
+	$(call exported,hvx_tile,$(TILE_CHECK_NETLIST))
+	python3 tools/equiv.py --level hvx_tile --design designs/hvx_tile.json --netlist $(TILE_CHECK_NETLIST) \
+	  --out $(EQUIV_OUT)/hvx_tile --budget $(EQUIV_BUDGET) --threads $(CHECK_THREADS) \
+	  --synth-cmd $(SYNTH_CMD) --equiv-cmd $(EQUIV_CMD)
+top-equiv:
+	$(call exported,bolson_hvx,$(TOP_CHECK_NETLIST))
+	python3 tools/equiv.py --level bolson_hvx --design design.json --netlist $(TOP_CHECK_NETLIST) \
+	  --out $(EQUIV_OUT)/bolson_hvx --budget $(EQUIV_BUDGET) --threads $(CHECK_THREADS) \
+	  --synth-cmd $(SYNTH_CMD) --equiv-cmd $(EQUIV_CMD)
+
+# Scan shift through every chain of a stitched netlist, in the simulator
+# The cell models are a run-time copy of the kit's, renamed to the flavours that the netlist uses.
+define scan_sim
+	@mkdir -p $(SCAN_SIM_OUT)/$(1)
+	python3 tests/scan/scan_chains.py --dut $(1) --out $(SCAN_SIM_OUT)/$(1)/scan_chains.svh $(2)
+	python3 tests/scan/cell_models.py --out $(SCAN_SIM_OUT)/$(1)/cells.v $(3)
+	@printf '%s\n' $(SCAN_SIM_OUT)/$(1)/cells.v $(3) tests/scan/scan_shift_tb.sv > $(SCAN_SIM_OUT)/$(1)/files.f
+	@echo "scan_sim: $(1) from $(3)"
+	@$(SIM_CMD) sim -f $(SCAN_SIM_OUT)/$(1)/files.f +incdir+$(SCAN_SIM_OUT)/$(1) --top scan_shift_tb \
+	  --seed $(SCAN_SIM_SEED) --threads $(CHECK_THREADS) -nospecify > $(SCAN_SIM_OUT)/$(1)/sim.log 2>&1; \
+	  status=$$?; grep -E '^(scan: chain .*(checked|reads)|SCAN)' $(SCAN_SIM_OUT)/$(1)/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q '^SCAN PASS' $(SCAN_SIM_OUT)/$(1)/sim.log; then \
+	    grep -q '^SCAN' $(SCAN_SIM_OUT)/$(1)/sim.log || tail -n 20 $(SCAN_SIM_OUT)/$(1)/sim.log; exit 1; fi
+endef
+
+no_stitch = { echo "scan_sim: $(1) has no scan-stitched netlist yet"; exit 1; }
+TILE_STITCH_REPORT ?= build/hvx_tile/4_2_scan_stitch/scan_chains.rpt
+TOP_STITCH_REPORT ?= build/bolson_hvx/4_2_scan_stitch/scan_chains.rpt
+
+.PHONY: scan-sim tile-scan-sim top-scan-sim
+scan-sim: tile-scan-sim top-scan-sim
+tile-scan-sim:
+	@$(if $(filter %/1_synth/hvx_tile.v,$(TILE_CHECK_NETLIST)),$(call no_stitch,hvx_tile))
+	$(call exported,hvx_tile,$(TILE_CHECK_NETLIST))
+	$(call scan_sim,hvx_tile,--tile-report $(TILE_STITCH_REPORT),$(TILE_CHECK_NETLIST))
+top-scan-sim:
+	@$(if $(filter %/1_synth/hvx_tile.v,$(TILE_CHECK_NETLIST)),$(call no_stitch,hvx_tile))
+	@$(if $(filter %/1_synth/bolson_hvx.v,$(TOP_CHECK_NETLIST)),$(call no_stitch,bolson_hvx))
+	$(call exported,hvx_tile,$(TILE_CHECK_NETLIST))
+	$(call exported,bolson_hvx,$(TOP_CHECK_NETLIST))
+	$(call scan_sim,bolson_hvx,--tile-report $(TILE_STITCH_REPORT) --top-report $(TOP_STITCH_REPORT),$(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
+
+# Flat timing across the hierarchy, both modes at SS and FF
+# Each level gives its routed views (netlist and extracted SPEF of each corner) where they
+# exist, else its placed netlist with the placement's wire estimate, which serves both corners.
+# FLAT_CLOCKS=tiles propagates the clocks inside the tiles alone, and ideal none, for a trial
+# before the trees are built.
+routed_views = $(and $(wildcard build/$(1)/views/$(1).v),$(wildcard build/$(1)/views/$(1)_SS.spef),$(wildcard build/$(1)/views/$(1)_FF.spef))
+flat_netlist = $(if $(call routed_views,$(1)),build/$(1)/views/$(1).v,$(FLAT_OUT)/5_place/$(1).v)
+flat_spef = $(if $(call routed_views,$(1)),build/$(1)/views/$(1)_$(2).spef,$(FLAT_OUT)/5_place/$(1).spef)
+FLAT_TILE_NETLIST ?= $(call flat_netlist,hvx_tile)
+FLAT_TOP_NETLIST ?= $(call flat_netlist,bolson_hvx)
+FLAT_TILE_SPEF_SS ?= $(call flat_spef,hvx_tile,SS)
+FLAT_TILE_SPEF_FF ?= $(call flat_spef,hvx_tile,FF)
+FLAT_TOP_SPEF_SS ?= $(call flat_spef,bolson_hvx,SS)
+FLAT_TOP_SPEF_FF ?= $(call flat_spef,bolson_hvx,FF)
+
+define export_estimate
+	@echo "flat: writing $(FLAT_OUT)/5_place/$(1).v and .spef from build/$(1)/5_place/$(1).odb"
+	@mkdir -p $(FLAT_OUT)/5_place
+	@EXPORT_DB=build/$(1)/5_place/$(1).odb EXPORT_NETLIST=$(FLAT_OUT)/5_place/$(1).v \
+	  EXPORT_SPEF=$(FLAT_OUT)/5_place/$(1).spef FLOW_CFG=flow/$(1).cfg.tcl \
+	  $(PNR_CMD) -exit tools/export_netlist.tcl > $(FLAT_OUT)/5_place/$(1).log 2>&1 || \
+	  { tail -n 20 $(FLAT_OUT)/5_place/$(1).log; exit 1; }
+endef
+
+define flat_mode
+	@echo "flat: mode $(1), clocks $(FLAT_CLOCKS)"
+	@FLAT_MODE=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(FLAT_OUT) \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+	  FLAT_TILE_SPEF_SS=$(FLAT_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(FLAT_TILE_SPEF_FF) \
+	  $(FLAT_CMD) -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_OUT)/flat_$(1).log 2>&1; \
+	  echo $$? > $(FLAT_OUT)/flat_$(1).status; grep '^flat:' $(FLAT_OUT)/flat_$(1).log; \
+	  grep -E '^(Error|\[ERROR)' $(FLAT_OUT)/flat_$(1).log || true
+endef
+
+# Run both modes, then fail if either missed or could not run
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@rm -f $(FLAT_OUT)/flat_*.status
+	$(if $(filter $(FLAT_OUT)/%,$(FLAT_TILE_NETLIST)),$(call export_estimate,hvx_tile))
+	$(if $(filter $(FLAT_OUT)/%,$(FLAT_TOP_NETLIST)),$(call export_estimate,bolson_hvx))
+	$(call flat_mode,func)
+	$(call flat_mode,shift)
+	@for mode in func shift; do \
+	  if [ "$$(cat $(FLAT_OUT)/flat_$$mode.status)" != 0 ] || ! grep -q '^flat: PASS' $(FLAT_OUT)/flat_$$mode.log; then \
+	    echo "flat: mode $$mode failed, see $(FLAT_OUT)/flat_$$mode.log"; exit 1; fi; done
+
+# SLVT share of each level's latest layout, or of VT_SHARE_FILE
+latest_layout = $(or $(wildcard build/$(1)/final/$(1).def),$(wildcard build/$(1)/5_place/$(1).def),build/$(1)/final/$(1).def)
+.PHONY: vt-share tile-vt-share top-vt-share
+vt-share: tile-vt-share top-vt-share
+tile-vt-share:
+	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(or $(VT_SHARE_FILE),$(call latest_layout,hvx_tile))
+top-vt-share:
+	python3 scripts/vt_share.py --limit $(SLVT_LIMIT) $(or $(VT_SHARE_FILE),$(call latest_layout,bolson_hvx))
+
+.DEFAULT_GOAL := $(checks_saved_goal)
