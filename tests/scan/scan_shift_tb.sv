@@ -18,7 +18,7 @@ module scan_shift_tb;
   logic [CHAINS-1:0] scan_in = '0;
   logic [CHAINS-1:0] scan_out;
 
-  // Functional inputs stay unconnected: in shift every flop takes its scan input
+  // Leave the functional inputs open, since every flop takes its scan input in shift
   `SCAN_DUT dut (
     .clk        (clk),
     .ring_clk   (ring_clk),
