@@ -1,6 +1,7 @@
 # Bolson-HVX build
 
 include tools/tools.mk
+-include tools/checks.mk
 
 THREADS ?= 4
 OPENROAD_CMD ?= openroad
@@ -28,6 +29,12 @@ TILE_PDN := $(TILE_OUT)/3_pdn/$(TILE).odb
 TILE_SWAP := $(TILE_OUT)/4_1_scan_swap/$(TILE).odb
 TILE_STITCH := $(TILE_OUT)/4_2_scan_stitch/$(TILE).odb
 TILE_PLACE := $(TILE_OUT)/5_place/$(TILE).odb
+TILE_CTS := $(TILE_OUT)/6_cts/$(TILE).odb
+TILE_GRT := $(TILE_OUT)/7_grt/$(TILE).odb
+TILE_ROUTE := $(TILE_OUT)/8_route/$(TILE).odb
+TILE_ECO_DB := $(TILE_OUT)/9_eco/$(TILE).odb
+TILE_FINAL := $(TILE_OUT)/final/$(TILE).odb
+TILE_GDS := $(TILE_OUT)/final/$(TILE).gds
 
 # Top, whose rules come with its own settings
 -include flow/top.mk
@@ -41,9 +48,11 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
 endef
 
-# Run one stage: script, input, output folder, log name
+# Run one stage: script, input, output folder, log name, and a thread count
+# in place of THREADS
 tile_run = mkdir -p $(3) $(TILE_LOGS) && \
-  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_SDC=$(TILE_SDC) THREADS=$(THREADS) \
+  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_SDC=$(TILE_SDC) THREADS=$(or $(5),$(THREADS)) \
+  FLOW_HOOK=$(TILE_HOOK) \
   $(PNR_CMD) -exit flow/tile/$(1).tcl > $(TILE_LOGS)/$(4).log 2>&1 || \
   { tail -n 20 $(TILE_LOGS)/$(4).log; exit 1; }
 
@@ -109,13 +118,96 @@ $(TILE_OUT)/pictures/$(TILE)_place.png: $(TILE_STAMPS)/picture.sha
 	  PICTURE_PNG=$@ PICTURE_WIDTH=$(TILE_PICTURE_WIDTH) $(OPENROAD_CMD) -no_splash -exit \
 	  flow/common/picture.tcl > $(TILE_LOGS)/picture.log 2>&1 || { tail -n 20 $(TILE_LOGS)/picture.log; exit 1; }
 
+# Clock tree, routes and ECO
+# These stages always run on 8 threads, since their results change with the
+# thread count. TILE_ECO=no takes the final database straight from the route.
+TILE_ROUTE_THREADS := 8
+TILE_ECO ?= yes
+# Options of the place and route tool that OpenROAD lacks, kept with the tools
+TILE_HOOK ?= $(wildcard tools/pnr_tile.tcl)
+TILE_ECO_SPEF ?= build/signoff/$(TILE)/parasitics
+
+$(TILE_STAMPS)/cts.sha: $(TILE_PLACE) FORCE
+	$(call write_stamp,flow/tile/cts.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $<)
+$(TILE_CTS) $(TILE_CTS:.odb=.def) &: $(TILE_STAMPS)/cts.sha
+	$(call tile_run,cts,$(TILE_PLACE),$(@D),6_cts,$(TILE_ROUTE_THREADS))
+
+$(TILE_STAMPS)/grt.sha: $(TILE_CTS) FORCE
+	$(call write_stamp,flow/tile/grt.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+$(TILE_GRT) $(TILE_GRT:.odb=.def) &: $(TILE_STAMPS)/grt.sha
+	$(call tile_run,grt,$(TILE_CTS),$(@D),7_grt,$(TILE_ROUTE_THREADS))
+
+$(TILE_STAMPS)/route.sha: $(TILE_GRT) FORCE
+	$(call write_stamp,flow/tile/route.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+$(TILE_ROUTE) $(TILE_ROUTE:.odb=.def) &: $(TILE_STAMPS)/route.sha
+	$(call tile_run,route,$(TILE_GRT),$(@D),8_route,$(TILE_ROUTE_THREADS))
+
+# The ECO times the routes with sign-off's parasitics where a sign-off run
+# left them, and reruns when they change
+$(TILE_STAMPS)/eco.sha: $(TILE_ROUTE) FORCE
+	$(call write_stamp,flow/tile/eco.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $(wildcard $(TILE_ECO_SPEF)/*.spef) $<)
+$(TILE_ECO_DB) $(TILE_ECO_DB:.odb=.def) &: $(TILE_STAMPS)/eco.sha
+	export ECO_SPEF=$(TILE_ECO_SPEF) && $(call tile_run,eco,$(TILE_ROUTE),$(@D),9_eco,$(TILE_ROUTE_THREADS))
+
+TILE_FINAL_FROM := $(if $(filter yes,$(TILE_ECO)),$(TILE_ECO_DB),$(TILE_ROUTE))
+$(TILE_FINAL) $(TILE_FINAL:.odb=.def) &: $(TILE_FINAL_FROM)
+	mkdir -p $(@D)
+	cp $(TILE_FINAL_FROM) $(TILE_FINAL)
+	cp $(TILE_FINAL_FROM:.odb=.def) $(TILE_FINAL:.odb=.def)
+
+# GDS: the kit's cells as instances under the routed DEF, merged by KLayout
+PYTHON_EXE ?= python3
+$(TILE_STAMPS)/gds.sha: $(TILE_FINAL) FORCE
+	$(call write_stamp,flow/tile/gds.py $(TILE_FINAL:.odb=.def))
+$(TILE_GDS): $(TILE_STAMPS)/gds.sha
+	mkdir -p $(TILE_LOGS)
+	GDS_DEF=$(TILE_FINAL:.odb=.def) GDS_OUT=$@ $(PYTHON_EXE) flow/tile/gds.py > $(TILE_LOGS)/gds.log 2>&1 || \
+	  { tail -n 20 $(TILE_LOGS)/gds.log; rm -f $@; exit 1; }
+
+# Views for the top, one session a corner; the slow one writes the abstract
+# and the netlist too
+TILE_HANDOFF := $(TILE_OUT)/views
+TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).v \
+  $(foreach corner,SS TT FF,$(TILE_HANDOFF)/$(TILE)_$(corner).lib $(TILE_HANDOFF)/$(TILE)_$(corner).spef)
+tile_view_run = mkdir -p $(TILE_HANDOFF) $(TILE_LOGS) && \
+  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(TILE_FINAL) FLOW_OUT=$(TILE_HANDOFF) FLOW_SDC=$(TILE_SDC) VIEW_CORNER=$(1) \
+  THREADS=$(TILE_ROUTE_THREADS) $(PNR_CMD) -exit flow/tile/views.tcl > $(TILE_LOGS)/views_$(1).log 2>&1 || \
+  { tail -n 20 $(TILE_LOGS)/views_$(1).log; exit 1; }
+$(TILE_STAMPS)/views.sha: $(TILE_FINAL) FORCE
+	$(call write_stamp,flow/tile/views.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+$(TILE_HANDOFF)/$(TILE)_SS.lib $(TILE_HANDOFF)/$(TILE)_SS.spef $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).v &: \
+  $(TILE_STAMPS)/views.sha
+	$(call tile_view_run,SS)
+$(TILE_HANDOFF)/$(TILE)_TT.lib $(TILE_HANDOFF)/$(TILE)_TT.spef &: $(TILE_STAMPS)/views.sha
+	$(call tile_view_run,TT)
+$(TILE_HANDOFF)/$(TILE)_FF.lib $(TILE_HANDOFF)/$(TILE)_FF.spef &: $(TILE_STAMPS)/views.sha
+	$(call tile_view_run,FF)
+
+# Picture of the routed tile
+$(TILE_STAMPS)/route_picture.sha: $(TILE_FINAL) FORCE
+	$(call write_stamp,flow/common/picture.tcl $(TILE_CFG) $(TILE_FINAL:.odb=.def))
+$(TILE_OUT)/pictures/$(TILE)_route.png: $(TILE_STAMPS)/route_picture.sha
+	mkdir -p $(TILE_LOGS)
+	QT_QPA_PLATFORM=offscreen FLOW_CFG=$(TILE_CFG) PICTURE_DEF=$(TILE_FINAL:.odb=.def) \
+	  PICTURE_PNG=$@ PICTURE_WIDTH=$(TILE_PICTURE_WIDTH) $(OPENROAD_CMD) -no_splash -exit \
+	  flow/common/picture.tcl > $(TILE_LOGS)/route_picture.log 2>&1 || { tail -n 20 $(TILE_LOGS)/route_picture.log; exit 1; }
+
 .PHONY: tile-floorplan tile-pdn tile-scan tile-place tile-ir tile-picture tile-check-floorplan tile-clean
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile-route-picture
 tile-floorplan: $(TILE_FLOORPLAN)
 tile-pdn: $(TILE_PDN)
 tile-scan: $(TILE_STITCH)
 tile-place: $(TILE_PLACE)
 tile-ir: $(TILE_OUT)/ir/ir.rpt
 tile-picture: $(TILE_OUT)/pictures/$(TILE)_place.png
+tile-cts: $(TILE_CTS)
+tile-grt: $(TILE_GRT)
+tile-route: $(TILE_ROUTE)
+tile-eco: $(TILE_ECO_DB)
+tile-final: $(TILE_FINAL)
+tile-gds: $(TILE_GDS)
+tile-views: $(TILE_HANDOFF_FILES)
+tile-route-picture: $(TILE_OUT)/pictures/$(TILE)_route.png
 
 # Check the placed tile against the floorplan and scan targets
 tile-check-floorplan: $(TILE_SWAP) $(TILE_PLACE)
@@ -124,7 +216,8 @@ tile-check-floorplan: $(TILE_SWAP) $(TILE_PLACE)
 
 # Remove the tile's layout stages; synthesis's folder stays
 tile-clean:
-	rm -rf $(TILE_OUT)/2_* $(TILE_OUT)/3_* $(TILE_OUT)/4_* $(TILE_OUT)/5_* $(TILE_OUT)/pins \
+	rm -rf $(TILE_OUT)/2_* $(TILE_OUT)/3_* $(TILE_OUT)/4_* $(TILE_OUT)/5_* $(TILE_OUT)/6_* $(TILE_OUT)/7_* \
+	  $(TILE_OUT)/8_* $(TILE_OUT)/9_* $(TILE_OUT)/final $(TILE_HANDOFF) $(TILE_OUT)/pins \
 	  $(TILE_OUT)/ir $(TILE_OUT)/pictures $(TILE_LOGS) $(filter-out %/synth.sha %/synth.done,$(wildcard $(TILE_STAMPS)/*))
 
 # Both levels
@@ -133,7 +226,13 @@ floorplan: tile-floorplan top-floorplan
 pdn: tile-pdn top-pdn
 scan: tile-scan top-scan
 place: tile-place top-place
-check-floorplan: tile-check-floorplan
+check-floorplan: tile-check-floorplan top-check-floorplan
+
+# Hold the placed top to its floorplan and scan targets
+.PHONY: top-check-floorplan
+top-check-floorplan:
+	$(OPENROAD_CMD) -no_splash -python scripts/check_top_floorplan.py \
+	  --tile-lef build/bolson_hvx/views/hvx_tile.lef --placed build/bolson_hvx/5_place/bolson_hvx.def
 
 # A top stage that flow/top.mk does not define yet
 top-%:
@@ -142,6 +241,7 @@ top-%:
 help:
 	@echo "make tile-STAGE or top-STAGE, or STAGE for both levels; stages in order:"
 	@echo "  synth floorplan pdn scan place (tile-ir, tile-picture, check-floorplan after place)"
+	@echo "  tile: cts grt route eco final gds views route-picture"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 
 # Continuous integration, as the README gives it

@@ -68,3 +68,37 @@ set route_adjustment 0.25
 #   ring {u_stop/* u_cfg/*} {0.25 0.75 0.0 0.12}
 # The pins and timing alone put the columns in order, so none are set.
 set place_regions {}
+
+# Clock tree and repairs
+# Setup is repaired at SS and hold at SS and FF, with both loaded. Hold keeps
+# 5 ps in hand for the top's flat timing, which reads hold inside a tile a few
+# ps worse than the tile alone. Another 1.5 ps cover sign-off's timer, which
+# takes another register as the mean clock arrival and read the first routed
+# tile's port hold that much tighter.
+set repair_corners {SS FF}
+set hold_margin 6.5
+
+# Repair does not resize port buffers, and a BUFx2 at a north input was too
+# weak for the long net to its register.
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Only the root nets get the clock spacing rule, because the 32 gated roots of
+# the configuration words meet in a few gcells of the south edge.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                   BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20
+set clock_ndr root_only
+
+# Global route
+# At 0.25 on every layer the routes overflowed on M3 and M4 alone, around
+# the configuration words and the slot predecode, with M5 and M6 at half
+# their tracks, and the router closed that route without a violation. At
+# 0.15 above M2 one M3 track still overflowed in the crossbar. M2 keeps 0.25
+# for the pins' access.
+set grt_adjustments {M2 0.25 M3 0.10 M4-M6 0.15}
+
+# Detailed route and fill
+# Only plain fillers go in, because decap cells added after routing can break
+# spacing to the wires.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

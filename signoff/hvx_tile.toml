@@ -55,3 +55,22 @@ driver = "BUFx8_ASAP7_75t_L"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 2
+
+[[allow]]
+what = "unread_input"
+names = ["act_in[79]", "act_in[159]", "act_in[239]", "act_in[319]"]
+reason = "Bit 79 of each slot's action word is reserved and has no effect (Bolson-HVX interface, Action word)."
+
+[[crossing]]
+scheme = "static"
+from = ["u_cfg/*word_q*"]
+reason = "The ring writes a configuration word only while drain control reports the pipe drained, so no vector samples a word as it changes."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops are swapped in and stitched by location after placement. The RTL declares the scan ports and drives scan_out at 0."
+
+[power]
+workload = "test=workload"

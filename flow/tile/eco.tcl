@@ -1,0 +1,160 @@
+# hvx_tile timing ECO on the routed tile
+
+source flow/common/setup.tcl
+
+# Find sign-off's parasitics of this stage's last output. They serve only
+# where that run judged the output and the output came from the same route,
+# and the repair then starts from that output, so that the parasitics and
+# the nets agree. A run of another layout would give other wires to the
+# same net names.
+proc file_hash {path} {
+  return [lindex [exec sha256sum $path] 0]
+}
+set route_def [file rootname $stage_in].def
+set last_db $stage_out/$design.odb
+set last_def $stage_out/$design.def
+set route_note $stage_out/route.sha256
+set spef_dir [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
+set report [file dirname $spef_dir]/report.json
+set judged ""
+if {$spef_dir ne "" && [file exists $report]} {
+  set channel [open $report]
+  regexp {"[^"]*/final/[^"]*\.def": "([0-9a-f]+)"} [read $channel] -> judged
+  close $channel
+}
+set start $stage_in
+if {$judged ne "" && [file exists $last_def] && [file exists $route_note]} {
+  set channel [open $route_note]
+  set made_from [string trim [read $channel]]
+  close $channel
+  if {$judged eq [file_hash $last_def] && $made_from eq [file_hash $route_def]} {
+    set start $last_db
+  }
+}
+set route_hash [file_hash $route_def]
+
+# Open the tile at SS and FF
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib $lib_files($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $start
+puts "eco: starting from $start"
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set reports $stage_out/reports
+file mkdir $reports
+
+# Take the router's own options from the tools' hook, where there is one
+set eco_setup_options {}
+set eco_hold_options {}
+if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
+  source $::env(FLOW_HOOK)
+}
+
+# Time the wires as sign-off extracted them, else by the tile's own
+# extraction. That drops the router's patches, which the detailed route
+# below puts back.
+if {$start eq $last_db} {
+  foreach corner $repair_corners {
+    read_spef -corner $corner $spef_dir/$corner.spef
+    puts "eco: read $spef_dir/$corner.spef for $corner"
+  }
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $reports/start.spef
+  read_spef $reports/start.spef
+  puts "eco: no sign-off parasitics of this layout in '$spef_dir', timing from the tile's own extraction"
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Note each cell and its master before the repair
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair what is left of setup and hold with sizes and buffers, on the
+# failing paths alone, so that a tile that meets timing comes out unchanged
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$eco_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
+
+# Find the new and resized cells; the others are held in place while the
+# new ones are legalized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] cells new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net that touches a changed cell, then route those
+# nets again
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -output_drc $reports/drc.rpt -verbose 1
+if {[file size $reports/drc.rpt] > 0} {
+  error "the router left violations, listed in $reports/drc.rpt"
+}
+
+# Fill the rows again
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+save_stage
+set channel [open $route_note w]
+puts $channel $route_hash
+close $channel
+
+# Extract the wires and report timing on them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_out/$design.spef
+read_spef $stage_out/$design.spef
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -scenes SS -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+foreach corner $repair_corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/hold_paths_$corner.rpt
+}
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/limits.rpt
+report_design_area
