@@ -6,8 +6,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tile_cell hvx_tile
 set tiles 8
 
-# Tile views, written by flow/top/tile_views.tcl
-set tile_views build/bolson_hvx/views
+# Tile views, as the routed tile hands them off
+set tile_views build/hvx_tile/views
 if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS) ne ""} {
   set tile_views $::env(TILE_VIEWS)
 }
@@ -51,11 +51,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 20
 
 # Pins and routing
-# Signals stop at M7: M8 and M9 carry only power.
+# Signals stop at M7: M8 and M9 carry only power. Clocks take M6 and M7, whose wire RC is about
+# half of M5's, and the tree is timed on M6.
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # Power grid
 set virus_watts 0.5
@@ -63,14 +64,62 @@ set ir_share 0.018
 set bump_pitch 50.0
 set bump_pad 16.0
 
+# Scan
+# The top's own flops form chains 10 and 11 on clk and 12 on ring_clk. Each chain runs west to
+# east through columns of this width. A synchronizer is a module whose flops start with the
+# names of one of the stage lists, first stage first.
+set scan_clocks {clk 2 ring_clk 1}
+set scan_first_chain 10
+set scan_strip_width 4.0
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_sync_stages {{meta$ q$} {stages[0]$ stages[1]$ stages[2]$}}
+
 # Placement
 # Cells of each unit, by instance name, and the area that keeps them.
 set place_density 0.55
 set place_seed 1
-set clock_wire_layer M5
+set clock_wire_layer M6
 set setup_margin 0
 set place_units {
   west  {u_ingress}
   east  {u_egress}
   south {u_ring_master u_drain_ctrl u_core_reset u_ring_reset u_test_ctrl}
 }
+
+# Clock tree
+# Setup is repaired at SS and hold at SS and FF, with both loaded. Hold keeps 5 ps in hand for
+# the routed wires.
+set repair_corners {SS FF}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+                   BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_max_skew 20
+set clock_ndr root_only
+set hold_margin 5
+# Cells that may drive a tile clock pin, slowest first, tried for the best balance of its
+# registers. A pin that stays early by more than balance_margin behind the slowest gets a further
+# buffer, up to balance_rounds times a stage.
+set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+                     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set balance_margin 4
+set balance_rounds 2
+# Offsets of the tiles' registers from the top's own aimed at, by corner and clock, in ps
+# The derates on the top's clock paths of some 450 ps take more than the north inputs' budgets
+# leave: their setup at SS wants the clk tiles some 15 ps late and their hold at FF wants them on
+# time or early. Hold comes first, since a setup miss only slows the block down, so the tiles are
+# aimed on time at SS and a little early at FF.
+set balance_aims {SS {clk 0 ring_clk 0} FF {clk -3 ring_clk 0}}
+# The west inputs need about 40 ps of hold delay each at both corners, which takes more buffers
+# than the repair's default share.
+set hold_buffer_percent 50
+
+# Global route
+set grt_adjustments {M2-M7 0.25}
+
+# Timing ECO on the routes, in rounds
+set eco_rounds 2
+
+# Detailed route and fill
+# Plain fillers only: decap cells added after routing can break spacing to the wires.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

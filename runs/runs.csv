@@ -10,3 +10,23 @@ top_place_01_standin_views,66f2eac,bolson_hvx,place,0,0,,,,81911,77,stand-in til
 top_place_01,66f2eac,bolson_hvx,place,0,0,15.1,,,84534,78,tile 5_place views; worst setup +92.3 ps; ideal clocks; no scan at the top yet
 top_ir_01_plan,66f2eac,bolson_hvx,ir,,,,,,,,2 um M8 straps a third a rail; VDD 1.07% VSS 1.37% at 0.5 W and 1.99% VDD at 121 mW a tile; sign-off resistance
 top_ir_01,66f2eac,bolson_hvx,ir,,,,,,,,0.496 um M8 straps 46% a rail; VDD 0.66% VSS 0.99% at 0.5 W; 1.57% VDD at 121 mW a tile and sign-off resistance
+top_scan_01,d3f32fe,bolson_hvx,scan,,,,,,,,2531 flops swapped; chains 10 11 12 of 1237 1237 57 flops; check passed and failed on two bad copies
+top_views_02,d3f32fe,bolson_hvx,views,,,,,,,,hand-off views within 1.2 ps of the routed tile's clock-to-output; openroad's 45 to 75 ps early; hand-off taken
+top_route_01_place,d3f32fe,bolson_hvx,place,46.4,0,22.9,,,84890,78,scan-stitched; hand-off tile views; ideal clocks
+top_route_01_cts,d3f32fe,bolson_hvx,cts,-15.6,-10919.6,-9.7,,,85259,78,tile registers -6.7 and +6.3 ps from the top's at SS and FF; clocks on M6 and M7
+top_route_01_grt,d3f32fe,bolson_hvx,grt,-5.1,-944.5,-19.6,24,,85625,78,overflow 24 tracks before repair and none after
+top_route_01_route,d3f32fe,bolson_hvx,route,-12.5,-5795.0,-17.8,,0,85625,78,extracted; ring_clk tiles up to 23.9 ps early at FF
+top_route_01,d3f32fe,bolson_hvx,eco,-12.6,-9015.8,-13.6,,0,85654,78,act inputs miss setup at SS and hold at FF; 8256 hold buffers; tiles within 16.2 ps
+tile_cts_01_gates_moved,66f2eac,hvx_tile,cts,12.8,0,5.0,,,7266,73,clock gates moved to the middle of their registers; latency 224 to 234 ps as before; 7465 hold buffers; not kept
+tile_grt_01_adj025,b6b88d5,hvx_tile,grt,20.6,0,5.0,25,,7279,73,0.25 on M2 to M6; 34 tracks over before repair on M3 and M4 at the configuration words; not kept
+tile_grt_01_adj015,b6b88d5,hvx_tile,grt,19.9,0,5.4,1,,7279,73,0.25 on M2 and 0.15 on M3 to M6; one M3 edge in the crossbar; not kept
+tile_grt_01_adjm3,b6b88d5,hvx_tile,grt,19.6,0,5.2,0,,7279,73,0.25 on M2 0.10 on M3 0.15 on M4 to M6; router clean on it
+tile_route_01_first,b6b88d5,hvx_tile,eco,21.7,0,5.3,1,0,7279,73,first routed tile; no port buffers; 5 ps hold margin; own extraction
+tile_signoff_01_run1,b6b88d5,hvx_tile,signoff,25.0,0,4.7,,0,7229,73,whole run FAIL: structure (act_in bit 79 of each slot unread) electrical (24 ports without a buffer) record (no row)
+tile_cts_01_portbuf2,b6b88d5,hvx_tile,cts,4.1,0,5.4,,,7225,73,BUFx2 at every input; repair leaves port buffers; not kept
+tile_signoff_01_fix1,f9679ad,hvx_tile,signoff,12.3,0,3.9,,,,,slack electrical structure pass with BUFx4 port buffers and [[allow]]; hold 1.5 ps under the router's timing
+tile_eco_01_stale_spef,f9679ad,hvx_tile,eco,-0.3,-0.3,5.3,,0,7344,74,parasitics of another layout read; 466 hold buffers; not kept and guarded since
+tile_route_01,51bde53,hvx_tile,eco,1.3,0,6.6,0,0,7354,74,port buffers; 6.5 ps hold margin; own extraction; router -1.7 ps before the ECO
+tile_signoff_01_fix2,51bde53,hvx_tile,signoff,7.2,0,5.5,,,,,slack and electrical pass
+tile_signoff_01,51bde53,hvx_tile,signoff,7.2,0,5.5,,0,7304,74,whole run PASS (27 checks); 63.1 mW on test=workload; VDD drop 0.36%
+tile_signoff_01_eco2,51bde53,hvx_tile,signoff,7.2,0,6.0,,0,7304,74,whole run PASS after an ECO round on the second run's parasitics (4 hold buffers); next round changed nothing; recorded in runs/signoff.csv

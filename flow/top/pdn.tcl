@@ -80,9 +80,10 @@ foreach net {VDD VSS} column {0 1} {
 }
 
 # Connect the layers
-# The -cut_pitch values keep the via arrays of V6 and V8 at the deck's spacing.
+# The -cut_pitch values keep the via arrays of V6 and V8 at the deck's spacing. Without one on the
+# stacks from M2, the M7 straps that the tiles' halos narrow got V6 arrays at 66 nm, 34 nm apart.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

@@ -4,81 +4,26 @@ source flow/common/setup.tcl
 open_stage SS $::env(FLOW_SDC)
 puts "place: $stage_in with $::env(FLOW_SDC) at SS"
 set block [ord::get_db_block]
-
-# Find the bays and the south strip from the tiles
-# The bays run from the die's edges to the outer tiles' halos, at the tiles' height, and the strip
-# runs under the tiles' halos over the full width.
-set halo [dbu $tile_halo]
-set die [$block getDieArea]
-set tile_boxes [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tile_cell} continue
-  $inst getBBox
-}]
-set tiles_x0 [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box xMin }]]
-set tiles_x1 [tcl::mathfunc::max {*}[lmap box $tile_boxes { $box xMax }]]
-set tiles_y0 [tcl::mathfunc::min {*}[lmap box $tile_boxes { $box yMin }]]
-set tiles_y1 [tcl::mathfunc::max {*}[lmap box $tile_boxes { $box yMax }]]
-set areas [dict create \
-  west [list [$die xMin] $tiles_y0 [expr {$tiles_x0 - $halo}] $tiles_y1] \
-  east [list [expr {$tiles_x1 + $halo}] $tiles_y0 [$die xMax] $tiles_y1] \
-  south [list [$die xMin] [$die yMin] [$die xMax] [expr {$tiles_y0 - $halo}]]]
-dict for {area box} $areas {
-  puts "place: $area area [join [lmap value $box { format %.3f [um $value] }] { }] um"
-}
+source flow/top/units.tcl
+set areas [unit_areas]
 
 # Buffer the ports
 # The match interface's buffers land in the north margin, the vector ports' in the bays.
 buffer_ports
-
-# Keep each unit in its area for global placement
-# Synthesis keeps the units' hierarchy, so every cell of a unit carries its instance name. A port
-# buffer joins the area that holds its pin. The legalizer keeps every other cell out of a region,
-# so the regions go once the cells are spread, and the repairs' buffers may then go anywhere.
-proc inside {box x y} {
-  lassign $box x0 y0 x1 y1
-  expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}
-}
-set regions {}
-dict for {area units} $place_units {
-  set region [odb::dbRegion_create $block $area]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[dict get $areas $area]
-  set group [odb::dbGroup_create $region $area]
-  lappend regions $region
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach unit $units {
-      if {[string match $unit/* $name]} {
-        $group addInst $inst
-        incr members
-        break
-      }
-    }
-  }
-  set buffers 0
-  foreach bterm [$block getBTerms] {
-    set box [$bterm getBBox]
-    if {[$bterm getSigType] in {POWER GROUND CLOCK} ||
-        ![inside [dict get $areas $area] [$box xCenter] [$box yCenter]]} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-      set inst [$iterm getInst]
-      if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} continue
-      $group addInst $inst
-      incr buffers
-    }
-  }
-  puts "place: $members cells of $units and $buffers port buffers kept in the $area area"
-}
+set regions [keep_units $areas]
 
 # Place globally, then legalize
 global_placement -timing_driven -density $place_density -random_seed $place_seed
-foreach region $regions {
-  foreach group [$region getGroups] { odb::dbGroup_destroy $group }
-  odb::dbRegion_destroy $region
-}
+free_units $regions
+
+# Repair slew, load and fanout
+# The constraints hold scan_en and test_mode at 0, and a constant net gets no buffers, so the case
+# analysis is lifted for this repair to give scan_en its tree to every scan flop.
 estimate_parasitics -placement
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 detailed_placement
 
 # Repair setup at SS

@@ -44,8 +44,24 @@ if {$widest <= 64} {
   puts "tile_views: no clock tree yet ($widest register clock pins on one net), clocks ideal"
 }
 
+# Time the wires
+# A routed tile is extracted, a placed one estimated from its placement.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "tile_views: routed wires extracted"
+} else {
+  estimate_parasitics -placement
+  puts "tile_views: wires estimated from the placement"
+}
+
 # Write the timing view
-estimate_parasitics -placement
 write_timing_model -library_name ${design}_$corner -cell_name $design $stage_out/${design}_$corner.lib
 puts "tile_views: wrote $stage_out/${design}_$corner.lib"
 

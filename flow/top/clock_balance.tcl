@@ -1,0 +1,169 @@
+# Tile clock balance
+
+# Read a table of a Liberty timing group at one index, between its points
+proc liberty_table {text template values at} {
+  if {$template eq "scalar"} { return [lindex [split $values ,] 0] }
+  set start [string first "lu_table_template($template)" $text]
+  if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text - index]} {
+    error "clock_balance: no template $template"
+  }
+  set xs [split [string map {" " ""} $index] ,]
+  set ys [split [string map {" " ""} $values] ,]
+  set last [expr {[llength $xs] - 1}]
+  for {set i 0} {$i < $last - 1 && $at > [lindex $xs $i+1]} {incr i} {}
+  lassign [lrange $xs $i $i+1] x0 x1
+  lassign [lrange $ys $i $i+1] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($at - $x0) / ($x1 - $x0)}
+}
+
+# Insertion delay of a tile's clock pin by its view, at a rising edge of the given slew
+# It is the middle of the earliest and the latest register, as the port budgets count from the
+# mean arrival of the registers.
+proc tile_insertion {lib pin slew} {
+  if {![info exists ::liberty_text($lib)]} {
+    set in [open $lib]
+    set ::liberty_text($lib) [read $in]
+    close $in
+  }
+  set text $::liberty_text($lib)
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} { error "clock_balance: no pin $pin in $lib" }
+  set end [string first "pin(" $text [expr {$start + 5}]]
+  set group [string range $text $start $end]
+  set delays {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind;" $group]
+    if {$at < 0 || ![regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $group - template values]} {
+      error "clock_balance: no $kind on $pin in $lib"
+    }
+    lappend delays [liberty_table $text $template $values $slew]
+  }
+  expr {([lindex $delays 0] + [lindex $delays 1]) / 2.0}
+}
+
+# Early and late arrival of a rising clock edge at a pin
+proc clock_arrival {pin clock corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
+    error "clock_balance: no arrival of $clock at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+# Offset of one tile's registers from a mean, at a clock pin of the tile
+# A tile's registers are clocked at its pin's arrival plus its insertion delay. The row gives pin
+# arrival, slew, insertion delay and offset.
+proc tile_pin_offset {pin clock corner mean views} {
+  lassign [clock_arrival $pin $clock $corner] early late
+  set slew [get_property $pin slew_max]
+  set insertion [tile_insertion $views/${::tile_cell}_$corner.lib $clock $slew]
+  set arrival [expr {($early + $late) / 2.0}]
+  list $arrival $slew $insertion [expr {$arrival + $insertion - $mean}]
+}
+
+proc tile_names {} {
+  lsort -dictionary [lmap cell [get_cells -filter "ref_name == $::tile_cell"] { get_full_name $cell }]
+}
+
+# Offsets of every tile from the mean of the top's registers, by clock and tile
+proc tile_offsets {corner views} {
+  set offsets {}
+  foreach clock {clk ring_clk} {
+    set mean [mean_clock_arrival $clock $corner]
+    dict set offsets $clock mean $mean
+    foreach inst [tile_names] {
+      dict set offsets $clock $inst [tile_pin_offset [get_pins $inst/$clock] $clock $corner $mean $views]
+    }
+  }
+  return $offsets
+}
+
+# Size the buffer that drives each tile clock pin for the offsets aimed at, by corner and clock
+# Each pin first gets a buffer of its own if its driver has other loads, and the wires are then
+# timed again by the given command. Of the given cells, the one whose worse corner lies nearest
+# its aim is kept. The top's registers do not move. The pins that stay early at both corners by
+# more than the given margin, even behind the slowest cell, are returned. Both clocks are tuned
+# unless a list is given.
+proc tune_tile_pins {corners views cells aims estimate margin {clocks {clk ring_clk}}} {
+  foreach corner $corners {
+    foreach clock $clocks { dict set means $corner $clock [mean_clock_arrival $clock $corner] }
+  }
+  set early {}
+  foreach clock $clocks {
+    foreach inst [tile_names] {
+      set pin [get_pins $inst/$clock]
+      set net [get_nets -of_objects $pin]
+      set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+      if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1 ||
+          ![string match BUF* [get_property [$driver instance] ref_name]]} {
+        set name [string map {/ _} $inst/$clock]_driver
+        set driver [get_pins [get_full_name [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin \
+          -buffer_name $name -net_name $name]]/Y]
+        {*}$estimate
+      }
+      set buffer [get_full_name [$driver instance]]
+      set best ""
+      foreach cell $cells {
+        replace_cell $buffer $cell
+        set worst 0.0
+        set misses {}
+        foreach corner $corners {
+          set miss [expr {[lindex [tile_pin_offset $pin $clock $corner [dict get $means $corner $clock] $views] 3] -
+                          [dict get $aims $corner $clock]}]
+          lappend misses $miss
+          set worst [expr {max($worst, abs($miss))}]
+        }
+        if {$best eq "" || $worst < [lindex $best 1]} { set best [list $cell $worst $misses] }
+      }
+      lassign $best cell worst misses
+      replace_cell $buffer $cell
+      puts [format "clock_balance: %s/%s driven by %s (%s), %s ps off the aims" $inst $clock $buffer $cell \
+        [join [lmap miss $misses { format %+.1f $miss }] { and }]]
+      if {$cell eq [lindex $cells 0] && [tcl::mathfunc::max {*}$misses] < -$margin} { lappend early $pin }
+    }
+  }
+  return $early
+}
+
+# Put a further buffer ahead of each of the given tile clock pins
+proc delay_tile_pins {pins cell} {
+  foreach pin $pins {
+    set name [string map {/ _} [get_full_name $pin]]_delay
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name $name -net_name $name
+    puts "clock_balance: [get_full_name $pin] delayed by a further $cell"
+  }
+}
+
+# Tune the tile clock pins, with further buffers where the slowest cell is not enough
+proc balance_tile_pins {corners views cells aims estimate margin rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set early [tune_tile_pins $corners $views $cells $aims $estimate $margin]
+    if {![llength $early]} break
+    delay_tile_pins $early [lindex $cells 0]
+    {*}$estimate
+  }
+}
+
+# Report the offsets at one corner and return the worst
+proc report_tile_balance {corner views out} {
+  set worst 0.0
+  set lines {}
+  dict for {clock rows} [tile_offsets $corner $views] {
+    lappend lines [format "%s at %s: mean arrival at the top's registers %.1f ps" $clock $corner [dict get $rows mean]]
+    dict for {inst row} $rows {
+      if {$inst eq "mean"} continue
+      lassign $row arrival slew insertion offset
+      if {abs($offset) > abs($worst)} { set worst $offset }
+      lappend lines [format "  %-8s pin %6.1f ps, slew %5.1f ps, insertion %6.1f ps, registers %6.1f ps, offset %+6.1f ps" \
+        $inst $arrival $slew $insertion [expr {$arrival + $insertion}] $offset]
+    }
+  }
+  lappend lines [format "worst offset at %s: %+.1f ps" $corner $worst]
+  set channel [open $out w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  foreach line $lines { puts "clock_balance: $line" }
+  return $worst
+}

@@ -1,0 +1,135 @@
+# Top timing ECO on the routed top
+
+source flow/common/setup.tcl
+source flow/top/clock_balance.tcl
+
+# Open the routes at SS and FF
+define_corners {*}$repair_corners
+foreach corner $repair_corners {
+  foreach lib $lib_files($corner) { read_liberty -corner $corner $lib }
+}
+read_db $stage_in
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+puts "eco: $stage_in"
+set block [ord::get_db_block]
+set reports $stage_out/reports
+file mkdir $reports
+
+# Time the routed wires at each corner
+# The router's extraction reaches the timer through a SPEF, read once for each corner.
+proc time_routes {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::repair_corners { read_spef -corner $corner $spef }
+}
+
+proc report_stage {label} {
+  with_output_to_variable text { report_worst_slack -max -digits 1 }
+  regexp {(-?[0-9.]+)} $text - setup
+  with_output_to_variable text { report_tns -max -digits 1 }
+  regexp {(-?[0-9.]+)} $text - tns
+  with_output_to_variable text { report_worst_slack -min -digits 1 }
+  regexp {(-?[0-9.]+)} $text - hold
+  with_output_to_variable text { report_tns -min -digits 1 }
+  regexp {(-?[0-9.]+)} $text - hold_tns
+  set worst {}
+  foreach corner $::repair_corners {
+    lappend worst [format "%s %+.1f ps" $corner \
+      [report_tile_balance $corner $::tile_views $::reports/balance_${corner}_$label.rpt]]
+  }
+  puts [format "eco: %s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, hold TNS %.1f ps,\
+    tile registers against the top's: %s" $label $setup $tns $hold $hold_tns [join $worst {, }]]
+}
+# Repair in rounds, each timed on the wires that the last one routed
+lassign [split $signal_layers -] bottom top
+set test_ports [get_ports {scan_en test_mode}]
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  time_routes $stage_out/routes.spef
+  report_stage round$round
+
+  # Note each cell and its master before the changes
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+
+  # Size the ring_clk tiles' drivers in the first round, then repair setup and hold
+  # The routes move the tiles' ring_clk pins by up to 20 ps from the global routes' estimate. The
+  # clk pins keep their drivers: sized again here, their new routes moved them by more than the
+  # sizing gained. As before, scan_en and test_mode are free during the repair, and setup repair
+  # leaves the clock tree alone.
+  global_route -start_incremental
+  if {$round == 1} {
+    set early [tune_tile_pins $repair_corners $tile_views $balance_buffers $balance_aims \
+      {error "eco: a tile clock pin shares its driver"} $balance_margin ring_clk]
+    delay_tile_pins $early [lindex $balance_buffers 0]
+  }
+  unset_case_analysis $test_ports
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_case_analysis 0 $test_ports
+
+  # Find the new and resized cells, and legalize them while the others stay
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  # Take the wires off every net of a changed cell, then route those nets again
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "eco: round $round, [llength $changed] cells new or resized, [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/drc.rpt -verbose 1
+}
+set channel [open $reports/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $channel]]
+close $channel
+puts "eco: $violations router violations after the route"
+
+# Fill the rows again
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+# Save the database, DEF and netlist before extraction, which drops the router's patches
+save_stage
+write_verilog -remove_cells $filler_cells $stage_out/$design.v
+puts "eco: wrote $stage_out/$design.v"
+
+# Report timing on the extracted wires
+time_routes $stage_out/$design.spef
+puts "eco: wrote $stage_out/$design.spef"
+report_stage after
+report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+foreach corner $repair_corners {
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -digits 1 > $reports/hold_paths_$corner.rpt
+}
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/limits.rpt
+report_clock_skew -digits 1 > $reports/skew.rpt
+report_design_area
