@@ -70,6 +70,7 @@
       "+test=release_write",
       "+test=early_release",
       "+test=hold_edge",
+      "+test=ack_edge",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=both_reset",

@@ -156,6 +156,8 @@ module bolson_hvx_tb;
   bit rec_valid [HISTORY];
   int rec_cycle [HISTORY];
   bit rec_discard [HISTORY];
+  bit rec_maybe [HISTORY];
+  bit rec_seen [HISTORY];
   vector_t rec_out [HISTORY];
   logic [BYTES-1:0] rec_parity [HISTORY];
   logic [15:0] rec_flags [HISTORY][TILES];
@@ -197,6 +199,7 @@ module bolson_hvx_tb;
   int parity_error_rate = 0;
   int single_at = -1;
   bit single_sent = 1'b0;
+  bit single_maybe = 1'b0;
   bit violate = 1'b0;
   bit upstream_hold_seen = 1'b0;
   int upstream_hold_at = 0;
@@ -226,6 +229,8 @@ module bolson_hvx_tb;
     rec_valid[i] = 1'b0;
     rec_cycle[i] = -1;
     rec_discard[i] = 1'b0;
+    rec_maybe[i] = 1'b0;
+    rec_seen[i] = 1'b0;
   end
 
   // Action words
@@ -306,6 +311,7 @@ module bolson_hvx_tb;
   function automatic int vector_fate(int index, int due);
     int at = rec_cycle[index];
     if (rec_discard[index]) return NEVER;
+    if (rec_maybe[index]) return MAYBE;
     if (due >= core_fall && due < core_fall + 6) return MAYBE;
     if (due >= core_fall + 6 && at < core_rise) return NEVER;
     return MUST;
@@ -321,6 +327,19 @@ module bolson_hvx_tb;
     int count = 0;
     for (int at = cycle - LATENCY; at < limit && at <= cycle; at++)
       if (history_has(at) && vector_fate(at & (HISTORY - 1), at + LATENCY) == MUST) count++;
+    return count;
+  endfunction
+
+  // Count vectors inside at any cycle from first to the current one
+  // A vector that may have been discarded counts once it has been delivered.
+  function automatic int vectors_inside_since(int first);
+    int count = 0;
+    for (int at = first - LATENCY + 1; at <= cycle; at++)
+      if (history_has(at)) begin
+        int index = at & (HISTORY - 1);
+        int fate = vector_fate(index, at + LATENCY);
+        if (fate == MUST || (fate == MAYBE && rec_seen[index])) count++;
+      end
     return count;
   endfunction
 
@@ -400,6 +419,7 @@ module bolson_hvx_tb;
           end
         if (hv_out_parity !== rec_parity[index])
           report_mismatch("clk cycle", cycle, "hv_out_parity", $sformatf("%h", rec_parity[index]), $sformatf("%h", hv_out_parity));
+        rec_seen[index] = 1'b1;
         vectors_out++;
         if (first_out_cycle < 0) first_out_cycle = cycle;
         last_out_cycle = cycle;
@@ -424,6 +444,9 @@ module bolson_hvx_tb;
         at = cycle - 9 - 7 * k;
         if (history_has(at) && vector_fate(at & (HISTORY - 1), cycle) == MUST)
           flag_expected[k] = rec_flags[at & (HISTORY - 1)][k];
+        // A vector that may have been discarded shows either its own flags or none.
+        else if (history_has(at) && rec_maybe[at & (HISTORY - 1)] && flag[k] === rec_flags[at & (HISTORY - 1)][k])
+          flag_expected[k] = flag[k];
         if (flag[k] !== flag_expected[k])
           report_mismatch("clk cycle", cycle, $sformatf("flag_t%0d", k), $sformatf("%h", flag_expected[k]), $sformatf("%h", flag[k]));
       end
@@ -463,6 +486,8 @@ module bolson_hvx_tb;
     rec_valid[index] = send;
     rec_cycle[index] = cycle;
     rec_discard[index] = send && !allowed;
+    rec_maybe[index] = send && traffic_mode == TRAFFIC_SINGLE && single_maybe;
+    rec_seen[index] = 1'b0;
     if (send) begin
       case (traffic_mode)
         TRAFFIC_WORKLOAD: begin
@@ -582,9 +607,11 @@ module bolson_hvx_tb;
       HOST_OP_WRITE: begin
         if (ring_rsp_rdata !== req_wdata)
           report_mismatch("ring_clk cycle", ring_cycle, "write response data", $sformatf("%h", req_wdata), $sformatf("%h", ring_rsp_rdata));
-        occupied = vectors_inside(cycle + 1);
+        // The frame passed eight stops after the master saw the acknowledge, so the pipe was empty from then on.
+        occupied = vectors_inside_since(cycle + 1 - int'($floor(TILES * RING_PERIOD_NS / period_ns)));
         if (occupied != 0)
-          report_mismatch("ring_clk cycle", ring_cycle, "vectors inside the block when a write completed", "0", $sformatf("%0d", occupied));
+          report_mismatch("ring_clk cycle", ring_cycle, "vectors inside the block while a write frame was out", "0",
+                          $sformatf("%0d", occupied));
         if (cycle - core_rise > 200 && (hold_high_since < 0 || cycle - hold_high_since < HOLD_WAIT))
           report_mismatch("ring_clk cycle", ring_cycle, "cycles of hold before a write completed", $sformatf(">= %0d", HOLD_WAIT),
                           $sformatf("%0d", hold_high_since < 0 ? 0 : cycle - hold_high_since));
@@ -1026,6 +1053,53 @@ module bolson_hvx_tb;
     imm_only = 1'b0;
   endtask
 
+  // Vectors at the acknowledge edge
+  // One offset lands in the cycle in which drain control would acknowledge, and that vector must hold the acknowledge off.
+  task automatic test_ack_edge();
+    int delivered = 0;
+    int discarded = 0;
+    power_up(1'b0, 1'b1);
+    imm_only = 1'b1;
+    for (int offset = 66; offset <= 80; offset++) begin
+      int out_before;
+      bit seen;
+
+      // Present one vector, then write
+      imm_only_word = imm_pool[1 + offset % (imm_pool.size() - 1)];
+      traffic_mode = TRAFFIC_OFF;
+      drain_pipe();
+      out_before = vectors_out;
+      single_at = offset;
+      single_sent = 1'b0;
+      single_maybe = (offset > 66);
+      traffic_lag = offset;
+      traffic_mode = TRAFFIC_SINGLE;
+      host_write(below(8), imm_only_word, random32());
+      drain_pipe();
+      if (!single_sent) report_mismatch("clk cycle", cycle, $sformatf("vector sent %0d cycles after hold", offset), "1", "0");
+
+      // Check that a vector that did not leave was discarded as drained
+      seen = (vectors_out != out_before);
+      host_status({!seen, 2'b11}, 3'b111);
+      host_release();
+      $display("[%0t] top: vector %0d cycles after hold %s", $realtime, offset, seen ? "delivered" : "discarded");
+      if (seen) delivered++;
+      else begin
+        discarded++;
+        traffic_mode = TRAFFIC_OFF;
+        core_reset_request = 20;
+        clk_cycles(80);
+        host_status(3'b000, 3'b111);
+      end
+    end
+    single_maybe = 1'b0;
+    imm_only = 1'b0;
+    if (delivered == 0 || discarded == 0)
+      report_mismatch("clk cycle", cycle, "offsets delivered and discarded", "both > 0", $sformatf("%0d and %0d", delivered, discarded));
+    traffic_mode = TRAFFIC_RANDOM;
+    traffic_for(200);
+  endtask
+
   // Core reset in every phase
   task automatic test_core_reset();
     power_up(1'b0, 1'b1);
@@ -1242,6 +1316,32 @@ module bolson_hvx_tb;
       $display("[%0t] top: both resets round %0d done, %0d vectors out, %0d discarded", $realtime, round, vectors_out,
                vectors_discarded);
     end
+
+    // Both resets in test mode
+    traffic_for(100);
+    test_mode = 1'b1;
+    clk_cycles(4);
+    core_reset_request = 24;
+    ring_reset_request = 8;
+    @(posedge clk);
+    while (cycle < core_fall + 6) @(negedge clk);
+    while (cycle < core_rise) begin
+      if (hv_out_valid !== 1'b0 || hv_in_hold !== 1'b1)
+        report_mismatch("clk cycle", cycle, "hv_out_valid and hv_in_hold in a test mode reset", "0 1",
+                        $sformatf("%b %b", hv_out_valid, hv_in_hold));
+      @(negedge clk);
+    end
+    wait (ring_rst_n === 1'b1 && rst_n === 1'b1);
+
+    // Leave test mode once the synchronizers have filled
+    ring_cycles(8);
+    test_mode = 1'b0;
+    host_status(3'b011, 3'b111);
+    host_write(below(8), imm_pool[below(imm_pool.size())], random32());
+    host_release();
+    traffic_for(300);
+    host_status(3'b000, 3'b111);
+    $display("[%0t] top: both resets in test mode done, %0d vectors out", $realtime, vectors_out);
   endtask
 
   // Power virus
@@ -1294,6 +1394,7 @@ module bolson_hvx_tb;
       "release_write": test_release_write();
       "early_release": test_early_release();
       "hold_edge": test_hold_edge();
+      "ack_edge": test_ack_edge();
       "core_reset": test_core_reset();
       "ring_reset": test_ring_reset();
       "both_reset": test_both_reset();
