@@ -12,11 +12,6 @@ top_ir_01_plan,66f2eac,bolson_hvx,ir,,,,,,,,2 um M8 straps a third a rail; VDD 1
 top_ir_01,66f2eac,bolson_hvx,ir,,,,,,,,0.496 um M8 straps 46% a rail; VDD 0.66% VSS 0.99% at 0.5 W; 1.57% VDD at 121 mW a tile and sign-off resistance
 top_scan_01,d3f32fe,bolson_hvx,scan,,,,,,,,2531 flops swapped; chains 10 11 12 of 1237 1237 57 flops; check passed and failed on two bad copies
 top_views_02,d3f32fe,bolson_hvx,views,,,,,,,,hand-off views within 1.2 ps of the routed tile's clock-to-output; openroad's 45 to 75 ps early; hand-off taken
-top_route_01_place,d3f32fe,bolson_hvx,place,46.4,0,22.9,,,84890,78,scan-stitched; hand-off tile views; ideal clocks
-top_route_01_cts,d3f32fe,bolson_hvx,cts,-15.6,-10919.6,-9.7,,,85259,78,tile registers -6.7 and +6.3 ps from the top's at SS and FF; clocks on M6 and M7
-top_route_01_grt,d3f32fe,bolson_hvx,grt,-5.1,-944.5,-19.6,24,,85625,78,overflow 24 tracks before repair and none after
-top_route_01_route,d3f32fe,bolson_hvx,route,-12.5,-5795.0,-17.8,,0,85625,78,extracted; ring_clk tiles up to 23.9 ps early at FF
-top_route_01,d3f32fe,bolson_hvx,eco,-12.6,-9015.8,-13.6,,0,85654,78,act inputs miss setup at SS and hold at FF; 8256 hold buffers; tiles within 16.2 ps
 tile_cts_01_gates_moved,66f2eac,hvx_tile,cts,12.8,0,5.0,,,7266,73,clock gates moved to the middle of their registers; latency 224 to 234 ps as before; 7465 hold buffers; not kept
 tile_grt_01_adj025,b6b88d5,hvx_tile,grt,20.6,0,5.0,25,,7279,73,0.25 on M2 to M6; 34 tracks over before repair on M3 and M4 at the configuration words; not kept
 tile_grt_01_adj015,b6b88d5,hvx_tile,grt,19.9,0,5.4,1,,7279,73,0.25 on M2 and 0.15 on M3 to M6; one M3 edge in the crossbar; not kept
@@ -30,3 +25,10 @@ tile_route_01,51bde53,hvx_tile,eco,1.3,0,6.6,0,0,7354,74,port buffers; 6.5 ps ho
 tile_signoff_01_fix2,51bde53,hvx_tile,signoff,7.2,0,5.5,,,,,slack and electrical pass
 tile_signoff_01,51bde53,hvx_tile,signoff,7.2,0,5.5,,0,7304,74,whole run PASS (27 checks); 63.1 mW on test=workload; VDD drop 0.36%
 tile_signoff_01_eco2,51bde53,hvx_tile,signoff,7.2,0,6.0,,0,7304,74,whole run PASS after an ECO round on the second run's parasitics (4 hold buffers); next round changed nothing; recorded in runs/signoff.csv
+top_route_01_first,d3f32fe,bolson_hvx,eco,-12.6,-9015.8,-13.6,,0,85654,78,first routed top; act inputs miss setup and hold; signed off: setup -20.0 ps hold -4.9 ps; V6 spacing in the grid
+top_route_01_place,d3f32fe,bolson_hvx,place,45.8,0,23.5,,,84912,78,grid stacks at 78 nm cut pitch; hand-off tile views; ideal clocks
+top_route_01_cts,d3f32fe,bolson_hvx,cts,-5.6,-345.2,1.1,,,85212,78,tile registers +8.0 and +5.1 ps from the top's at SS and FF; clocks on M6 and M7
+top_route_01_grt,d3f32fe,bolson_hvx,grt,-10.8,-2402.4,0.6,53,,85472,78,overflow 53 tracks before repair and none after
+top_route_01_route,d3f32fe,bolson_hvx,route,-14.1,-370.1,-8.7,,0,85472,78,extracted; ring_clk tiles up to 27.3 ps early
+top_route_01,d3f32fe,bolson_hvx,eco,-3.8,-105.7,-4.8,,0,85576,78,act inputs miss by a few ps; 7232 hold buffers; tiles within 15.2 ps
+top_signoff_01,4c17f00,bolson_hvx,signoff,-12.1,,0.0,,0,,,second whole run; setup misses on 1553 act inputs only; drc lvs ir routing clocks pass; ack_edge bench test fails on the RTL
