@@ -216,8 +216,7 @@ verdict(found is not None and found.group(1).endswith("M7"),
 # Trace a chain from its scan input port through SI pins to a port
 # Each step prefers a tile's scan input, then a flop's SI pin, then the output
 # port, and only then a buffer, since a flop's output also feeds logic.
-def next_on_chain(net, seen):
-    buffers = []
+def direct_step(net, seen):
     for iterm in net.getITerms():
         inst = iterm.getInst()
         pin = iterm.getMTerm().getName()
@@ -226,20 +225,31 @@ def next_on_chain(net, seen):
             return inst, inst.findITerm(f"scan_out[{index}]").getNet(), None
         if pin == "SI" and inst.getName() not in seen:
             return inst, inst.findITerm("QN").getNet(), None
-        if iterm.isInputSignal() and re.match(r"(BUF|HB|INV)", inst.getMaster().getName()):
-            buffers.append(inst)
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out"):
             return None, None, bterm.getName()
-    for buffer in buffers:
-        out = buffer.findITerm("Y").getNet()
-        if out is not None and any(b.getName().startswith("scan_out") for b in out.getBTerms()):
-            return buffer, out, None
-    for bterm in net.getBTerms():
-        if bterm.getIoType() == "OUTPUT":
-            return None, None, bterm.getName()
-    if len(buffers) == 1:
-        return buffers[0], buffers[0].findITerm("Y").getNet(), None
+    return None, None, None
+
+
+def next_on_chain(net, seen):
+    # Search through buffers and inverters breadth first, since hold and
+    # repair buffers stand on scan links and a flop's output also feeds logic
+    frontier = [net]
+    visited = {net.getName()}
+    for depth in range(8):
+        following = []
+        for current in frontier:
+            found = direct_step(current, seen)
+            if found != (None, None, None):
+                return found
+            for iterm in current.getITerms():
+                inst = iterm.getInst()
+                if iterm.isInputSignal() and re.match(r"(BUF|HB|INV)", inst.getMaster().getName()):
+                    out = inst.findITerm("Y").getNet()
+                    if out is not None and out.getName() not in visited:
+                        visited.add(out.getName())
+                        following.append(out)
+        frontier = following
     return None, None, None
 
 
