@@ -12,32 +12,53 @@ clock holds each tile's slot enables and immediates. The block is built in
 ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 (`bolson_hvx`).
 
-![Placed top, eight tiles in a row](runs/pictures/bolson_hvx_place.png)
+![Routed top, eight tiles in a row](runs/pictures/bolson_hvx_route.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model, both
-testbenches and the flow through placement at both levels are complete. Clock
-trees, routing, GDS and the whole sign-off runs are in progress; every open
-item stands in `signoff/pending`.
+The design is **not signed off**. The tile `hvx_tile` gives SIGNOFF PASS in a
+whole sign-off run (27 checks, run record First tile sign-off). The top
+`bolson_hvx` is routed with no router violation and its GDS is merged, but its
+second whole sign-off run fails on setup at the north inputs and on one
+testbench run; those items stand in `signoff/pending`. The RTL is not frozen
+yet.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV, 20 ps setup uncertainty | 680 ps | tile placed WNS +65.4 ps, top placed WNS +92.3 ps (ideal clocks) | runs/tile_place_01.rst, runs/top_place_01.rst |
-| Hold, 8 ps uncertainty, also at FF | >= 0 | tile placed -6.3 ps before the tree (open) | runs/tile_place_01.rst |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +7.2 ps; top -12.1 ps on 1,553 `act_t*` inputs (open) | runs/tile_signoff_01.rst, runs/top_signoff_01.rst |
+| Hold, 8 ps uncertainty, at FF | >= 0 | tile +6.0 ps; top +0.03 ps | same |
+| Shift mode, 10 ns, both clocks | >= 0 | met at both levels | same |
 | Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | testbenches `test=workload` |
 | Latency, tile input to output register | at most 6 cycles | 6 | testbenches, every run |
-| Tile size at SLOTS = 4 | about 40,000 cells | 38,693 cells, 7,645 flops | runs/synthesis.rst |
-| Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 cells synthesized, 11,027 placed | runs/synthesis.rst, runs/top_place_01.rst |
-| Tile utilization | 62% at the floorplan | 62.0% | runs/tile_place_01.rst |
+| Tile size at SLOTS = 4 | about 40,000 cells | 38,693 synthesized | runs/synthesis.rst |
+| Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | runs/synthesis.rst |
+| Tile utilization | 62% at the floorplan | 62.0% (74% routed) | runs/tile_place_01.rst |
 | Die outline, about 6 to 1 | | 820.85 x 132.84 um (6.2) | runs/top_place_01.rst |
 | Channels between tiles | at most 12 um | 10.1 um | runs/top_place_01.rst |
-| SLVT share | at most 32% of cells | tile 3.5%, top 0% (synthesis) | runs/synthesis.rst |
-| Static IR at 1.25 x virus power | 3% (tile 0.6%, top 1.8% at 1 x) | estimates: tile 0.49%, top 0.66 to 1.57% | runs/tile_ir_01.rst, runs/top_ir_01.rst |
+| SLVT share | at most 32% of cells | tile 0.2%, top 0.7% | `make vt-share` |
+| Static IR at virus power (3% at 1.25 x, shared) | tile 0.6%, top 1.8% | tile 0.36% at 63 mW a tile; top 1.68% at 520 mW | runs/tile_signoff_01.rst, runs/top_signoff_01.rst |
+| Router DRC, DRC deck, LVS | clean | clean at both levels | same |
 
-Figures come from the RTL of commits b11c3ae (tile layout), 66f2eac (top
-layout) and 8c9b325 (synthesis). The IR figures are placed-grid estimates with
-an assumed activity, not sign-off figures.
+The tile figures come from the sign-off run of the layout built at commit
+c7fd998, the top figures from the run at commit 4c17f00 (its layout was
+built before the bench change of commit 3b71f86).
+
+Open items, with their cause in `signoff/pending` and the run records:
+
+- Top setup at the north inputs: the tile meets `act_in` with 7 ps against
+  its 482 ps budget, and the 5% derates on the top's clock paths of about
+  450 ps take 30 to 35 ps that the north budget split does not allow for. The
+  tile's `act_in` budget has to be derived again with those derates.
+- The top bench run `test=ack_edge`, added for a surviving mutant, fails in
+  the sign-off bench on a flag comparison at cycle 4908, and with it the top's
+  coverage, gate simulation and mutant checks. It passed in a local build, so
+  the bench's handling of vectors that may be discarded is the first suspect.
+  The test stays in.
+- Surviving mutants that only make slot registers load on more cycles
+  (tile 105 and 106, top 6, 107 and 109) are argued unobservable at the ports
+  in the bench's notes and have no test.
+- Flat timing across the hierarchy has been run only with ideal or partial
+  clocks, not on the routed top with its tree.
 
 ## Using the repository
 
@@ -50,7 +71,9 @@ names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: limits, model tests, four-state reset checks, both testbenches with mutants, the flow through placement at both levels, early sign-off, the floorplan check and equivalence |
+| `make ci` | The test command: limits, model tests, four-state reset checks, both testbenches with mutants, the flow through placement at both levels, early sign-off, the floorplan checks and equivalence |
+| `make tile-final`, `make top-final` | The flow of one level through clock tree, routing and ECO; `tile-gds`, `top-gds` merge the GDS |
+| `make equiv`, `make scan-sim`, `make flat-timing`, `make vt-share` | Equivalence to the RTL, scan shift simulation, flat timing and SLVT share |
 | `make tile-place`, `make top-place` | Synthesis, floorplan, power grid, scan and placement of one level |
 | `make place` | Both levels |
 | `make xcheck` | Four-state reset simulation of both levels |
