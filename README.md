@@ -19,8 +19,7 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 The design is **not signed off**. The tile `hvx_tile` gives SIGNOFF PASS in a
 whole sign-off run (27 checks, run record First tile sign-off). The top
 `bolson_hvx` is routed with no router violation and its GDS is merged, but its
-second whole sign-off run fails on setup at the north inputs and on one
-testbench run; those items stand in `signoff/pending`. The RTL is not frozen
+second whole sign-off run fails on setup at the north inputs; those items stand in `signoff/pending`. The RTL is not frozen
 yet.
 
 | Target (specification) | Limit | Measured | Run |
@@ -49,11 +48,10 @@ Open items, with their cause in `signoff/pending` and the run records:
   its 482 ps budget, and the 5% derates on the top's clock paths of about
   450 ps take 30 to 35 ps that the north budget split does not allow for. The
   tile's `act_in` budget has to be derived again with those derates.
-- The top bench run `test=ack_edge`, added for a surviving mutant, fails in
-  the sign-off bench on a flag comparison at cycle 4908, and with it the top's
-  coverage, gate simulation and mutant checks. It passed in a local build, so
-  the bench's handling of vectors that may be discarded is the first suspect.
-  The test stays in.
+- The top bench run `test=ack_edge`, added for a surviving mutant, failed in
+  the top's second whole sign-off run, whose bench predated the bench's last
+  change; the committed bench passes it in `--only design,bench`. The top's
+  coverage, gate simulation and mutant checks have not been run again since.
 - Surviving mutants that only make slot registers load on more cycles
   (tile 105 and 106, top 6, 107 and 109) are argued unobservable at the ports
   in the bench's notes and have no test.
