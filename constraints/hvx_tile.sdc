@@ -37,10 +37,15 @@ set_output_delay {*}$core -max 340 $east_out
 set_output_delay {*}$core -min 0 $east_out
 
 # North edge, match interface
-# The top's budget of 442 ps at its ports, plus its port buffer and wire to the tile
-# (about 40 ps).
-set_input_delay {*}$core -max 482 [get_ports act_in*]
-set_input_delay {*}$core -min 0 [get_ports act_in*]
+# The act inputs get the window that the top leaves them, counted from the tile's own mean
+# arrival: the top's 442 ps, its port buffer and wire, and the derates on the top's longer clock
+# paths (specification, Tile port budgets). The stages before the ECO set north_hold_deferred
+# and keep the early edge at 0, because hold repair on estimated wires pads these chains past
+# what the late edge allows. The ECO sizes them into the window on extracted wires.
+set act_late 498
+set act_early [expr {[info exists ::north_hold_deferred] ? 0 : -8}]
+set_input_delay {*}$core -max $act_late [get_ports act_in*]
+set_input_delay {*}$core -min $act_early [get_ports act_in*]
 set_output_delay {*}$core -max 482 [get_ports flag_out*]
 set_output_delay {*}$core -min 0 [get_ports flag_out*]
 

@@ -490,9 +490,45 @@ Then X + Y = 660 + 20 = 680 ps, about 340 ps each. That leaves about 320 ps
 inside each tile, which is ample because R0 and R6 sit at their edges.
 
 On the north edge the top's port buffer and the wire across the north margin
-take about 40 ps. The tile therefore sees 442 + 40 = about 482 ps outside it,
-which leaves 680 - 20 - 482 = about 178 ps inside, from the ``act_in`` pin to
-R0 and from the flag register to the ``flag_out`` pin.
+take about 40 ps. For ``flag_out`` the tile therefore sees 442 + 40 = about
+482 ps outside it, which leaves 680 - 20 - 482 = about 178 ps from the flag
+register to the pin.
+
+The ``act_in`` window cannot be split that way, because sign-off counts the
+top's 442 ps from the mean arrival at the top's own registers, about 430 ps
+down the top's tree at SS, with the 5% late derate on that path, and captures
+in the tile with the early derate on the top's path to the tile pin (about
+210 ps) and on the tile's own tree. Inside the tile alone both paths are only
+about 215 ps long. The act inputs of the first full pass missed setup at the
+top by 12.1 ps with a 482 ps late budget, although the tile met it. The
+window is therefore derived from that pass's worst tiles, as the top sees
+them, and counted from the tile's mean arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Derivation (ps)
+     - Tile budget
+   * - Late, at SS (tile 4)
+     - 442 + 29 (port buffer and wire) + 458.8 (top's reference, late)
+       - 200.7 (tile pin, early) - 229.8 (tile's reference, late) = 499.5
+     - 498 ps
+   * - Early, at FF (tile 7)
+     - 0 + 14.6 (port buffer and wire) + 251.3 (top's reference, early)
+       - 158.4 (tile pin, late) - 120.4 (tile's reference, early) = -12.9
+     - -8 ps
+
+The budget takes the late edge 1.5 ps and the early edge 4.9 ps inside those
+figures, on the expectation that the top holds each tile's clock offset within
+about 3 ps of its aim (see Clock insertion and the north budget). With the
+full -13 to 500 ps window, no sizing of the chains met both edges in the tile,
+so the tile's window is 506 ps wide, and the top sizes its own port buffer on
+each input to put every tile's bits inside it. The stages before the tile's
+ECO keep the early edge at 0, because hold repair on estimated wires pads
+these chains past what the late edge allows. The ECO then sizes each buffer
+from the pin to R0 for the lesser of its setup and hold slack on extracted
+wires.
 
 Clock insertion and the north budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

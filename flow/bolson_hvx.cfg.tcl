@@ -123,3 +123,15 @@ set eco_rounds 2
 # Detailed route and fill
 # Plain fillers only: decap cells added after routing can break spacing to the wires.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# The top's buffer on each north input is sized for the lesser of the setup and hold slack at the
+# tile pin beyond these margins, since the tiles' clock offsets move each tile's window by a few ps.
+# Where hold stays short, up to two delay cells go in ahead of the tile pin.
+set north_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+                   BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set north_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+                       BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set north_setup_margin 2
+set north_hold_margin 2

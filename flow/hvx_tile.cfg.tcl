@@ -102,3 +102,20 @@ set grt_adjustments {M2 0.25 M3 0.10 M4-M6 0.15}
 # Only plain fillers go in, because decap cells added after routing can break
 # spacing to the wires.
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+# The north input chains are sized for the lesser of their setup and hold slack beyond these
+# margins. The ECO's hold repair keeps only 3 ps in hand, so that it leaves those chains where
+# the sizing put them. Where hold stays short, up to two delay cells go in ahead of the
+# register, SLVT first, since their delay grows least from FF to SS.
+set north_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
+                   BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set north_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+                       BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set north_setup_margin 3
+set north_hold_margin 3
+set eco_hold_margin 3
+# A weak delay cell in the middle of a chain times some 15 ps slower once its wires are routed
+# again, so the chains are sized again on the new routes in a second round.
+set eco_rounds 2

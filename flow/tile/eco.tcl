@@ -76,66 +76,91 @@ if {$start eq $last_db} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Note each cell and its master before the repair
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
+# Repair in rounds, each timed on the wires that the last one routed
+source flow/common/north_tune.tcl
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  puts "eco: round $round"
 
-# Repair what is left of setup and hold with sizes and buffers, on the
-# failing paths alone, so that a tile that meets timing comes out unchanged
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$eco_setup_options
-repair_timing -hold -hold_margin $hold_margin {*}$eco_hold_options
-
-# Find the new and resized cells; the others are held in place while the
-# new ones are legalized
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
+  # Note each cell and its master before the repair
+  remove_fillers
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
-}
-puts "eco: [llength $changed] cells new or resized"
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 
-# Take the wires off every net that touches a changed cell, then route those
-# nets again
-set touched [dict create]
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Repair what is left of setup and hold with sizes and buffers, on the
+  # failing paths alone, so that a tile that meets timing comes out unchanged
+  global_route -start_incremental
+
+  # Size the north input chains into their window
+  tune_north_inputs act_in* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin
+
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$eco_setup_options
+  repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
+
+  # Find the new and resized cells; the others are held in place while the
+  # new ones are legalized
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  puts "eco: [llength $changed] cells new or resized"
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-detailed_route -output_drc $reports/drc.rpt -verbose 1
-if {[file size $reports/drc.rpt] > 0} {
-  error "the router left violations, listed in $reports/drc.rpt"
-}
 
-# Fill the rows again
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+  # Take the wires off every net that touches a changed cell, then route those
+  # nets again
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $::north_touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  set ::north_touched {}
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -output_drc $reports/drc.rpt -verbose 1
+  if {[file size $reports/drc.rpt] > 0} {
+    error "the router left violations, listed in $reports/drc.rpt"
+  }
+
+  # Fill the rows again
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+
+  # Time the new routes for the next round
+  if {$round < $eco_rounds} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $reports/round$round.spef
+    read_spef $reports/round$round.spef
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
+
+}
 
 save_stage
 set channel [open $route_note w]

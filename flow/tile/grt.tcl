@@ -10,6 +10,9 @@ foreach corner $repair_corners {
   }
 }
 read_db $stage_in
+
+# Leave the north inputs' early edge to the ECO
+set ::north_hold_deferred 1
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl

@@ -2,6 +2,7 @@
 
 source flow/common/setup.tcl
 source flow/top/clock_balance.tcl
+source flow/common/north_tune.tcl
 
 # Open the routes at SS and FF
 define_corners {*}$repair_corners
@@ -69,6 +70,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       {error "eco: a tile clock pin shares its driver"} $balance_margin ring_clk]
     delay_tile_pins $early [lindex $balance_buffers 0]
   }
+
+  # Size the north input chains into the window that each tile's clock leaves them
+  tune_north_inputs act_t* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin
   unset_case_analysis $test_ports
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -97,6 +101,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  foreach name $::north_touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  set ::north_touched {}
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
