@@ -145,7 +145,7 @@ $(TILE_ROUTE) $(TILE_ROUTE:.odb=.def) &: $(TILE_STAMPS)/route.sha
 # The ECO times the routes with sign-off's parasitics where a sign-off run
 # left them, and reruns when they change
 $(TILE_STAMPS)/eco.sha: $(TILE_ROUTE) FORCE
-	$(call write_stamp,flow/tile/eco.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $(wildcard $(TILE_ECO_SPEF)/*.spef) $<)
+	$(call write_stamp,flow/tile/eco.tcl flow/common/north_tune.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $(wildcard $(TILE_ECO_SPEF)/*.spef) $<)
 $(TILE_ECO_DB) $(TILE_ECO_DB:.odb=.def) &: $(TILE_STAMPS)/eco.sha
 	export ECO_SPEF=$(TILE_ECO_SPEF) && $(call tile_run,eco,$(TILE_ROUTE),$(@D),9_eco,$(TILE_ROUTE_THREADS))
 
@@ -228,11 +228,39 @@ scan: tile-scan top-scan
 place: tile-place top-place
 check-floorplan: tile-check-floorplan top-check-floorplan
 
-# Hold the placed top to its floorplan and scan targets
+# Hold the placed top to its floorplan and scan targets, with the tile views that it was placed on
 .PHONY: top-check-floorplan
 top-check-floorplan:
 	$(OPENROAD_CMD) -no_splash -python scripts/check_top_floorplan.py \
-	  --tile-lef build/bolson_hvx/views/hvx_tile.lef --placed build/bolson_hvx/5_place/bolson_hvx.def
+	  --tile-lef $(TOP_VIEWS)/$(TILE).lef --placed $(TOP_PLACE:.odb=.def)
+
+# Flow check of each level's last stage
+# It reads the stage's database, SPEF and router report, and times each mode in
+# a session of its own. No stage is a prerequisite, so the check never reruns
+# the layout, and a missing file fails it.
+define flow_check
+	@mkdir -p $(3)
+	@rm -f $(3)/flow_check.status
+	@{ FLOW_CFG=$(1) FLOW_IN=$(2) FLOW_OUT=$(3) CHECK_MODES='$(4)' THREADS=$(THREADS) $(5) \
+	  $(PNR_CMD) -exit scripts/flow_check.tcl; echo $$? > $(3)/flow_check.status; } 2>&1 | \
+	  tee $(3)/flow_check.log | grep --line-buffered '^flow_check'; \
+	  if [ "$$(cat $(3)/flow_check.status 2>/dev/null)" != 0 ] || ! grep -q '^flow_check: PASS$$' $(3)/flow_check.log; then \
+	    grep -q '^flow_check: FAIL$$' $(3)/flow_check.log || tail -n 20 $(3)/flow_check.log; exit 1; fi
+endef
+
+TILE_FLOW_CHECK_DB ?= $(TILE_FINAL_FROM)
+TILE_FLOW_CHECK_OUT ?= $(TILE_OUT)/flow_check
+TILE_FLOW_CHECK_MODES ?= func constraints/$(TILE)_func.sdc shift constraints/$(TILE)_shift.sdc
+TOP_FLOW_CHECK_DB ?= $(TOP_ECO)
+TOP_FLOW_CHECK_OUT ?= $(TOP_OUT)/flow_check
+TOP_FLOW_CHECK_MODES ?= func constraints/$(TOP)_func.sdc shift constraints/$(TOP)_shift.sdc
+
+.PHONY: flow-check tile-flow-check top-flow-check
+flow-check: tile-flow-check top-flow-check
+tile-flow-check:
+	$(call flow_check,$(TILE_CFG),$(TILE_FLOW_CHECK_DB),$(TILE_FLOW_CHECK_OUT),$(TILE_FLOW_CHECK_MODES))
+top-flow-check:
+	$(call flow_check,$(TOP_CFG),$(TOP_FLOW_CHECK_DB),$(TOP_FLOW_CHECK_OUT),$(TOP_FLOW_CHECK_MODES),TILE_VIEWS=$(TOP_VIEWS))
 
 # A top stage that flow/top.mk does not define yet
 top-%:
@@ -242,6 +270,9 @@ help:
 	@echo "make tile-STAGE or top-STAGE, or STAGE for both levels; stages in order:"
 	@echo "  synth floorplan pdn scan place (tile-ir, tile-picture, check-floorplan after place)"
 	@echo "  tile: cts grt route eco final gds views route-picture"
+	@echo "  top: cts grt route eco final gds route-picture (top-views before the floorplan)"
+	@echo "tile-flow-check, top-flow-check, or flow-check for both: the last stage's constraints, supply pins,"
+	@echo "  wires, router report and slack in each mode and corner, after final"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 
 # Continuous integration, as the README gives it

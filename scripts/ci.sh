@@ -3,9 +3,12 @@
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+THREADS=${THREADS:-8}
+started=$SECONDS
 passed=0
 failed=0
 failed_steps=()
+declare -A ok
 
 # Run one step, log it, and count the outcome
 step() {
@@ -16,12 +19,28 @@ step() {
   echo "ci: ${name} ..."
   if "$@" > "$log" 2>&1; then
     passed=$((passed + 1))
+    ok[$name]=1
     echo "ci: ${name} passed in $((SECONDS - start)) s"
   else
     failed=$((failed + 1))
     failed_steps+=("$name")
     echo "ci: ${name} FAILED in $((SECONDS - start)) s, last lines of ${log}:"
     tail -n 25 "$log" | sed 's/^/    /'
+    return 1
+  fi
+}
+
+# Run a step only once the step that it needs has passed, else count it failed
+# A check that would fall back on an older layout or netlist must not run in its place.
+after() {
+  local needed="$1" name="$2"
+  shift 2
+  if [ -n "${ok[$needed]}" ]; then
+    step "$name" "$@"
+  else
+    failed=$((failed + 1))
+    failed_steps+=("$name")
+    echo "ci: ${name} FAILED, not run because ${needed} did not pass"
   fi
 }
 
@@ -40,24 +59,61 @@ step "cases" python3 model/gen_cases.py --check
 step "tile xcheck" make --no-print-directory tile-xcheck
 step "top xcheck" make --no-print-directory top-xcheck
 
-# Testbenches, as sign-off runs them, beside the flow
-THREADS=${THREADS:-8}
-make --no-print-directory place THREADS="$THREADS" > build/ci/flow.log 2>&1 &
+# Flow at full size through the ECO, with each level's flow check
+# It runs in the background, so its outcomes go through a file to be counted here.
+flow() {
+  step "tile flow" make --no-print-directory tile-final THREADS="$THREADS"
+  after "tile flow" "tile flow check" make --no-print-directory tile-flow-check THREADS="$THREADS"
+  after "tile flow" "tile views" make --no-print-directory tile-views THREADS="$THREADS"
+  after "tile views" "top flow" make --no-print-directory top-final THREADS="$THREADS"
+  after "top flow" "top flow check" make --no-print-directory top-flow-check THREADS="$THREADS"
+  for name in "tile flow" "tile flow check" "tile views" "top flow" "top flow check"; do
+    echo "${ok[$name]:-0} $name"
+  done > build/ci/flow.steps
+}
+rm -f build/ci/flow.steps
+flow_start=$SECONDS
+flow &
 flow_pid=$!
-signoff_step "tile bench" run signoff/hvx_tile.toml --only lock,design,bench,mutants -j 4 --out build/ci/tile_bench
-signoff_step "top bench" run signoff/bolson_hvx.toml --only lock,design,bench,mutants -j 4 --out build/ci/top_bench
 
-# Flow at full size, as far as it goes
-step "flow" wait "$flow_pid"
-tail -n 5 build/ci/flow.log | sed 's/^/    /'
+# Testbenches with coverage and mutants, as sign-off runs them, beside the flow
+signoff_step "tile bench" run signoff/hvx_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/tile_bench
+signoff_step "top bench" run signoff/bolson_hvx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_bench
+
+# Count the flow's steps once it ends
+wait "$flow_pid"
+echo "ci: flow ended after $((SECONDS - flow_start)) s"
+if [ -f build/ci/flow.steps ]; then
+  while read -r status name; do
+    if [ "$status" = 1 ]; then
+      passed=$((passed + 1))
+      ok[$name]=1
+    else
+      failed=$((failed + 1))
+      failed_steps+=("$name")
+    fi
+  done < build/ci/flow.steps
+else
+  failed=$((failed + 1))
+  failed_steps+=("flow")
+  echo "ci: flow FAILED, it left no list of its steps"
+fi
+
+# Early sign-off and floorplan checks of the placements
 signoff_step "tile early" run signoff/hvx_tile.toml --early build/hvx_tile/5_place/hvx_tile.def -j 4 --out build/ci/tile_early
 signoff_step "top early" run signoff/bolson_hvx.toml --early build/bolson_hvx/5_place/bolson_hvx.def -j 4 --out build/ci/top_early
 step "floorplan check" make --no-print-directory check-floorplan
-step "tile equivalence" make --no-print-directory tile-equiv
-step "top equivalence" make --no-print-directory top-equiv
 
-if [ "$failed" -ne 0 ]; then
-  echo "ci: failed steps: ${failed_steps[*]}"
-fi
-echo "${passed} passed, ${failed} failed"
+# Routed netlists against the RTL, scan shift and SLVT share
+after "tile flow" "tile equivalence" make --no-print-directory tile-equiv
+after "top flow" "top equivalence" make --no-print-directory top-equiv
+after "tile flow" "tile scan shift" make --no-print-directory tile-scan-sim
+after "top flow" "top scan shift" make --no-print-directory top-scan-sim
+after "tile flow" "tile SLVT share" make --no-print-directory tile-vt-share
+after "top flow" "top SLVT share" make --no-print-directory top-vt-share
+
+for name in "${failed_steps[@]}"; do
+  echo "ci: failed: ${name}"
+done
+echo "${passed} passed, ${failed} failed in $((SECONDS - started)) s"
 [ "$failed" -eq 0 ]
