@@ -273,6 +273,8 @@ help:
 	@echo "  top: cts grt route eco final gds route-picture (top-views before the floorplan)"
 	@echo "tile-flow-check, top-flow-check, or flow-check for both: the last stage's constraints, supply pins,"
 	@echo "  wires, router report and slack in each mode and corner, after final"
+	@echo "checks on routed levels: flat-timing (FLAT_CLOCKS=propagated, FLAT_MIN_SLACK=0), port-skew (SKEW_LIMIT=20), ir-report"
+	@echo "  results in build/flat and build/port_skew; IR_TILE_LIMIT and IR_TOP_LIMIT tighten the IR shares"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 
 # Continuous integration, as the README gives it

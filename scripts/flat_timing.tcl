@@ -5,6 +5,7 @@ set top_netlist $::env(FLAT_TOP_NETLIST)
 set tile_netlist $::env(FLAT_TILE_NETLIST)
 set out $::env(FLAT_OUT)
 set clocks [expr {[info exists ::env(FLAT_CLOCKS)] ? $::env(FLAT_CLOCKS) : "propagated"}]
+set min_slack [expr {[info exists ::env(FLAT_MIN_SLACK)] ? $::env(FLAT_MIN_SLACK) : 0}]
 set tiles 8
 set corners {SS FF}
 set failures {}
@@ -13,10 +14,24 @@ set started [clock seconds]
 
 proc say {text} { puts "flat: $text" }
 
+# Name of the design that a SPEF describes
+proc spef_design {file} {
+  set channel [open $file]
+  for {set n 0} {$n < 20 && [gets $channel line] >= 0} {incr n} {
+    if {[regexp {^\*DESIGN\s+"([^"]*)"} $line -> design]} {
+      close $channel
+      return $design
+    }
+  }
+  close $channel
+  return ""
+}
+
 # Check the inputs
 if {$mode ni {func shift} || $clocks ni {propagated tiles ideal}} {
   error "FLAT_MODE must be func or shift, and FLAT_CLOCKS propagated, tiles or ideal"
 }
+if {![string is double -strict $min_slack]} { error "FLAT_MIN_SLACK must be a number of ps" }
 set inputs [list $top_netlist $tile_netlist constraints/bolson_hvx_$mode.sdc]
 foreach corner $corners {
   set top_spef($corner) $::env(FLAT_TOP_SPEF_$corner)
@@ -25,6 +40,12 @@ foreach corner $corners {
 }
 foreach file $inputs {
   if {![file readable $file]} { error "missing input $file" }
+}
+foreach corner $corners {
+  foreach {file design} [list $top_spef($corner) bolson_hvx $tile_spef($corner) hvx_tile] {
+    set found [spef_design $file]
+    if {$found ne $design} { error "$file describes \"$found\", not $design" }
+  }
 }
 
 # Read both corners' cell libraries
@@ -49,6 +70,28 @@ foreach corner $corners {
     read_spef -corner $corner -path u_tile$k $tile_spef($corner)
   }
   say "read $top_spef($corner) and $tile_spef($corner) at $corner"
+}
+
+# Check that every loaded net has its parasitics
+# The extraction leaves out nets with a driver and no load, such as the unused carry outputs
+# of adders, and the report lists their drivers too. Those are counted apart.
+with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+set dangling 0
+set missing {}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    lappend missing $name
+  } elseif {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]} {
+    lappend missing [get_full_name $pin]
+  } else {
+    incr dangling
+  }
+}
+say "parasitics: $dangling drivers without a load left out, [llength $missing] loaded drivers without parasitics"
+if {[llength $missing]} {
+  error "[llength $missing] loaded drivers have no parasitics, such as [lrange $missing 0 2]"
 }
 
 # Find the clock trees
@@ -106,107 +149,121 @@ foreach cell [all_registers -edge_triggered] {
     lappend top_registers $cell
   }
 }
-set all_tile_registers [concat {*}[dict values $tile_registers]]
-say "[llength $all_tile_registers] tile registers, [llength $top_registers] top registers"
+say "[llength [concat {*}[dict values $tile_registers]]] tile registers, [llength $top_registers] top registers"
 
-# Worst slack of a group of paths, in ps, or "none"
-proc worst {delay corner args} {
-  with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner \
-    -group_path_count 1 -format end {*}$args]
-  set slacks [regexp -all -line -inline {(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text]
-  if {$slacks eq ""} { return none }
-  return [tcl::mathfunc::min {*}[lmap {line slack} $slacks { set slack }]]
-}
-
-# Time each group at both corners
-set groups [list all {}]
-for {set k 0} {$k < $tiles - 1} {incr k} {
-  set next [expr {$k + 1}]
-  lappend groups "tile $k to $next" \
-    [list -from [dict get $tile_registers $k] -to [dict get $tile_registers $next]]
-}
-lappend groups "top to tiles" [list -from [concat $top_registers [all_inputs]] -to $all_tile_registers]
-lappend groups "tiles to top" [list -from $all_tile_registers -to [concat $top_registers [all_outputs]]]
-set table [open $out/flat_$mode.rpt w]
-puts $table [format "%-14s %-6s %10s %10s" group corner setup_ps hold_ps]
-foreach {group options} $groups {
-  foreach corner $corners {
-    set setup [worst max $corner {*}$options]
-    set hold [worst min $corner {*}$options]
-    puts $table [format "%-14s %-6s %10s %10s" $group $corner $setup $hold]
-    say [format "%-14s %-3s setup %8s ps  hold %8s ps" $group $corner $setup $hold]
-    foreach {kind slack} [list setup $setup hold $hold] {
-      if {$slack eq "none"} {
-        lappend failures "no $kind path in group $group at $corner"
-      } elseif {$slack < 0} {
-        lappend failures "$group $kind at $corner: $slack ps"
-      }
-    }
-  }
-}
-
-# Write the worst paths
-foreach corner $corners {
-  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
-    -digits 1 > $out/flat_${mode}_${corner}_setup.rpt
-  report_checks -path_delay min -scenes $corner -group_path_count 10 -format full_clock_expanded \
-    -digits 1 > $out/flat_${mode}_${corner}_hold.rpt
-}
-
-# Clock latency of each pin at a corner, midway between early and late, in ps
-proc latencies {pins corner} {
-  set found {}
-  foreach pin $pins {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-      error "no rising clk arrival at [get_full_name $pin]"
-    }
-    lappend found [expr {($early + $late) / 2.0}]
-  }
-  return $found
+# Clock arrival of a register clock pin at a corner, midway between early and late, in ps
+proc arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} { return "" }
+  expr {($early + $late) / 2.0}
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-# Measure the skew between neighbouring tiles' port registers
-# The launch is tile k's output register R6, the capture tile k+1's input register R0. A
-# positive skew clocks the capture later and eats into the hold margin of the hop, so a skew
-# past that margin shows as a hold miss of the hop's group above.
-if {$clocks eq "ideal"} {
-  say "skew between tiles not measured: clocks are ideal"
-} else {
-  puts $table ""
-  puts $table [format "%-14s %-6s %10s %10s %10s" hop corner mean_ps worst_ps hold_ps]
-  for {set k 0} {$k < $tiles - 1} {incr k} {
-    set next [expr {$k + 1}]
-    set launch [get_pins -of_objects [get_fanin -to [get_pins u_tile$k/hv_out_*] -startpoints_only -only_cells -flat] \
-      -filter "is_register_clock == true"]
-    set capture [get_pins -of_objects [get_fanout -from [get_pins u_tile$next/hv_in_*] -endpoints_only -only_cells -flat] \
-      -filter "is_register_clock == true"]
-    if {[llength $launch] == 0 || [llength $capture] == 0} {
-      error "no port registers found between u_tile$k and u_tile$next"
-    }
+# Show where the port budgets count from
+# The constraints take the register nearest the mean of every register that the layout clocks.
+# Flat, that mean is mostly the tiles', where the top's sign-off sees only the top's own.
+if {$clocks eq "propagated"} {
+  set top_pins {}
+  foreach pin [get_pins -of_objects $top_registers -filter "is_register_clock == true"] {
+    if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend top_pins $pin }
+  }
+  foreach clock {clk ring_clk} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    if {[llength [get_pins -quiet $reference]] != 1} { error "no reference pin for $clock" }
     foreach corner $corners {
-      set early [latencies $launch $corner]
-      set late [latencies $capture $corner]
-      set skew [expr {[mean $late] - [mean $early]}]
-      set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
-      set hold [worst min $corner -from [get_cells -of_objects $launch] -to [get_cells -of_objects $capture]]
-      puts $table [format "%-14s %-6s %10.1f %10.1f %10s" "tile $k to $next" $corner $skew $spread $hold]
-      say [format "skew tile %d to %d at %s: mean %.1f ps, worst %.1f ps, hold slack %s ps" \
-        $k $next $corner $skew $spread $hold]
-      if {$hold eq "none"} {
-        lappend failures "no hold path from the port registers of tile $k to $next at $corner"
-      }
+      set own [lmap pin $top_pins { arrival $pin $clock $corner }]
+      set own [lsearch -all -inline -not -exact $own ""]
+      set at [arrival $reference $clock $corner]
+      say [format "budgets on %s count from %s at %s: %.1f ps, %+.1f ps from the mean of the top's own registers" \
+        $clock [get_full_name $reference] $corner $at [expr {$at - [mean $own]}]]
     }
   }
 }
+
+# Worst path of a group at a corner: slack in ps, the names of its startpoint and endpoint,
+# and the endpoint itself, or nothing
+proc worst {delay corner options} {
+  set ends [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack -group_path_count 1 {*}$options]
+  if {![llength $ends]} { return {} }
+  set end [lindex $ends 0]
+  set endpoint [get_property $end endpoint]
+  list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name $endpoint] $endpoint
+}
+
+# Groups of paths
+# A path crosses a tile edge where it passes the tile's pins. Paths inside a tile are timed
+# tile by tile, and the worst tile stands for the group.
+set edge_pins {}
+set hops {}
+for {set k 0} {$k < $tiles} {incr k} {
+  lappend edge_pins {*}[get_pins "u_tile$k/ring_in_* u_tile$k/ring_out_* u_tile$k/rst_n u_tile$k/ring_rst_n
+                                   u_tile$k/scan_in* u_tile$k/scan_out*"]
+  if {$k > 0} { lappend hops {*}[get_pins u_tile$k/hv_in_*] }
+}
+set groups [list \
+  "all" {} \
+  "north act in" [list -through [get_pins u_tile*/act_in*]] \
+  "north flags" [list -through [get_pins u_tile*/flag_out*]] \
+  "west hop" [list -through [get_pins u_tile0/hv_in_*]] \
+  "tile hops" [list -through $hops] \
+  "east hop" [list -through [get_pins u_tile7/hv_out_*]] \
+  "ring rst scan" [list -through $edge_pins] \
+  "top own" [list -from [concat $top_registers [all_inputs]] -to [concat $top_registers [all_outputs]]] \
+  "inside tiles" {}]
+
+# Time each group at both corners
+set table [open $out/flat_$mode.rpt w]
+puts $table "Flat timing of bolson_hvx, mode $mode, clocks $clocks, slack in ps"
+puts $table [format "%-13s %-3s %-5s %9s  %s" group at check slack "startpoint -> endpoint"]
+foreach corner $corners {
+  set paths($corner) [open $out/flat_${mode}_${corner}_paths.rpt w]
+}
+foreach {group options} $groups {
+  foreach corner $corners {
+    foreach {check delay} {setup max hold min} {
+      if {$group eq "inside tiles"} {
+        set found {}
+        dict for {k cells} $tile_registers {
+          set path [worst $delay $corner [list -from $cells -to $cells]]
+          if {[llength $path] && (![llength $found] || [lindex $path 0] < [lindex $found 0])} {
+            set found $path
+            set used [list -from $cells -to $cells]
+          }
+        }
+      } else {
+        set found [worst $delay $corner $options]
+        set used $options
+      }
+      if {![llength $found]} {
+        lappend failures "no $check path in group $group at $corner"
+        say [format "%-13s %-3s %-5s %9s" $group $corner $check none]
+        puts $table [format "%-13s %-3s %-5s %9s" $group $corner $check none]
+        continue
+      }
+      lassign $found slack from to endpoint
+      set line [format "%-13s %-3s %-5s %9.2f  %s -> %s" $group $corner $check $slack $from $to]
+      say $line
+      puts $table $line
+      if {$slack < $min_slack} {
+        lappend failures [format "%s %s at %s: %.2f ps, limit %s ps" $group $check $corner $slack $min_slack]
+      }
+
+      # Write the whole path, found again by its endpoint within the group
+      set within [dict remove $used -to]
+      with_output_to_variable text [list report_checks -path_delay $delay -scenes $corner \
+        -group_path_count 1 -format full_clock_expanded -digits 1 {*}$within -to $endpoint]
+      puts $paths($corner) "Group $group, $check\n$text"
+    }
+  }
+}
+foreach corner $corners { close $paths($corner) }
 close $table
 
 # Give the verdict
 set elapsed [expr {[clock seconds] - $started}]
 if {[llength $failures]} {
   foreach failure $failures { say "miss: $failure" }
-  say "FAIL in mode $mode, [llength $failures] misses, $elapsed s"
+  say "FAIL in mode $mode, clocks $clocks, [llength $failures] misses, $elapsed s"
   exit 1
 }
-say "PASS in mode $mode, clocks $clocks, $elapsed s"
+say "PASS in mode $mode, clocks $clocks, limit $min_slack ps, $elapsed s"

@@ -78,19 +78,20 @@ top-scan-sim:
 	$(call scan_sim,bolson_hvx,--tile-report $(TILE_STITCH_REPORT) --top-report $(TOP_STITCH_REPORT),$(TILE_CHECK_NETLIST) $(TOP_CHECK_NETLIST))
 
 # Flat timing across the hierarchy, both modes at SS and FF
-# Each level gives its routed views (netlist and extracted SPEF of each corner) where they
-# exist, else its placed netlist with the placement's wire estimate, which serves both corners.
-# FLAT_CLOCKS=tiles propagates the clocks inside the tiles alone, and ideal none, for a trial
-# before the trees are built.
-routed_views = $(and $(wildcard build/$(1)/views/$(1).v),$(wildcard build/$(1)/views/$(1)_SS.spef),$(wildcard build/$(1)/views/$(1)_FF.spef))
-flat_netlist = $(if $(call routed_views,$(1)),build/$(1)/views/$(1).v,$(FLAT_OUT)/5_place/$(1).v)
-flat_spef = $(if $(call routed_views,$(1)),build/$(1)/views/$(1)_$(2).spef,$(FLAT_OUT)/5_place/$(1).spef)
-FLAT_TILE_NETLIST ?= $(call flat_netlist,hvx_tile)
-FLAT_TOP_NETLIST ?= $(call flat_netlist,bolson_hvx)
-FLAT_TILE_SPEF_SS ?= $(call flat_spef,hvx_tile,SS)
-FLAT_TILE_SPEF_FF ?= $(call flat_spef,hvx_tile,FF)
-FLAT_TOP_SPEF_SS ?= $(call flat_spef,bolson_hvx,SS)
-FLAT_TOP_SPEF_FF ?= $(call flat_spef,bolson_hvx,FF)
+# Each level gives its routed netlist and extracted SPEF where they exist: the tile its hand-off
+# views of each corner, the top its final files, whose one SPEF serves both corners because the
+# kit has one set of layer RC values. Otherwise each level gives its placed netlist with the
+# placement's wire estimate. FLAT_CLOCKS=tiles propagates the clocks inside the tiles alone, and
+# ideal none, for a trial before the trees are built. FLAT_MIN_SLACK is the least slack, in ps.
+FLAT_MIN_SLACK ?= 0
+tile_routed = $(and $(wildcard build/hvx_tile/views/hvx_tile.v),$(wildcard build/hvx_tile/views/hvx_tile_SS.spef),$(wildcard build/hvx_tile/views/hvx_tile_FF.spef))
+top_routed = $(and $(wildcard build/bolson_hvx/final/bolson_hvx.v),$(wildcard build/bolson_hvx/final/bolson_hvx.spef))
+FLAT_TILE_NETLIST ?= $(if $(tile_routed),build/hvx_tile/views/hvx_tile.v,$(FLAT_OUT)/5_place/hvx_tile.v)
+FLAT_TOP_NETLIST ?= $(if $(top_routed),build/bolson_hvx/final/bolson_hvx.v,$(FLAT_OUT)/5_place/bolson_hvx.v)
+FLAT_TILE_SPEF_SS ?= $(if $(tile_routed),build/hvx_tile/views/hvx_tile_SS.spef,$(FLAT_OUT)/5_place/hvx_tile.spef)
+FLAT_TILE_SPEF_FF ?= $(if $(tile_routed),build/hvx_tile/views/hvx_tile_FF.spef,$(FLAT_OUT)/5_place/hvx_tile.spef)
+FLAT_TOP_SPEF_SS ?= $(if $(top_routed),build/bolson_hvx/final/bolson_hvx.spef,$(FLAT_OUT)/5_place/bolson_hvx.spef)
+FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_SS)
 
 define export_estimate
 	@echo "flat: writing $(FLAT_OUT)/5_place/$(1).v and .spef from build/$(1)/5_place/$(1).odb"
@@ -103,7 +104,7 @@ endef
 
 define flat_mode
 	@echo "flat: mode $(1), clocks $(FLAT_CLOCKS)"
-	@FLAT_MODE=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(FLAT_OUT) \
+	@FLAT_MODE=$(1) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(FLAT_OUT) FLAT_MIN_SLACK=$(FLAT_MIN_SLACK) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
 	  FLAT_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) FLAT_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
 	  FLAT_TILE_SPEF_SS=$(FLAT_TILE_SPEF_SS) FLAT_TILE_SPEF_FF=$(FLAT_TILE_SPEF_FF) \
@@ -124,6 +125,49 @@ flat-timing:
 	@for mode in func shift; do \
 	  if [ "$$(cat $(FLAT_OUT)/flat_$$mode.status)" != 0 ] || ! grep -q '^flat: PASS' $(FLAT_OUT)/flat_$$mode.log; then \
 	    echo "flat: mode $$mode failed, see $(FLAT_OUT)/flat_$$mode.log"; exit 1; fi; done
+
+# Clock arrival at the port registers of each level and of the flat layout, at SS and FF
+# The top alone reads the tile by the timing views that it was built with. SKEW_LIMIT bounds
+# each tile's mean register arrival from the top's own registers in the flat layout, in ps.
+SKEW_OUT ?= build/port_skew
+SKEW_LIMIT ?= 20
+SKEW_TILE_VIEWS ?= build/hvx_tile/views
+
+define skew_level
+	@echo "port_skew: $(1)"
+	@SKEW_LEVEL=$(1) SKEW_OUT=$(SKEW_OUT) SKEW_LIMIT=$(SKEW_LIMIT) SKEW_TILE_VIEWS=$(SKEW_TILE_VIEWS) \
+	  SKEW_TOP_NETLIST=$(FLAT_TOP_NETLIST) SKEW_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	  SKEW_TOP_SPEF_SS=$(FLAT_TOP_SPEF_SS) SKEW_TOP_SPEF_FF=$(FLAT_TOP_SPEF_FF) \
+	  SKEW_TILE_SPEF_SS=$(FLAT_TILE_SPEF_SS) SKEW_TILE_SPEF_FF=$(FLAT_TILE_SPEF_FF) \
+	  $(FLAT_CMD) -threads $(CHECK_THREADS) -exit scripts/port_skew.tcl > $(SKEW_OUT)/port_skew_$(1).log 2>&1; \
+	  echo $$? > $(SKEW_OUT)/port_skew_$(1).status; grep '^port_skew:' $(SKEW_OUT)/port_skew_$(1).log; \
+	  grep -E '^(Error|\[ERROR)' $(SKEW_OUT)/port_skew_$(1).log || true
+endef
+
+# Measure every level, then fail if any missed or could not run
+# Only routed layouts with their trees are measured, so no placed estimate is written here.
+.PHONY: port-skew
+port-skew:
+	@mkdir -p $(SKEW_OUT)
+	@rm -f $(SKEW_OUT)/port_skew_*.status
+	$(call skew_level,hvx_tile)
+	$(call skew_level,bolson_hvx)
+	$(call skew_level,flat)
+	@for level in hvx_tile bolson_hvx flat; do \
+	  if [ "$$(cat $(SKEW_OUT)/port_skew_$$level.status)" != 0 ] || ! grep -q '^port_skew: PASS' $(SKEW_OUT)/port_skew_$$level.log; then \
+	    echo "port_skew: $$level failed, see $(SKEW_OUT)/port_skew_$$level.log"; exit 1; fi; done
+
+# Worst static IR drop of each level's grid at the virus power, from the flow's IR reports
+# Each level is held to its share of the drop, as locked for sign-off; IR_TILE_LIMIT and
+# IR_TOP_LIMIT give another, in percent.
+IR_TILE_REPORTS ?= build/hvx_tile/ir
+IR_TOP_REPORTS ?= build/bolson_hvx/ir
+.PHONY: ir-report
+ir-report:
+	@status=0; \
+	python3 scripts/ir_report.py --level hvx_tile --reports $(IR_TILE_REPORTS) $(if $(IR_TILE_LIMIT),--limit $(IR_TILE_LIMIT)) || status=1; \
+	python3 scripts/ir_report.py --level bolson_hvx --reports $(IR_TOP_REPORTS) $(if $(IR_TOP_LIMIT),--limit $(IR_TOP_LIMIT)) || status=1; \
+	exit $$status
 
 # SLVT share of each level's latest layout, or of VT_SHARE_FILE
 latest_layout = $(or $(wildcard build/$(1)/final/$(1).def),$(wildcard build/$(1)/5_place/$(1).def),build/$(1)/final/$(1).def)
