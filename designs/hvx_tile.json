@@ -61,6 +61,7 @@
       "+test=random +seed=2",
       "+test=ring",
       "+test=reset",
+      "+test=test_mode_reset",
       "+test=cases",
       "+test=workload"
     ]

@@ -1365,6 +1365,97 @@ module bolson_hvx_tb;
       report_mismatch("clk cycle", cycle, "workload vectors out", $sformatf("%0d", vectors_sent - sent), $sformatf("%0d", vectors_out));
   endtask
 
+`ifdef HVX_WHITE_BOX
+  // Clock gates
+  // Every gate takes scan_en as its test enable (Bolson-HVX specification, Scan and clock gating).
+  // In each tile, delay registers load only with a vector in the stage before, and slot registers
+  // only while their slot is also enabled (Tile pipeline). An extra load shows at no port, so these
+  // checks read the gates' pins. Sign-off keeps its bench to the ports and runs it on flattened
+  // netlists, so the checks are built only with HVX_WHITE_BOX defined.
+  localparam int EDGE_GROUPS = BYTES / 8;
+  localparam int OTHER_GATES = CFG_WORDS + 3;
+
+  logic [TILES-1:0][6:0] tile_valid;
+  logic [TILES-1:0][SLOTS-1:0] tile_slot_en;
+  logic [TILES-1:0][5:1] delay_enable;
+  logic [TILES-1:0][5:1] delay_test_enable;
+  logic [TILES-1:0][SLOTS-1:0][5:1] slot_enable;
+  logic [TILES-1:0][SLOTS-1:0][5:1] slot_test_enable;
+  logic [TILES-1:0][OTHER_GATES-1:0] other_test_enable;
+  logic [3:0][EDGE_GROUPS-1:0] edge_test_enable;
+
+  // Read the gates of one tile
+`define HVX_TILE_GATES(k, tile) \
+  assign tile_valid[k] = tile.valid; \
+  assign tile_slot_en[k] = tile.slot_en; \
+  for (genvar n = 1; n <= 5; n++) begin : g_delay_gate_``k \
+    assign delay_enable[k][n] = tile.u_hdr.g_cg[n].u_cg.u_icg.ENA; \
+    assign delay_test_enable[k][n] = tile.u_hdr.g_cg[n].u_cg.u_icg.SE; \
+  end \
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_gate_``k \
+    assign slot_enable[k][s] = {tile.u_wctl.g_slot[s].u_cg.u_icg.ENA, tile.g_slot[s].u_res.u_cg.u_icg.ENA, \
+                                tile.g_slot[s].u_alu.u_cg.u_icg.ENA, tile.g_slot[s].u_xbar.u_cg.u_icg.ENA, \
+                                tile.g_slot[s].u_dec.u_cg.u_icg.ENA}; \
+    assign slot_test_enable[k][s] = {tile.u_wctl.g_slot[s].u_cg.u_icg.SE, tile.g_slot[s].u_res.u_cg.u_icg.SE, \
+                                     tile.g_slot[s].u_alu.u_cg.u_icg.SE, tile.g_slot[s].u_xbar.u_cg.u_icg.SE, \
+                                     tile.g_slot[s].u_dec.u_cg.u_icg.SE}; \
+  end \
+  for (genvar w = 0; w < CFG_WORDS; w++) begin : g_word_gate_``k \
+    assign other_test_enable[k][w] = tile.u_cfg.g_word[w].u_cg.u_icg.SE; \
+  end \
+  assign other_test_enable[k][CFG_WORDS +: 3] = {tile.u_stop.u_cg.u_icg.SE, tile.u_merge.u_cg.u_icg.SE, \
+                                                 tile.u_wctl.u_cg.u_icg.SE};
+
+  `HVX_TILE_GATES(0, dut.u_tile0)
+  `HVX_TILE_GATES(1, dut.u_tile1)
+  `HVX_TILE_GATES(2, dut.u_tile2)
+  `HVX_TILE_GATES(3, dut.u_tile3)
+  `HVX_TILE_GATES(4, dut.u_tile4)
+  `HVX_TILE_GATES(5, dut.u_tile5)
+  `HVX_TILE_GATES(6, dut.u_tile6)
+  `HVX_TILE_GATES(7, dut.u_tile7)
+`undef HVX_TILE_GATES
+
+  for (genvar g = 0; g < EDGE_GROUPS; g++) begin : g_edge_gate
+    assign edge_test_enable[0][g] = dut.u_ingress.g_group[g].u_in_gate.u_icg.SE;
+    assign edge_test_enable[1][g] = dut.u_ingress.g_group[g].u_out_gate.u_icg.SE;
+    assign edge_test_enable[2][g] = dut.u_egress.g_group[g].u_staged_gate.u_icg.SE;
+    assign edge_test_enable[3][g] = dut.u_egress.g_group[g].u_out_gate.u_icg.SE;
+  end
+
+  always @(negedge clk) begin
+    if (cycle >= 6) begin
+      for (int k = 0; k < TILES; k++) begin
+        for (int n = 1; n <= 5; n++) begin
+          if (delay_enable[k][n] === 1'b1 && tile_valid[k][n-1] !== 1'b1)
+            report_mismatch("clk cycle", cycle, $sformatf("tile %0d R%0d delay gate enable with R%0d empty", k, n, n - 1),
+                            "0", "1");
+          if (delay_test_enable[k][n] !== scan_en)
+            report_mismatch("clk cycle", cycle, $sformatf("tile %0d R%0d delay gate test enable", k, n),
+                            $sformatf("%b", scan_en), $sformatf("%b", delay_test_enable[k][n]));
+          for (int s = 0; s < SLOTS; s++) begin
+            if (slot_enable[k][s][n] === 1'b1 && (tile_valid[k][n-1] !== 1'b1 || tile_slot_en[k][s] !== 1'b1))
+              report_mismatch("clk cycle", cycle, $sformatf("tile %0d slot %0d R%0d gate enable (R%0d valid %b, slot enable %b)",
+                              k, s, n, n - 1, tile_valid[k][n-1], tile_slot_en[k][s]), "0", "1");
+            if (slot_test_enable[k][s][n] !== scan_en)
+              report_mismatch("clk cycle", cycle, $sformatf("tile %0d slot %0d R%0d gate test enable", k, s, n),
+                              $sformatf("%b", scan_en), $sformatf("%b", slot_test_enable[k][s][n]));
+          end
+        end
+        for (int n = 0; n < OTHER_GATES; n++)
+          if (other_test_enable[k][n] !== scan_en)
+            report_mismatch("clk cycle", cycle, $sformatf("tile %0d test enable of gate %0d of the words, stop and merge", k, n),
+                            $sformatf("%b", scan_en), $sformatf("%b", other_test_enable[k][n]));
+      end
+      for (int e = 0; e < 4; e++)
+        for (int g = 0; g < EDGE_GROUPS; g++)
+          if (edge_test_enable[e][g] !== scan_en)
+            report_mismatch("clk cycle", cycle, $sformatf("test enable of %s gate of group %0d", (e < 2) ? "ingress" : "egress", g),
+                            $sformatf("%b", scan_en), $sformatf("%b", edge_test_enable[e][g]));
+    end
+  end
+`endif
+
   // Watchdog
   initial begin
     #150us;

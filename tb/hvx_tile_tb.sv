@@ -696,6 +696,51 @@ module hvx_tile_tb;
     drain_vectors();
   endtask
 
+  // Resets in test mode
+  // The reset stages are bypassed, so the tile enters and leaves reset sooner, inside the same windows.
+  task automatic test_test_mode_reset();
+    configure(random_words(1'b1));
+    for (int trial = 0; trial < 200; trial++) send(biased_vector(), random_slots());
+
+    // Enter test mode under traffic
+    clk_cycles(50);
+    @(negedge clk);
+    test_mode = 1'b1;
+    $display("[%0t] tile: test mode on, %0d vectors out", $realtime, vectors_out);
+
+    for (int round = 0; round < 8; round++) begin
+      int length = 2 + below(14);
+      for (int trial = 0; trial < 150; trial++) send(biased_vector(), random_slots());
+      clk_cycles(20 + below(60));
+      if (round % 2 == 1) begin
+        ring_reset_request = 2 + below(7);
+        for (int trial = 0; trial < 30; trial++)
+          frame_q.push_back(make_frame(RING_OP_READ, below(8), 1'(below(4) == 0), below(CFG_WORDS), random32()));
+      end
+      core_reset_request = length;
+      for (int trial = 0; trial < 40; trial++) send(biased_vector(), random_slots());
+      drain_vectors();
+      drain_frames();
+      $display("[%0t] tile: test mode reset round %0d (%0d cycles) done, %0d vectors out", $realtime, round, length,
+               vectors_out);
+    end
+
+    // Read back the words after the ring resets
+    for (int addr = 0; addr < CFG_WORDS; addr++)
+      frame_q.push_back(make_frame(RING_OP_READ, 0, 1'b0, addr, random32()));
+    drain_frames();
+
+    // Leave test mode and run on
+    @(negedge clk);
+    test_mode = 1'b0;
+    for (int trial = 0; trial < 300; trial++) begin
+      send(biased_vector(), random_slots());
+      throttle();
+    end
+    drain_vectors();
+    $display("[%0t] tile: test mode off, %0d vectors out", $realtime, vectors_out);
+  endtask
+
   // Reference model cases
   vector_t case_mem [1 + CFG_WORDS + 4 * MAX_CASES];
 
@@ -781,6 +826,67 @@ module hvx_tile_tb;
     $display("FIGURE vectors_per_cycle %0.4f", real'(vectors_out) / real'(last_out_cycle - first_out_cycle + 1));
   endtask
 
+`ifdef HVX_WHITE_BOX
+  // Clock gates
+  // Every gate takes scan_en as its test enable (Bolson-HVX specification, Scan and clock gating).
+  // Delay registers load only with a vector in the stage before, and slot registers only while
+  // their slot is also enabled (Tile pipeline). An extra load shows at no port, so these checks
+  // read the gates' pins. Sign-off keeps its bench to the ports and runs it on flattened netlists,
+  // so the checks are built only with HVX_WHITE_BOX defined.
+  localparam int OTHER_GATES = CFG_WORDS + 3;
+
+  logic [5:1] delay_enable;
+  logic [5:1] delay_test_enable;
+  logic [SLOTS-1:0][5:1] slot_enable;
+  logic [SLOTS-1:0][5:1] slot_test_enable;
+  logic [OTHER_GATES-1:0] other_test_enable;
+
+  for (genvar k = 1; k <= 5; k++) begin : g_delay_gate
+    assign delay_enable[k] = dut.u_hdr.g_cg[k].u_cg.u_icg.ENA;
+    assign delay_test_enable[k] = dut.u_hdr.g_cg[k].u_cg.u_icg.SE;
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot_gate
+    assign slot_enable[s] = {dut.u_wctl.g_slot[s].u_cg.u_icg.ENA, dut.g_slot[s].u_res.u_cg.u_icg.ENA,
+                             dut.g_slot[s].u_alu.u_cg.u_icg.ENA, dut.g_slot[s].u_xbar.u_cg.u_icg.ENA,
+                             dut.g_slot[s].u_dec.u_cg.u_icg.ENA};
+    assign slot_test_enable[s] = {dut.u_wctl.g_slot[s].u_cg.u_icg.SE, dut.g_slot[s].u_res.u_cg.u_icg.SE,
+                                  dut.g_slot[s].u_alu.u_cg.u_icg.SE, dut.g_slot[s].u_xbar.u_cg.u_icg.SE,
+                                  dut.g_slot[s].u_dec.u_cg.u_icg.SE};
+  end
+
+  for (genvar w = 0; w < CFG_WORDS; w++) begin : g_word_gate
+    assign other_test_enable[w] = dut.u_cfg.g_word[w].u_cg.u_icg.SE;
+  end
+
+  assign other_test_enable[CFG_WORDS +: 3] = {dut.u_stop.u_cg.u_icg.SE, dut.u_merge.u_cg.u_icg.SE,
+                                              dut.u_wctl.u_cg.u_icg.SE};
+
+  always @(negedge clk) begin
+    if (judging) begin
+      for (int k = 1; k <= 5; k++) begin
+        if (delay_enable[k] === 1'b1 && dut.valid[k-1] !== 1'b1)
+          report_mismatch("clk cycle", cycle, $sformatf("R%0d delay gate enable with R%0d empty", k, k - 1), "0", "1");
+        if (delay_test_enable[k] !== scan_en)
+          report_mismatch("clk cycle", cycle, $sformatf("R%0d delay gate test enable", k), $sformatf("%b", scan_en),
+                          $sformatf("%b", delay_test_enable[k]));
+        for (int s = 0; s < SLOTS; s++) begin
+          if (slot_enable[s][k] === 1'b1 && (dut.valid[k-1] !== 1'b1 || dut.slot_en[s] !== 1'b1))
+            report_mismatch("clk cycle", cycle, $sformatf("slot %0d R%0d gate enable (R%0d valid %b, slot enable %b)", s, k,
+                            k - 1, dut.valid[k-1], dut.slot_en[s]), "0", "1");
+          if (slot_test_enable[s][k] !== scan_en)
+            report_mismatch("clk cycle", cycle, $sformatf("slot %0d R%0d gate test enable", s, k), $sformatf("%b", scan_en),
+                            $sformatf("%b", slot_test_enable[s][k]));
+        end
+      end
+      for (int n = 0; n < OTHER_GATES; n++)
+        if (other_test_enable[n] !== scan_en)
+          report_mismatch("clk cycle", cycle, $sformatf("test enable of gate %0d of the words, stop and merge", n),
+                          $sformatf("%b", scan_en), $sformatf("%b", other_test_enable[n]));
+    end
+  end
+`endif
+
   // Watchdog
   initial begin
     #400us;
@@ -807,6 +913,7 @@ module hvx_tile_tb;
       "random": test_random();
       "ring": test_ring();
       "reset": test_reset();
+      "test_mode_reset": test_test_mode_reset();
       "cases": test_cases();
       "workload": test_workload();
       default: begin
