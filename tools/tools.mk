@@ -52,3 +52,21 @@ xcheck-level:
 	@$(SIM_CMD) sim -f $(XCHECK_OUT)/$(XCHECK_TOP).f tests/xcheck/$(XCHECK_TOP)_xcheck_tb.sv --top $(XCHECK_TOP)_xcheck_tb > $(XCHECK_OUT)/$(XCHECK_TOP).log 2>&1 || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
 	@grep -q '^XCHECK PASS' $(XCHECK_OUT)/$(XCHECK_TOP).log || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
 	@tail -n 2 $(XCHECK_OUT)/$(XCHECK_TOP).log
+
+# Clock gate checks inside the DUT, in the simulator
+# The benches hold these behind HVX_WHITE_BOX, since sign-off runs them on flattened netlists.
+WHITEBOX_OUT ?= build/whitebox
+WHITEBOX_RUNS ?= +test=merge:hvx_tile +test=reset:hvx_tile +test=traffic+seed=1:bolson_hvx +test=hold_edge:bolson_hvx
+.PHONY: whitebox
+whitebox:
+	@mkdir -p $(WHITEBOX_OUT)
+	@for run in $(WHITEBOX_RUNS); do \
+	  level=$${run##*:}; args=$$(echo $${run%:*} | sed 's/+seed/ +seed/'); \
+	  design=$$( [ $$level = hvx_tile ] && echo designs/hvx_tile.json || echo design.json ); \
+	  python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + ["tests/models/ICGx1_ASAP7_75t_L.sv"] + d["bench"]["files"]))' $$design > $(WHITEBOX_OUT)/$$level.f; \
+	  log=$(WHITEBOX_OUT)/$$level$$(echo $$args | tr -c 'a-z0-9_\n' '_').log; \
+	  echo "whitebox: $$level $$args"; \
+	  $(SIM_CMD) sim -f $(WHITEBOX_OUT)/$$level.f +define+HVX_WHITE_BOX --top $${level}_tb $$args > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then tail -n 20 $$log; exit 1; fi; \
+	done
+	@echo "whitebox: PASS"
