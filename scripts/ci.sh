@@ -58,6 +58,7 @@ step "model" python3 -m pytest -q -p no:cacheprovider model/
 step "cases" python3 model/gen_cases.py --check
 step "tile xcheck" make --no-print-directory tile-xcheck
 step "top xcheck" make --no-print-directory top-xcheck
+step "clock gate checks" make --no-print-directory whitebox
 
 # Flow at full size through the ECO, with each level's flow check
 # It runs in the background, so its outcomes go through a file to be counted here.
