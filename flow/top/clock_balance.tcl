@@ -167,3 +167,50 @@ proc report_tile_balance {corner views out} {
   foreach line $lines { puts "clock_balance: $line" }
   return $worst
 }
+
+# Clock buffers between a sink pin and the clock's root, through clock gates
+proc clock_buffers_above {iterm} {
+  set found {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return $found }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return $found }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      lappend found $inst
+      set iterm [$inst findITerm A]
+    } elseif {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      return $found
+    }
+  }
+}
+
+# Move the last clock buffers above the top's registers to the given flavour, up to the given levels
+# The tiles' registers sit behind long, wire-heavy branches whose delay grows less from FF to SS
+# than that of the top's gated branches, so a tile balanced at one corner is early at SS and late
+# at FF, which the north inputs cannot afford. Faster cells on the top's own branches take more
+# off their delay at SS than at FF. Buffers shared with a tile's branch keep their flavour.
+proc speed_register_branches {clock from to levels} {
+  set shared [dict create]
+  foreach inst [tile_names] {
+    foreach buffer [clock_buffers_above [[ord::get_db_block] findITerm $inst/$clock]] {
+      dict set shared [$buffer getName] 1
+    }
+  }
+  set moved [dict create]
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    foreach buffer [lrange [clock_buffers_above [[ord::get_db_block] findITerm [get_full_name $pin]]] 0 $levels-1] {
+      set name [$buffer getName]
+      if {[dict exists $shared $name] || [dict exists $moved $name]} continue
+      set faster [string map [list _$from _$to] [[$buffer getMaster] getName]]
+      if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+      replace_cell $name $faster
+      dict set moved $name $faster
+    }
+  }
+  puts "clock_balance: [dict size $moved] $clock buffers of the top's registers alone moved to $to, [dict size $shared] shared with the tiles kept"
+}

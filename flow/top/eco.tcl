@@ -52,6 +52,11 @@ lassign [split $signal_layers -] bottom top
 set test_ports [get_ports {scan_en test_mode}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   time_routes $stage_out/routes.spef
+
+  # Read the constraints again, so that the port budgets count from the register that is nearest
+  # the mean on these wires, as in sign-off
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
   report_stage round$round
 
   # Note each cell and its master before the changes
