@@ -104,9 +104,6 @@ set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5
                      BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set balance_margin 4
 set balance_rounds 2
-# The last three clock buffers above the top's registers are SLVT. Their delay falls by some
-# 15 ps at SS and 5 at FF, which brings the top's registers nearer the tiles' at both corners.
-set register_branch_levels 3
 # Offsets of the tiles' registers from the top's own aimed at, by corner and clock, in ps
 # The derates on the top's clock paths of some 450 ps take more than the north inputs' budgets
 # leave: their setup at SS wants the clk tiles some 15 ps late and their hold at FF wants them on

@@ -36,13 +36,6 @@ foreach corner $repair_corners {
   report_tile_balance $corner $tile_views $reports/balance_${corner}_tree.rpt
 }
 
-# Speed up the branches of the top's own registers
-speed_register_branches clk L SL $register_branch_levels
-estimate_parasitics -placement
-foreach corner $repair_corners {
-  report_tile_balance $corner $tile_views $reports/balance_${corner}_faster.rpt
-}
-
 # Size the drivers of the tile clock pins
 # The builder leaves some tiles' registers up to about 25 ps off the top's, which the north
 # inputs cannot spare. Each tile pin's driver is sized so that its registers come nearest the aim
