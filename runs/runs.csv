@@ -32,3 +32,14 @@ top_route_01_grt,d3f32fe,bolson_hvx,grt,-10.8,-2402.4,0.6,53,,85472,78,overflow 
 top_route_01_route,d3f32fe,bolson_hvx,route,-14.1,-370.1,-8.7,,0,85472,78,extracted; ring_clk tiles up to 27.3 ps early
 top_route_01,d3f32fe,bolson_hvx,eco,-3.8,-105.7,-4.8,,0,85576,78,act inputs miss by a few ps; 7232 hold buffers; tiles within 15.2 ps
 top_signoff_01,4c17f00,bolson_hvx,signoff,-12.1,,0.0,,0,,,second whole run; setup misses on 1553 act inputs only; drc lvs ir routing clocks pass; ack_edge bench test fails on the RTL
+tile_eco_02_window482,8f11a54,hvx_tile,eco,-14.7,,0.2,,,7361,74,routed tile of the first pass timed with act_in -8 to 498 ps; before any sizing
+tile_eco_02_sized,8f11a54,hvx_tile,eco,2.2,0,0.2,,0,7361,74,north chains sized on that tile (one round); not kept since the layout had been built with the old window
+tile_eco_02_wide,8f11a54,hvx_tile,eco,-1.5,,-4.1,,0,7363,74,same with act_in -13 to 500 ps; 7 ps short at both edges; window not taken
+tile_route_02_first,0448b83,hvx_tile,eco,-3.9,,-5.2,,0,7352,74,tile rebuilt with the new window; sizing only, one round; hold repair could not pad without breaking setup
+tile_route_02_delay,0448b83,hvx_tile,eco,-9.9,,2.3,,0,7352,74,delay cells added; a weak delay cell mid-chain read 15 ps slower once routed
+tile_route_02,0448b83,hvx_tile,eco,0.5,0,1.9,,0,7352,74,two rounds of sizing on extracted wires; 16 and 2 delay cells
+tile_signoff_02,0448b83,hvx_tile,signoff,1.6,0,2.0,,0,7302,74,whole run PASS (27 checks); 63.6 mW; VDD drop 0.40%
+top_route_02_first,0448b83,bolson_hvx,eco,-2.1,-8.1,-1.0,,0,,78,new tile views; north buffers sized; sign-off slack -5.8 ps on 1413 act inputs and hold +0.48 ps
+top_route_02_slvt3,c99ae47,bolson_hvx,eco,-11.3,-275.4,2.0,,0,,78,SLVT on the last three levels of the top's register branches; sign-off slack -10.8 ps on 148 act inputs; not kept
+top_route_02_slvt1,c99ae47,bolson_hvx,eco,-1.7,-36.6,-2.8,,0,,78,SLVT on one level; trial outside the build; north hold -2.8 ps; not kept
+top_route_02_reread,c99ae47,bolson_hvx,eco,-5.5,-161.6,-0.0,,0,,78,no SLVT; ECO reads the constraints again after each extraction; trial outside the build

@@ -15,17 +15,17 @@ bolson_hvx,timed_endpoints,27029
 bolson_hvx,vector_rate_gps,1.47059
 bolson_hvx,wire_length_um,162449
 hvx_tile,bench_vectors_per_cycle,1
-hvx_tile,cell_area_um2,7304
-hvx_tile,core_area_um2,9951.42
-hvx_tile,die_area_um2,10379.1
+hvx_tile,cell_area_um2,7301.88
+hvx_tile,core_area_um2,9926.4
+hvx_tile,die_area_um2,10353.6
 hvx_tile,excepted_endpoints,1968
 hvx_tile,exceptions,6
-hvx_tile,hold_slack_ns,0.005993
+hvx_tile,hold_slack_ns,0.001971
 hvx_tile,max_delays_ns,15
 hvx_tile,period_ns,0.68
-hvx_tile,power_mw,63.0976
-hvx_tile,setup_slack_ns,0.007218
-hvx_tile,synth_cells,38734
+hvx_tile,power_mw,63.6404
+hvx_tile,setup_slack_ns,0.001629
+hvx_tile,synth_cells,38708
 hvx_tile,timed_endpoints,32042
 hvx_tile,vector_rate_gps,1.47059
-hvx_tile,wire_length_um,359279
+hvx_tile,wire_length_um,365577
