@@ -26,7 +26,7 @@ once the benches of commit 2740334 were in. The run gave SIGNOFF PASS on all
      - +6.0 ps (``act_in`` at 0 ps)
      - +2.0 ps (``act_in`` at -8 ps)
    * - Clock insertion, skew at the registers
-     - 
+     - not recorded
      - 215 ps, 18.7 ps
    * - Power at virus load, static IR drop
      - 63.1 mW, 0.36%
