@@ -135,3 +135,7 @@ set north_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_7
                        BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set north_setup_margin 2
 set north_hold_margin 2
+# Hold comes first. A second pass takes the chains still under 3 ps of hold and sizes them for
+# setup 11 ps below hold, which keeps hold clear of the 1.6 ps by which sign-off's extraction read
+# these inputs worse than the router's.
+set north_hold_first {-8 3}
