@@ -413,6 +413,28 @@ Targets
 The port budgets are measured from the mean clock arrival at the registers.
 The tile's budgets are derived below and are not locked.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit f9679ad, the last commit that changed ``rtl/``.
+The first full pass took both levels from that RTL to routed GDS and through
+whole sign-off runs. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it names that
+reason.
+
+.. list-table:: Outlines at the freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Tile
+     - 87.75 x 117.99 um, 62% utilization at the floorplan (74% routed)
+   * - Die
+     - 820.85 x 132.84 um, eight tiles in a row with 10.1 um channels
+
+The figures of the first full pass stand in the README's status table, with
+the runs that gave them.
+
 Derivation of sizes and margins
 -------------------------------
 
@@ -542,6 +564,16 @@ the top balanced its tree to the tile clock pins, the tile flops would be late
 by that much, every flag output would fail, and hold from the ingress's second
 stage to tile 0's R0 would fail at FF. The top's tree must therefore reach
 each tile pin early by the tile's insertion delay.
+
+The north inputs' window in the tile (Tile port budgets) assumes that each
+tile's registers stay within about 3 ps of the aims, on time at SS and 3 ps
+early at FF. The routed top leaves them 12 ps early to 12 ps late, and most
+tiles early at SS and late at FF at once, because a tile's registers sit
+behind a long, wire-heavy branch whose delay grows less from FF to SS than
+that of the top's gated branches. Each tile's north inputs then come out some
+4 to 8 ps short, counted as setup at SS plus 1.8 times hold at FF (run record
+North inputs after the first full pass). A shorter tree in the tile or at the
+top is the remedy that this leaves, since the derates grow with the trees.
 
 IR drop split
 ~~~~~~~~~~~~~

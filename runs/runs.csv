@@ -43,3 +43,5 @@ top_route_02_first,0448b83,bolson_hvx,eco,-2.1,-8.1,-1.0,,0,,78,new tile views; 
 top_route_02_slvt3,c99ae47,bolson_hvx,eco,-11.3,-275.4,2.0,,0,,78,SLVT on the last three levels of the top's register branches; sign-off slack -10.8 ps on 148 act inputs; not kept
 top_route_02_slvt1,c99ae47,bolson_hvx,eco,-1.7,-36.6,-2.8,,0,,78,SLVT on one level; trial outside the build; north hold -2.8 ps; not kept
 top_route_02_reread,c99ae47,bolson_hvx,eco,-5.5,-161.6,-0.0,,0,,78,no SLVT; ECO reads the constraints again after each extraction; trial outside the build
+top_route_02_holdfirst,83a1806,bolson_hvx,eco,-9.1,-1244.4,3.0,,0,,78,north chains under 3 ps of hold sized again for hold first
+top_signoff_02,83a1806,bolson_hvx,signoff,-9.1,-1064,1.3,,0,,78,whole run OPEN: 28 pass; setup open on 357 act inputs; 526 mW; IR 1.71%

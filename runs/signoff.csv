@@ -1,19 +1,19 @@
 name,figure,value
 bolson_hvx,bench_vectors_per_cycle,1
-bolson_hvx,cell_area_um2,2263.69
-bolson_hvx,core_area_um2,109272
-bolson_hvx,die_area_um2,109272
+bolson_hvx,cell_area_um2,2425.59
+bolson_hvx,core_area_um2,109042
+bolson_hvx,die_area_um2,109042
 bolson_hvx,excepted_endpoints,30
 bolson_hvx,exceptions,15
-bolson_hvx,hold_slack_ns,2.9e-05
+bolson_hvx,hold_slack_ns,0.001277
 bolson_hvx,max_delays_ns,15.68
 bolson_hvx,period_ns,0.68
-bolson_hvx,power_mw,520.051
-bolson_hvx,setup_slack_ns,-0.012116
+bolson_hvx,power_mw,526.474
+bolson_hvx,setup_slack_ns,-0.009138
 bolson_hvx,synth_cells,5817
 bolson_hvx,timed_endpoints,27029
 bolson_hvx,vector_rate_gps,1.47059
-bolson_hvx,wire_length_um,162449
+bolson_hvx,wire_length_um,165084
 hvx_tile,bench_vectors_per_cycle,1
 hvx_tile,cell_area_um2,7301.88
 hvx_tile,core_area_um2,9926.4
