@@ -662,15 +662,15 @@ module hvx_tile_tb;
     $display("[%0t] tile: ring resets done, %0d frames checked", $realtime, frames_out);
   endtask
 
-  // Resets in mid-traffic
-  task automatic test_reset();
-    configure(random_words(1'b1));
-    for (int round = 0; round < 12; round++) begin
-      int length = 4 + below(12);
+  // Core resets under traffic, with ring resets in some rounds
+  task automatic reset_rounds(string label, int rounds, int shortest, int span, int ring_every, int ring_round,
+                              int ring_shortest, int ring_span);
+    for (int round = 0; round < rounds; round++) begin
+      int length = shortest + below(span);
       for (int trial = 0; trial < 150; trial++) send(biased_vector(), random_slots());
       clk_cycles(20 + below(60));
-      if (round % 3 == 2) begin
-        ring_reset_request = 3 + below(6);
+      if (round % ring_every == ring_round) begin
+        ring_reset_request = ring_shortest + below(ring_span);
         for (int trial = 0; trial < 30; trial++)
           frame_q.push_back(make_frame(RING_OP_READ, below(8), 1'(below(4) == 0), below(CFG_WORDS), random32()));
       end
@@ -679,9 +679,15 @@ module hvx_tile_tb;
       for (int trial = 0; trial < 40; trial++) send(biased_vector(), random_slots());
       drain_vectors();
       drain_frames();
-      $display("[%0t] tile: reset round %0d (%0d cycles) done, %0d vectors out", $realtime, round, length,
+      $display("[%0t] tile: %s round %0d (%0d cycles) done, %0d vectors out", $realtime, label, round, length,
                vectors_out);
     end
+  endtask
+
+  // Resets in mid-traffic
+  task automatic test_reset();
+    configure(random_words(1'b1));
+    reset_rounds("reset", 12, 4, 12, 3, 2, 3, 6);
 
     // Ring reset alone
     ring_reset_request = 5;
@@ -708,22 +714,7 @@ module hvx_tile_tb;
     test_mode = 1'b1;
     $display("[%0t] tile: test mode on, %0d vectors out", $realtime, vectors_out);
 
-    for (int round = 0; round < 8; round++) begin
-      int length = 2 + below(14);
-      for (int trial = 0; trial < 150; trial++) send(biased_vector(), random_slots());
-      clk_cycles(20 + below(60));
-      if (round % 2 == 1) begin
-        ring_reset_request = 2 + below(7);
-        for (int trial = 0; trial < 30; trial++)
-          frame_q.push_back(make_frame(RING_OP_READ, below(8), 1'(below(4) == 0), below(CFG_WORDS), random32()));
-      end
-      core_reset_request = length;
-      for (int trial = 0; trial < 40; trial++) send(biased_vector(), random_slots());
-      drain_vectors();
-      drain_frames();
-      $display("[%0t] tile: test mode reset round %0d (%0d cycles) done, %0d vectors out", $realtime, round, length,
-               vectors_out);
-    end
+    reset_rounds("test mode reset", 8, 2, 14, 2, 1, 2, 7);
 
     // Read back the words after the ring resets
     for (int addr = 0; addr < CFG_WORDS; addr++)
