@@ -74,3 +74,10 @@ min = 1.0
 figure = "vector_rate_gps"
 value = "bench_vectors_per_cycle / period_ns"
 min = 1.47
+
+# Die outline at RTL freeze: eight tiles of 87.75 x 117.99 um in one row with
+# their channels, the west and east bays and the south strip, 820.85 x 132.84 um,
+# with half a percent for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 109500

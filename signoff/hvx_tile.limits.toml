@@ -47,3 +47,9 @@ min = 1.0
 figure = "vector_rate_gps"
 value = "bench_vectors_per_cycle / period_ns"
 min = 1.47
+
+# Tile outline at RTL freeze: the synthesized cell area at 62% utilization,
+# 87.75 x 117.99 um, with half a percent for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 10400
