@@ -145,7 +145,7 @@ $(TILE_ROUTE) $(TILE_ROUTE:.odb=.def) &: $(TILE_STAMPS)/route.sha
 # The ECO times the routes with sign-off's parasitics where a sign-off run
 # left them, and reruns when they change
 $(TILE_STAMPS)/eco.sha: $(TILE_ROUTE) FORCE
-	$(call write_stamp,flow/tile/eco.tcl flow/common/north_tune.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $(wildcard $(TILE_ECO_SPEF)/*.spef) $<)
+	$(call write_stamp,flow/tile/eco.tcl flow/common/eco.tcl flow/common/north_tune.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $(wildcard $(TILE_ECO_SPEF)/*.spef) $<)
 $(TILE_ECO_DB) $(TILE_ECO_DB:.odb=.def) &: $(TILE_STAMPS)/eco.sha
 	export ECO_SPEF=$(TILE_ECO_SPEF) && $(call tile_run,eco,$(TILE_ROUTE),$(@D),9_eco,$(TILE_ROUTE_THREADS))
 

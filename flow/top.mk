@@ -126,7 +126,7 @@ $(TOP_ROUTE) $(TOP_ROUTE:.odb=.def) $(TOP_ROUTE:.odb=.v) $(TOP_ROUTE:.odb=.spef)
 
 # Timing ECO on the extracted routes
 $(TOP_STAMPS)/eco.sha: $(TOP_ROUTE) FORCE
-	$(call write_stamp,flow/top/eco.tcl flow/common/north_tune.tcl $(TOP_ROUTE_SCRIPTS) $<)
+	$(call write_stamp,flow/top/eco.tcl flow/common/eco.tcl flow/common/north_tune.tcl $(TOP_ROUTE_SCRIPTS) $<)
 $(TOP_ECO) $(TOP_ECO:.odb=.def) $(TOP_ECO:.odb=.v) $(TOP_ECO:.odb=.spef) &: $(TOP_STAMPS)/eco.sha
 	$(call top_run,eco,$(TOP_ROUTE),$(@D),9_eco,$(TOP_ROUTE_THREADS))
 

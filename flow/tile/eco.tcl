@@ -1,6 +1,7 @@
 # hvx_tile timing ECO on the routed tile
 
 source flow/common/setup.tcl
+source flow/common/eco.tcl
 
 # Find sign-off's parasitics of this stage's last output. They serve only
 # where that run judged the output and the output came from the same route,
@@ -34,21 +35,8 @@ if {$judged ne "" && [file exists $last_def] && [file exists $route_note]} {
 set route_hash [file_hash $route_def]
 
 # Open the tile at SS and FF
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-  foreach lib $lib_files($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $start
+open_corners $start
 puts "eco: starting from $start"
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
-set block [ord::get_db_block]
 set reports $stage_out/reports
 file mkdir $reports
 
@@ -68,9 +56,7 @@ if {$start eq $last_db} {
     puts "eco: read $spef_dir/$corner.spef for $corner"
   }
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $reports/start.spef
-  read_spef $reports/start.spef
+  time_routes $reports/start.spef
   puts "eco: no sign-off parasitics of this layout in '$spef_dir', timing from the tile's own extraction"
 }
 report_worst_slack -max -digits 1
@@ -83,10 +69,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Note each cell and its master before the repair
   remove_fillers
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
+  set before [cell_masters]
 
   # Repair what is left of setup and hold with sizes and buffers, on the
   # failing paths alone, so that a tile that meets timing comes out unchanged
@@ -98,48 +81,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options
 
-  # Find the new and resized cells; the others are held in place while the
-  # new ones are legalized
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
+  # Legalize the new and resized cells
+  set changed [place_changed $before]
   puts "eco: [llength $changed] cells new or resized"
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
 
-  # Take the wires off every net that touches a changed cell, then route those
-  # nets again
-  set touched [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach name $::north_touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set touched $name $net }
-  }
-  set ::north_touched {}
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
+  # Route the nets of the changed cells again
+  set nets [unroute_nets $changed]
+  puts "eco: $nets nets to route again"
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   detailed_route -output_drc $reports/drc.rpt -verbose 1
   if {[file size $reports/drc.rpt] > 0} {
@@ -153,9 +101,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Time the new routes for the next round
   if {$round < $eco_rounds} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $reports/round$round.spef
-    read_spef $reports/round$round.spef
+    time_routes $reports/round$round.spef
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
   }
@@ -168,9 +114,7 @@ puts $channel $route_hash
 close $channel
 
 # Extract the wires and report timing on them
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_out/$design.spef
-read_spef $stage_out/$design.spef
+time_routes $stage_out/$design.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

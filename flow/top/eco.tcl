@@ -3,33 +3,16 @@
 source flow/common/setup.tcl
 source flow/top/clock_balance.tcl
 source flow/common/north_tune.tcl
+source flow/common/eco.tcl
 
 # Open the routes at SS and FF
-define_corners {*}$repair_corners
-foreach corner $repair_corners {
-  foreach lib $lib_files($corner) { read_liberty -corner $corner $lib }
-}
-read_db $stage_in
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+open_corners $stage_in
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use $dont_use_cells
 puts "eco: $stage_in"
-set block [ord::get_db_block]
 set reports $stage_out/reports
 file mkdir $reports
 
-# Time the routed wires at each corner
-# The router's extraction reaches the timer through a SPEF, read once for each corner.
-proc time_routes {spef} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::repair_corners { read_spef -corner $corner $spef }
-}
-
+# Report slack and the tiles' clock balance
 proc report_stage {label} {
   with_output_to_variable text { report_worst_slack -max -digits 1 }
   regexp {(-?[0-9.]+)} $text - setup
@@ -47,11 +30,12 @@ proc report_stage {label} {
   puts [format "eco: %s: worst setup slack %.1f ps, TNS %.1f ps, worst hold slack %.1f ps, hold TNS %.1f ps,\
     tile registers against the top's: %s" $label $setup $tns $hold $hold_tns [join $worst {, }]]
 }
+
 # Repair in rounds, each timed on the wires that the last one routed
 lassign [split $signal_layers -] bottom top
 set test_ports [get_ports {scan_en test_mode}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  time_routes $stage_out/routes.spef
+  time_routes $stage_out/routes.spef $repair_corners
 
   # Read the constraints again, so that the port budgets count from the register that is nearest
   # the mean on these wires, as in sign-off
@@ -61,8 +45,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   # Note each cell and its master before the changes
   remove_fillers
-  set before [dict create]
-  foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
+  set before [cell_masters]
 
   # Size the ring_clk tiles' drivers in the first round, then repair setup and hold
   # The routes move the tiles' ring_clk pins by up to 20 ps from the global routes' estimate. The
@@ -84,39 +67,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_case_analysis 0 $test_ports
 
-  # Find the new and resized cells, and legalize them while the others stay
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
+  # Legalize the new and resized cells
+  set changed [place_changed $before]
 
-  # Take the wires off every net of a changed cell, then route those nets again
-  set touched [dict create]
-  foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-  }
-  foreach name $::north_touched {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} { dict set touched $name $net }
-  }
-  set ::north_touched {}
-  foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-  puts "eco: round $round, [llength $changed] cells new or resized, [dict size $touched] nets to route again"
+  # Route the nets of the changed cells again
+  set nets [unroute_nets $changed]
+  puts "eco: round $round, [llength $changed] cells new or resized, $nets nets to route again"
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/drc.rpt -verbose 1
 }
@@ -136,7 +92,7 @@ write_verilog -remove_cells $filler_cells $stage_out/$design.v
 puts "eco: wrote $stage_out/$design.v"
 
 # Report timing on the extracted wires
-time_routes $stage_out/$design.spef
+time_routes $stage_out/$design.spef $repair_corners
 puts "eco: wrote $stage_out/$design.spef"
 report_stage after
 report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
