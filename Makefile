@@ -38,6 +38,7 @@ TILE_GDS := $(TILE_OUT)/final/$(TILE).gds
 
 # Top, whose rules come with its own settings
 -include flow/top.mk
+-include flow/signoff.mk
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -275,6 +276,8 @@ help:
 	@echo "  wires, router report and slack in each mode and corner, after final"
 	@echo "checks on routed levels: flat-timing (FLAT_CLOCKS=propagated, FLAT_MIN_SLACK=0), port-skew (SKEW_LIMIT=20), ir-report"
 	@echo "  results in build/flat and build/port_skew; IR_TILE_LIMIT and IR_TOP_LIMIT tighten the IR shares"
+	@echo "signoff: both levels to GDS, both sign-off runs and every check above (SIGNOFF_RECORD=1, SIGNOFF_JOBS=8,"
+	@echo "  SIGNOFF_STEPS, SIGNOFF_DRY=1), a line per step and a verdict; logs in build/signoff_run"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 
 # Continuous integration, as the README gives it

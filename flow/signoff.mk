@@ -1,0 +1,15 @@
+# Bolson-HVX full sign-off run, included by the Makefile
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= 0
+SIGNOFF_STEPS ?=
+SIGNOFF_DRY ?= 0
+SIGNOFF_LOGS ?= build/signoff_run
+
+# Both levels from synthesis to GDS, both sign-off runs and the project's checks
+# The target is phony because the folder signoff/ bears its name. It calls make
+# from the script, not through $(MAKE), so that make -n only prints it.
+.PHONY: signoff
+signoff:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) SIGNOFF_STEPS='$(SIGNOFF_STEPS)' \
+	  SIGNOFF_DRY=$(SIGNOFF_DRY) SIGNOFF_LOGS=$(SIGNOFF_LOGS) bash scripts/signoff_run.sh
