@@ -39,6 +39,7 @@ TILE_GDS := $(TILE_OUT)/final/$(TILE).gds
 # Top, whose rules come with its own settings
 -include flow/top.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -278,6 +279,8 @@ help:
 	@echo "  results in build/flat and build/port_skew; IR_TILE_LIMIT and IR_TOP_LIMIT tighten the IR shares"
 	@echo "signoff: both levels to GDS, both sign-off runs and every check above (SIGNOFF_RECORD=1, SIGNOFF_JOBS=8,"
 	@echo "  SIGNOFF_STEPS, SIGNOFF_DRY=1), a line per step and a verdict; logs in build/signoff_run"
+	@echo "handoff: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the func and shift SDCs of both levels,"
+	@echo "  in build/handoff/LEVEL; pin-order writes the edges' pin orders in doc/pins, pin-order-check compares them"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 
 # Continuous integration, as the README gives it

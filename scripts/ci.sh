@@ -113,6 +113,9 @@ after "top flow" "top scan shift" make --no-print-directory top-scan-sim
 after "tile flow" "tile SLVT share" make --no-print-directory tile-vt-share
 after "top flow" "top SLVT share" make --no-print-directory top-vt-share
 
+# Committed pin orders against the routed layouts
+after "top flow" "pin order" make --no-print-directory pin-order-check
+
 for name in "${failed_steps[@]}"; do
   echo "ci: failed: ${name}"
 done
