@@ -163,3 +163,104 @@ reasoning through the design, and each was fixed.
        request, and answers only after the acknowledge reads 0.
      - Top testbench ``test=early_release`` (a release before the
        acknowledge, then a write)
+
+The plan of a clock trunk along the south strip was reviewed the same way,
+from the requirements and the plan alone, before it was built. The trunk was
+then built and timed in trials and not taken into the flow (run record Clock
+rework trials), so the table gives for each case what was measured and what
+stands with the builder's trees.
+
+.. list-table:: Review of the clock trunk plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - C1
+     - Between tiles 3 and 4 the trunk shares only the root, so the 5% derates
+       act on some 430 ps of clock path at SS on each side of the R6 to R0
+       hold check, and on ingress to tile 0 and tile 7 to egress likewise.
+     - high
+     - The trunk was not taken. With the builder's tree the top's hold is
+       met in every mode at SS and FF.
+     - Top sign-off hold check (+1.3 ps, run of commit 83a1806), and the flat
+       timing's hold across the tile boundaries in both modes
+   * - C2
+     - Scan shift links between tiles and between domains have no logic, so
+       the same clock pessimism falls on them, and chains that changed clock
+       would need lockup latches.
+     - medium
+     - Each chain stays in one clock domain (Scan and clock gating in the
+       specification), so no lockup latch is needed. Shift hold is timed.
+     - Sign-off's ``shift`` mode, flat timing in shift mode, and
+       ``make scan-sim``
+   * - C3
+     - The north budgets count from the top registers' mean arrival, timed
+       late, while every north register is in a tile and captures with the
+       early derate, which costs about 10% of the insertion.
+     - high
+     - Derived in Clock insertion and the north budget. The north inputs
+       stay 9.1 ps short at SS.
+     - Top sign-off setup check, listed in signoff/pending
+   * - C4
+     - Delay cells balanced at SS alone add about twice as much at SS as at
+       FF, where the tile branch adds 1.5 to 1.6 times as much, so the tiles
+       come out early at SS and late at FF.
+     - high
+     - Measured in the trials (pads 1.79, tile branch 1.60). The trunk was not
+       taken.
+     - Run record Clock rework trials
+   * - C5
+     - A trunk balanced on estimates before routing is not balanced on the
+       extracted wires.
+     - high
+     - Measured: 10 to 25 ps between the tree stage and the routed trunk, and
+       7 ps more after the ECO's reroute. The trunk was not taken.
+     - Run record Clock rework trials
+   * - C6
+     - The tile's view gives the insertion as a minimum and maximum at one
+       clock slew table, not the mean, and leaves out the variation inside
+       the tile.
+     - medium
+     - The top's tuning reads the insertion at the pin's own slew and takes
+       the middle of the two. The integration notes list what the views
+       leave out.
+     - Flat timing against the top's sign-off (``make flat-timing``), listed
+       in signoff/pending where they differ
+   * - C7
+     - Two trunks side by side along the south strip couple, and no timing
+       window separates ``ring_clk`` from ``clk``.
+     - medium
+     - Not analysed. Sign-off has no crosstalk analysis, and the trunk was
+       not taken. The builder's trees of the two clocks do not run together
+       along the strip.
+     - None
+   * - C8
+     - The trunk's buffers in the south strip add current where the top's
+       grid has no M4 and M5 straps.
+     - medium
+     - The trunk was not taken. The drop of both levels at the virus load is
+       reported with its hot spots.
+     - ``make ir-virus`` and sign-off's IR check
+   * - C9
+     - Small tile pin drivers and delay cells on long spans can give slow
+       clock edges at SS.
+     - medium
+     - The clock slew at every register is within the limit.
+     - Sign-off's clocks check (slew at TT) and electrical check
+   * - C10
+     - The hand-off gives no insertion delay at the block's clock pins and no
+       minimum port delays for the chip.
+     - medium
+     - The integration notes give the insertion by corner, the reference of
+       the budgets and the port delays of both modes.
+     - Integration notes
+   * - C11
+     - Balancing group means leaves the skew at the port registers unbounded.
+     - low
+     - Sign-off holds every port register within 30 ps of the mean, and the
+       project's port-skew check holds each tile within 20 ps.
+     - Sign-off's clocks check and ``make port-skew``

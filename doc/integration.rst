@@ -7,6 +7,237 @@ copies in series, A feeding B, so you place eight copies. The ports and
 protocols are specified in the Bolson-HVX interface, and the floorplan, clock
 plan and targets in the Bolson-HVX specification.
 
+Build figures below come from the flow build of commit e2ce51d, whose design,
+constraints and flow are those of commit 83a1806. Sign-off figures come from
+the whole sign-off run of commit 83a1806 for the top and from the whole
+sign-off run of the tile layout of commit 0448b83.
+
+Outline and pins
+----------------
+
+The die is 820.85 x 132.84 um, with eight tiles in a row between a west and
+an east bay, a 4 um north margin and a 10 um south strip (see Floorplan in the
+specification). Signals are routed on M1 to M7 inside the block, and M8 and
+M9 carry power only. The LEF abstract obstructs M1 to M9 over the whole
+outline, so you can route nothing across the block.
+
+The signal pins sit on the die edge. Positions are measured from the lower
+left corner of the die, along y on the west and east edges and along x on the
+north and south edges.
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layer
+     - Pitch
+     - Position
+   * - West
+     - ``hv_in_valid``, ``hv_in_data``, ``hv_in_parity`` and ``hv_in_hold``
+       (650 pins)
+     - M4
+     - 0.192 um within a byte, 0.096 um on each side of a parity pin
+     - y = 11.96 to 127.69 um, byte 0 at the south end, ``hv_in_hold`` at
+       y = 5.39 um
+   * - East
+     - ``hv_out_valid``, ``hv_out_data``, ``hv_out_parity`` (649 pins)
+     - M4
+     - As on the west edge
+     - y = 11.96 to 127.69 um, each byte at the same y as on the west edge
+   * - North
+     - ``act_t0`` to ``act_t7`` and ``flag_t0`` to ``flag_t7`` (2,688 pins)
+     - M3
+     - 0.252 um
+     - x = 25.25 to 795.61 um, above the tiles
+   * - South, middle
+     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ring host ports,
+       ``scan_en``, ``test_mode``, ``scan_in[12:10]``, ``scan_out[12:10]``
+       (90 pins)
+     - M5
+     - 0.192 um
+     - x = 401.68 to 418.76 um
+   * - South, ends
+     - ``scan_in[9:0]`` at the west end, ``scan_out[9:0]`` at the east end
+       (20 pins)
+     - M3
+     - 0.684 um
+     - x = 27.15 to 33.31 um and 787.55 to 793.70 um
+
+The pin order of each edge of both levels stands in ``doc/pins/``, one file
+for each level and edge with the pin, its direction, layer, position in um
+and byte lane or chain. ``make pin-order`` writes these files from the routed
+layouts, and ``make pin-order-check`` compares the layouts with them. Take
+the positions from those files, not from these notes.
+
+Clocks
+------
+
+``clk`` (680 ps in functional mode) and ``ring_clk`` (5 ns) are asynchronous.
+They enter on M5 at the middle of the south edge, at x = 410.32 and
+410.51 um, and both shift at 10 ns in shift mode. Inside the block each trunk
+feeds the clock pins of the tiles and the bays. The top's tree is balanced to
+the tile registers, not to the tile clock pins (see Clock plan in the
+specification).
+
+The port budgets count from the mean clock arrival at the top's registers,
+that is the registers outside the tiles. The sign-off's SDC helper takes, for
+each clock, the top's register whose clock arrival (midway between early and
+late) lies nearest that mean at all corners, and counts each input and
+output delay of that clock from this register's clock pin. Tile registers and
+clock gates are not counted. The budgets of your chip must count from the
+same reference. Clock the logic on the other side of each port at the
+block's mean arrival, and to do so reach each copy's clock pins earlier than
+that logic by the insertion delay below, at SS and at FF. The hand-off SDC
+files source the same helper and find the reference on the layout wherever
+they are read.
+
+.. list-table:: Clock insertion delay from the clock pin (ps)
+   :header-rows: 1
+
+   * - Clock and registers
+     - SS
+     - TT
+     - FF
+     - Source
+   * - ``clk``, mean at the top's registers
+     - 442.0
+     - not measured
+     - 271.6
+     - ECO balance reports (``build/bolson_hvx/9_eco/reports/balance_*_after.rpt``),
+       flow build of commit e2ce51d
+   * - ``clk``, mean at the top's registers
+     - 451
+     -
+     -
+     - Whole sign-off run of commit 83a1806
+   * - ``ring_clk``, mean at the top's registers
+     - 355.6
+     - not measured
+     - 221.1
+     - ECO balance reports, flow build of commit e2ce51d
+   * - ``clk``, earliest to latest register of the block
+     - 404.3 to 454.5
+     - 307.8 to 347.0
+     - 251.0 to 289.1
+     - The top's Liberty views of ``make handoff``, same build
+   * - ``ring_clk``, earliest to latest register of the block
+     - 332.2 to 370.2
+     - 252.7 to 286.2
+     - 205.7 to 239.2
+     - Same
+   * - ``clk``, registers of one tile
+     - 191.8 to 222.2
+     - 145.8 to 170.4
+     - 119.3 to 141.8
+     - The tile's Liberty views, same build
+   * - ``clk``, mean at the registers of one tile
+     - 215
+     -
+     -
+     - Whole sign-off run of the tile layout of commit 0448b83
+   * - ``ring_clk``, registers of one tile
+     - 138.1 to 161.9
+     - 104.6 to 121.4
+     - 85.0 to 98.4
+     - The tile's Liberty views, same build
+
+The Liberty figures are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs at 20 ps input transition, and the views give
+them for other transitions. They give no mean, so take the reference from the
+mean rows. The sign-off run of commit 83a1806 measured 17.9 ps of skew across
+the top's registers and kept the port registers within 10.5 ps of the mean.
+If you rebuild the top's clock tree, take the insertion delay of the tiles
+from the tile's Liberty views, as the top does.
+
+Port budgets
+------------
+
+The budgets below are the input and output delays of the constraints, in ps
+from the reference above. In both modes the constraints add 20 ps of setup
+and 8 ps of hold uncertainty on both clocks and 5% early and late derates on
+cells and nets. Shift mode keeps the functional budgets of the data ports,
+which the 10 ns period meets with ease.
+
+.. list-table:: Port budgets (ps, maximum and minimum)
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - ``hv_in_valid``, ``hv_in_data``, ``hv_in_parity`` (inputs)
+     - west
+     - ``clk``
+     - 290, 0
+     - 290, 0
+   * - ``hv_in_hold`` (output)
+     - west
+     - ``clk``
+     - 290, 0
+     - 290, 0
+   * - ``hv_out_valid``, ``hv_out_data``, ``hv_out_parity`` (outputs)
+     - east
+     - ``clk``
+     - 290, 0
+     - 290, 0
+   * - ``act_t0`` to ``act_t7`` (inputs)
+     - north
+     - ``clk``
+     - 442, 0
+     - 442, 0
+   * - ``flag_t0`` to ``flag_t7`` (outputs)
+     - north
+     - ``clk``
+     - 442, 0
+     - 442, 0
+   * - ``ring_req_valid``, ``ring_req_op``, ``ring_req_tile``,
+       ``ring_req_addr``, ``ring_req_wdata`` (inputs)
+     - south
+     - ``ring_clk``
+     - 2,500, 0
+     - 2,500, 0
+   * - ``ring_req_ready``, ``ring_rsp_valid``, ``ring_rsp_error``,
+       ``ring_rsp_rdata`` (outputs)
+     - south
+     - ``ring_clk``
+     - 2,500, 0
+     - 2,500, 0
+   * - ``scan_in``, ``scan_out`` of chains 0 to 7, 10 and 11
+     - south
+     - ``clk``
+     - 290, 0
+     - 3,000, 0
+   * - ``scan_in``, ``scan_out`` of chains 8, 9 and 12
+     - south
+     - ``ring_clk``
+     - 2,400, 0
+     - 3,000, 0
+
+The chains carry no data in functional mode, but their pins still meet the
+first and last flops, so they keep a budget there. ``rst_n`` and ``ring_rst_n`` are
+asynchronous and have no budget, and the block bounds each pin to one period
+of its clock up to its synchronizer. ``scan_en`` and ``test_mode`` are
+constants in each mode of the constraints, so no budget stands on them and no
+capture cycle is timed.
+
+The constraints assume the following at your side of the ports. Your
+neighbour must meet them, or its budgets must allow for the difference.
+
+.. list-table:: Loads and drivers in the constraints
+   :header-rows: 1
+
+   * - Ports
+     - Assumed
+   * - All inputs and outputs
+     - 5 fF of load, for a port buffer of the neighbouring block up to about
+       25 um from the die edge (about 4 fF of wire and 1 fF of pin, estimate)
+   * - Inputs other than the clocks
+     - Driven by a ``BUFx4_ASAP7_75t_L``, the neighbour's port buffer
+   * - ``clk``, ``ring_clk``
+     - Driven by a ``BUFx8_ASAP7_75t_L``
+
 Upstream and the hold
 ---------------------
 
@@ -17,12 +248,17 @@ A has no hold input and cannot stall, so the hold must be routed to the source
 of the pipe, which is the only place where traffic can stop. Route the hold of
 both copies to the source, and stop the source while either of them is 1.
 
+A host write raises the hold. Drain control waits until the hold has been 1
+for at least 72 cycles and no vector is inside the block, then acknowledges
+to the ring master, which sends the write. A release lowers the hold again.
+The four phases are given in Drain handshake of the Bolson-HVX interface.
+
 The source may lie one copy of the block and 2 routing registers ahead of
-copy B, and the hold wait of drain control covers that with a few cycles of
-margin (see Derivation of sizes and margins in the specification). Extra
-registers on the vector route between the copies, or on the route of the hold
-back to the source, use up that margin. Only the case of a vector presented 66
-cycles after the hold rises is verified.
+copy B, and the 72-cycle wait covers that with 6 cycles of margin (see Hold
+wait of the drain in the specification). Extra registers on the vector route
+between the copies, or on the route of the hold back to the source, use up
+that margin. Only the case of a vector presented 66 cycles after the hold
+rises is verified.
 
 After a reset, the upstream must send nothing until it sees the hold at 0. A
 vector presented while the pipe is drained is discarded and sets the sticky
@@ -32,22 +268,28 @@ Match interface
 ---------------
 
 The match-table neighbour of tile k drives ``act_tk`` and reads ``flag_tk``
-on the north edge, above tile k. The action words carry no valid bit. They
-must arrive in the cycle that Stage schedule in the Bolson-HVX interface gives
-for the vector they belong to, and are ignored in cycles in which no vector
-enters the tile. The flags change only when a vector leaves the tile.
+on the north edge, above tile k. The tiles stand 97.848 um apart, and the
+north ports of tile k lie from x = 25.25 + 97.848 k to 110.67 + 97.848 k um,
+with the action words first, slot 0 at the west end, and the 16 flags at the
+east end. The action words carry no valid bit. They must arrive in the cycle
+that Stage schedule in the Bolson-HVX interface gives for the vector they
+belong to, and are ignored in cycles in which no vector enters the tile. The
+flags change only when a vector leaves the tile.
 
-The north ports of each tile sit on the die edge above it, in the order that
-the north pin order gives. The north budgets leave most of the cycle to the
-neighbour, so its registers should sit close to those ports.
+The north budgets leave most of the cycle to the neighbour, so its registers
+should sit close to those ports. Note that the north inputs do not yet meet
+their full budget (see Open items).
 
 Host ring
 ---------
 
 The host reaches the configuration through the ring ports on the south edge,
-on ``ring_clk``. One request is outstanding at a time, and the host must accept
-every response pulse. The requests and their outcomes are given in Host
-requests and Requests that meet in the Bolson-HVX interface.
+on ``ring_clk``. A request transfers with ``ring_req_valid`` and
+``ring_req_ready`` both 1, and the ring master answers it with a one-cycle
+``ring_rsp_valid`` pulse. One request is outstanding at a time, and the host
+must accept every response pulse. The requests (read, write, release and
+status) and their outcomes are given in Host requests and Requests that meet
+in the Bolson-HVX interface, and the words of each tile in Register ring.
 
 A write drains the pipe and leaves it held, so ``hv_in_hold`` stays 1 and the
 source of the pipe stays stopped until you send a release. Group the writes
@@ -69,109 +311,244 @@ and send one release after the last of them.
      - Nothing more. If a drain was requested, the pipe restarts drained and
        stays held until the release that the host sends as usual.
 
-Clocks
-------
-
-``clk`` and ``ring_clk`` are asynchronous and enter at the middle of the south
-edge. The port budgets are measured from the mean clock arrival at the block's
-registers, and the top's Liberty view gives that arrival as the insertion
-delay from the clock pins. Balance the chip's tree to the block's registers,
-reaching each copy's clock pins early by that insertion delay, in the same way
-as the top reaches its tiles. If you rebuild the top's clock tree, take the
-insertion delay of the tiles from the tile's Liberty view.
-
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous and active low at the pins. Both
-clocks must run during either reset. The minimum lengths and the effect of
-each reset are given in Clocks and resets of the Bolson-HVX interface. At
-power-up assert both for at least their minimum lengths. In test mode the
-reset synchronizers are bypassed, and the pins drive the resets directly.
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk``
+domain. Both are asynchronous and active low at the pins, and each is
+synchronized in its own domain inside the block. Both clocks must run during
+either reset.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - In functional mode
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - 10.9 ns
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - 40 ns
+
+The lengths are derived in Reset minimum lengths of the specification, and
+the effect of each reset is given in Clocks and resets of the Bolson-HVX
+interface. At power-up, assert both together and hold each for at least its
+minimum length. Either may end first. The raw ``ring_rst_n`` forces the drain
+request into the ``clk`` domain within 3 ``clk`` cycles, so the core leaves
+reset drained and the pipe stays held until the host has written the
+configuration and sent a release. The testbench checks both resets at their
+minimum lengths from a random state. After a reset the first transfer can be
+made once ``ring_req_ready`` reads 1 (ring) or ``hv_in_hold`` reads 0
+(vectors).
+
+In test mode the reset synchronizers are bypassed, and the pins drive the
+resets directly.
 
 Scan
 ----
 
-The block has 13 scan chains on ``scan_in[12:0]`` and ``scan_out[12:0]``. In
-shift mode ``scan_en`` and ``test_mode`` are 1, and both clocks shift at
-10 ns. The chain numbering and order are given in Scan of the Bolson-HVX
-interface. Every flop inverts, so data on a chain is inverted once for each
-flop that it passes. The chains are stitched after placement, so their lengths
-and the flop order are known only from the routed netlist. In functional mode
-tie ``scan_en`` and ``test_mode`` to 0.
+The block uses full scan with 13 chains on ``scan_in[12:0]`` and
+``scan_out[12:0]``. In shift mode ``scan_en`` and ``test_mode`` are 1, and
+both clocks shift at 10 ns. ``scan_en`` is also the test enable of every clock
+gate, and ``test_mode`` bypasses the reset synchronizers. In functional mode
+tie both to 0. Chain i of tile k feeds chain i of tile k + 1, and no chain
+changes clock, so there are no lockup latches (see Scan and clock gating in
+the specification and Scan in the Bolson-HVX interface).
 
-Power bumps
------------
+.. list-table:: Scan chains at the top ports
+   :header-rows: 1
 
-The bumps of the package are the grid's only sources. They stand at 50 um
-pitch over the whole die, in columns that alternate between VDD and VSS, and
-land on the block's M9 straps. Place each copy so that the chip's bump columns
-fall on its M9 strap groups with the matching rail. The die has room for 16
-columns, 8 for each rail, of 2 or 3 bumps, depending on where the chip's bump
-grid falls. At the estimated virus power of about 0.5 W and 0.7 V each VDD
-bump carries about 30 to 45 mA (estimate).
+   * - Chain
+     - Clock
+     - Path
+     - Flops
+   * - 0, 2, 4, 6
+     - ``clk``
+     - Through tiles 0 to 7, west to east
+     - 6,584 each
+   * - 1, 3, 5, 7
+     - ``clk``
+     - Through tiles 0 to 7, west to east
+     - 6,592 each
+   * - 8
+     - ``ring_clk``
+     - Through tiles 0 to 7, west to east
+     - 4,272
+   * - 9
+     - ``ring_clk``
+     - Through tiles 0 to 7, west to east
+     - 4,280
+   * - 10
+     - ``clk``
+     - The top's flops west of their median x (ingress and the west end of
+       the south strip)
+     - 1,237
+   * - 11
+     - ``clk``
+     - The top's other ``clk`` flops (south strip and egress)
+     - 1,237
+   * - 12
+     - ``ring_clk``
+     - The top's ``ring_clk`` flops
+     - 57
+
+The lengths come from the scan stitch reports of the flow build of commit
+e2ce51d (823 or 824 flops in each ``clk`` chain of a tile, 534 and 535 in its
+``ring_clk`` chains). The chains are stitched by location after placement,
+so a new layout can change their lengths and the flop order, and the routed
+netlist of the hand-off gives both. Every flop is a scan flop with an
+inverting output, so data is inverted once for each flop that it passes. A
+shift through all 13 chains passes in simulation of the routed netlists
+(``make scan-sim``). The block delivers no test patterns.
+
+Power
+-----
+
+The block has one supply domain with the rails ``VDD`` and ``VSS``, at
+0.63 V (SS), 0.70 V (TT) and 0.77 V (FF). The bumps of the package are the
+grid's only sources. They land on the block's M9 straps, which stand in
+groups of 16 straps of 2 um at 3 um pitch under each bump column (see Power
+grid in the specification).
+
+.. list-table:: Bump pattern that sign-off assumes
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Pitch
+     - 50 um in x and y
+   * - Bumps
+     - 17 columns of 3, centred on the die, the first at x = 10.43 um,
+       y = 16.42 um
+   * - Pads
+     - 16 um
+   * - Rails
+     - Columns alternate, with ``VDD`` in the first and last column (9
+       columns) and ``VSS`` in the 8 between
+
+Place each copy so that the chip's bumps fall on this pattern with the
+matching rail. Sign-off feeds each rail at these points, and no other
+bump position has been analysed.
+
+The specification allows 3% of static drop on each rail at 1.25 times the
+virus power. Sign-off measures at the virus power itself, so the 2.4% that
+this leaves is shared as 0.6% for the tile and 1.8% for the top (see IR drop
+split in the specification). The virus power is that of the testbench's
+virus workload at TT.
+
+.. list-table:: Virus power and static IR drop
+   :header-rows: 1
+
+   * - Level
+     - Virus power
+     - Drop (share)
+     - Run
+   * - ``hvx_tile``
+     - 63.6 mW a tile
+     - 0.40% on ``VDD`` (0.6%)
+     - Whole sign-off run of the tile layout of commit 0448b83
+   * - ``bolson_hvx``
+     - 526 mW for the block with its tiles
+     - 1.71% (1.8%)
+     - Whole sign-off run of commit 83a1806
+
+The two drops add to about 2.1% at the virus power, about 2.6% at 1.25 times
+it when scaled with the current (estimate). At 0.70 V the block draws about
+0.75 A, about 28 mA for each of the 27 ``VDD`` bumps on average (estimate).
+The current of single bumps is not measured.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view of both levels and writes it under
-``build/handoff/``.
+``make handoff`` builds both levels to GDS and writes each level's
+package to ``build/handoff/LEVEL/``. You need the top's package to place and
+time the block, and the tile's to read the top's netlist with its tiles.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Levels
      - Corners or modes
-     - Use
+     - Content
+     - Left out
    * - GDS
-     - ``hvx_tile``, ``bolson_hvx``
      -
      - Layout, the top merged with its tiles
+     - Metal fill, which the flow does not add
    * - LEF
-     - ``hvx_tile``, ``bolson_hvx``
      -
-     - Abstracts for placement and routing
+     - Abstract with the outline, the signal pins on the die edge and the
+       supply pins on M1, M2 and M7 to M9
+     - The inside of the block, given as obstructions of M1 to M9 over the
+       whole outline
    * - Liberty
-     - ``hvx_tile``, ``bolson_hvx``
      - SS, TT, FF
-     - Timing models, with clock insertion delay
+     - Timing of the ports against the clock pins, written from the SDC
+       without driving cells
+     - On-chip variation inside the block, crosstalk and power. Clock
+       insertion is given only as ``min_clock_tree_path`` and
+       ``max_clock_tree_path``. Path exceptions with ``-through`` or ``-to``
+       are left out, which can make the view tighter than the block.
    * - Netlist
-     - ``hvx_tile``, ``bolson_hvx``
      -
-     - Routed Verilog netlist with the scan chains stitched
+     - Routed Verilog netlist with the scan chains stitched, the top with
+       the tiles as instances
+     - Filler cells
    * - SPEF
-     - ``hvx_tile``, ``bolson_hvx``
-     -
-     - Extracted parasitics for flat timing
+     - SS, TT, FF
+     - Parasitics of the router's extraction, the top's nets in the top's
+       file and the tile's in the tile's
+     - Sign-off's extraction, which is made afresh in each sign-off run
    * - SDC
-     - ``hvx_tile``, ``bolson_hvx``
      - ``func``, ``shift``
-     - Constraints of each mode
-   * - Pin orders
-     - ``hvx_tile``, ``bolson_hvx``
-     - west, east, north
-     - Pin sequence and position on each edge
-   * - IR report
-     - ``hvx_tile``, ``bolson_hvx``
-     - virus load
-     - Static IR drop of each rail at the virus power
+     - Constraints of each mode, with the constraint files that they source
+       set in line. They still source the sign-off's SDC helper, which must
+       be at hand where you read them.
+     - Nothing
 
-Not yet delivered
------------------
+Apply the 5% derates of your chip to the arcs of the Liberty views, as
+sign-off does at the top. When the tile's views of commit d3f32fe were held
+against the tile's timing without derates, their clock-to-output arcs agreed
+within 1.2 ps, and their setup and hold requirements were 7 to 15 ps tighter
+(run record Routed tile views at the top).
 
-The layout and sign-off figures are not in these notes. They are kept in
-``runs/``, with a table of the runs and a record of each run that decided
-something, and the README gives the targets against the measured results and
-says whether every level signs off. Until it does, take the following as
-open.
+Open items
+----------
 
-* The sizes, budgets and power figures of the specification are estimates
-  until the synthesis and layout runs measure them.
-* Any target that a run has missed is listed with its figure in
-  ``signoff/pending``.
-* The views in ``build/handoff/`` are only as final as the routed databases
-  that they are built from.
-* The scan chain lengths and the flop order exist only once the chains are
-  stitched.
-* The block delivers no test patterns.
+The tile gives SIGNOFF PASS in the whole sign-off run of its layout of
+commit 0448b83. The top gives SIGNOFF OPEN in the whole sign-off run of
+commit 83a1806, and the design is not signed off at the top while the
+following rows of sign-off's pending list stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Cause
+   * - Top setup at the north inputs, functional mode, SS
+     - -9.1 ps on 357 ``act_t*`` inputs to the tiles' ``act_in`` pins,
+       -1.06 ns in all, with hold met
+     - The tile's ``act_in`` window of -8 to 498 ps leaves each tile's north
+       inputs 4 to 8 ps short, counted as setup at SS plus 1.8 times hold at
+       FF. The 5% derates on the top's clock paths of some 430 ps and the
+       tiles' clock offsets of up to 12 ps, early at SS and late at FF, take
+       more than the 442 ps budget leaves (run record North inputs after the
+       first full pass).
+   * - Flat timing, functional mode
+     - -17.5 ps setup at SS from ``u_tile7`` ``flag_out[3]`` to
+       ``flag_t7[3]``, about -7.9 ps counted from the mean of the top's
+       registers. The north inputs pass (+1.1 ps setup, +5.2 ps hold), and
+       shift mode passes.
+     - The flat timing counts the budgets from the register nearest the mean
+       of all registers, 9.6 ps earlier at SS than the reference of sign-off.
+       Sign-off's top timing reads the tiles through their views and passes
+       the flags, and the difference between the two has not been traced
+       (run record Top sign-off after the north-input rework).
+
+Until the first row is closed, the block meets setup at the ``act_t*`` pins
+only if your paths to them take at most 433 ps (442 ps less 9.1 ps) from the
+reference at SS, a figure derived from that run. The second row suggests
+that the flags may be up to about 8 ps short of their 442 ps budget.

@@ -373,6 +373,20 @@ a channel, so the skew between neighbouring tiles must stay below the hold
 margin of that path. Flat timing across the hierarchy (``make flat-timing``)
 checks it in both modes at the slow and fast corners.
 
+At the top, the tree builder grows each clock's tree from its port with the
+tile pins as sinks, whose insertion it reads from the tile's view. A script
+then gives each tile pin a driver of its own and sizes it, adding a further
+buffer where a tile stays early, so that every tile's registers come nearest
+their aims against the mean of the top's registers: on time at SS and 3 ps
+early at FF. In the tile, the builder grows the trees from the south pins, and
+every clock gate drives a tree of its own. Clock cells are LVT at both levels.
+
+A trunk of buffers along the south strip, with equal paths to every tile pin
+and taps to the bays, was built and timed in trials, and not taken (run
+record Clock rework trials). It reached the tile pins no sooner than the
+builder, and its balance moved by 10 to 25 ps between the estimates before
+routing and the extracted routes.
+
 Targets
 -------
 
@@ -565,6 +579,17 @@ by that much, every flag output would fail, and hold from the ingress's second
 stage to tile 0's R0 would fail at FF. The top's tree must therefore reach
 each tile pin early by the tile's insertion delay.
 
+The 5% derates cost the north paths about 10% of the insertion at the tile
+registers, because the reference is timed late and the capture early. With
+LVT clock cells at SS a buffer level that drives four to eight loads costs 27
+to 37 ps, and 100 um of trunk about 50 ps. The tile's 6,588 ``clk`` sinks need
+six levels, about 210 ps, and the top reaches the tile pins after about 230
+ps, so the tile registers are clocked about 450 ps after the port at SS and
+290 ps at FF, and the derates take about 45 and 29 ps. An insertion of 320 ps
+at SS, which would give back about 13 ps, needs four levels fewer. A tile tree
+of four levels was slower, because each level then drove three times the load
+(run record Clock rework trials).
+
 The north inputs' window in the tile (Tile port budgets) assumes that each
 tile's registers stay within about 3 ps of the aims, on time at SS and 3 ps
 early at FF. The routed top leaves them 12 ps early to 12 ps late, and most
@@ -572,8 +597,12 @@ tiles early at SS and late at FF at once, because a tile's registers sit
 behind a long, wire-heavy branch whose delay grows less from FF to SS than
 that of the top's gated branches. Each tile's north inputs then come out some
 4 to 8 ps short, counted as setup at SS plus 1.8 times hold at FF (run record
-North inputs after the first full pass). A shorter tree in the tile or at the
-top is the remedy that this leaves, since the derates grow with the trees.
+North inputs after the first full pass). The offsets would stay within the
+aims at both corners only if the branch to each tile and the branches to the
+top's registers grew alike from FF to SS. A branch of cells grows by about
+1.8, wire by 1.0 to 1.5, and the tile's own tree by 1.59. In the trunk trials
+the top's branch below the shared trunk grew by 1.66 and the tiles' by 1.60,
+which left the tiles 6 to 9 ps later at FF than at SS against the top's.
 
 IR drop split
 ~~~~~~~~~~~~~
