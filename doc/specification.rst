@@ -566,6 +566,19 @@ these chains past what the late edge allows. The ECO then sizes each buffer
 from the pin to R0 for the lesser of its setup and hold slack on extracted
 wires.
 
+Each level counts its port budgets from the register nearest the mean clock
+arrival at that level's own registers, at each corner, as sign-off takes it.
+At the top these are the top's own registers, without the tiles' and without
+the clock gates, because sign-off reads each tile through its timing views.
+The tiles' registers outnumber the top's 24 to 1, so a mean over every
+register of the flat layout would lie 9.6 ps earlier at SS, on a register in
+a tile on another branch of the tree. Flat timing across the hierarchy counts
+from the top's own registers as well. On an output, sign-off's timer clocks
+the reference register on the data's own edge, and flat timing on the
+opposite edge with the common part of the tree given back, which costs the
+flags some 39 ps at SS. The flag outputs are held to flat timing's figure, the
+stricter one (run record North flag outputs in flat timing and sign-off).
+
 Clock insertion and the north budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

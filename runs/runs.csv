@@ -45,3 +45,11 @@ top_route_02_slvt1,c99ae47,bolson_hvx,eco,-1.7,-36.6,-2.8,,0,,78,SLVT on one lev
 top_route_02_reread,c99ae47,bolson_hvx,eco,-5.5,-161.6,-0.0,,0,,78,no SLVT; ECO reads the constraints again after each extraction; trial outside the build
 top_route_02_holdfirst,83a1806,bolson_hvx,eco,-9.1,-1244.4,3.0,,0,,78,north chains under 3 ps of hold sized again for hold first
 top_signoff_02,83a1806,bolson_hvx,signoff,-9.1,-1064,1.3,,0,,78,whole run OPEN: 28 pass; setup open on 357 act inputs; 526 mW; IR 1.71%
+clock_tile_a0,e2ce51d,hvx_tile,cts,10.7,,-25.5,,,,,stock builder as the flow; clk 215.4 to 226.4 ps at SS; trial outside the build
+clock_tile_a1,e2ce51d,hvx_tile,cts,10.5,,-24.0,,,,,clock gates sized and moved to their registers' middle; clk 216.5 to 225.9 ps; not kept
+clock_tile_b1,e2ce51d,hvx_tile,cts,9.1,,-62.7,,,,,own tree in four levels; clk mean 218.8 ps at SS; leaf slew 73 ps; not kept
+clock_tile_b3,e2ce51d,hvx_tile,cts,-19.0,,-94.6,,,,,own tree in four levels on BUFx24 leaves; clk mean 241.3 ps; not kept
+clock_top_top1,e2ce51d,bolson_hvx,cts,-2.3,-61.8,-2.7,,,85064,78,trunk with 130 um reach and pads at the taps; tiles -6.1 to +3.7 ps at SS; not kept
+clock_top_top2,e2ce51d,bolson_hvx,eco,-18.7,-12864.0,0.6,,,,78,trunk with wide wires; tiles -20.9 ps at SS and -25.0 ps at FF once routed; not kept
+clock_top_top3,e2ce51d,bolson_hvx,route,-22.0,-17042.8,-4.6,,0,85391,78,trunk with double spacing; tiles +19.5 ps at SS and +20.4 ps at FF once routed; not kept
+clock_top_top4,e2ce51d,bolson_hvx,eco,-12.2,-10575.8,3.8,,,,78,trunk with feeds and clock tuning on the extracted routes; tiles +8.4 and +14.7 ps after the reroute; not kept

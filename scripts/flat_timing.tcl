@@ -115,12 +115,36 @@ if {($clocks eq "propagated" && !($tree(top) && $tree(tile))) || ($clocks eq "ti
   error "clocks $clocks asks for a clock tree that is missing: FLAT_CLOCKS=tiles or ideal gives a trial run"
 }
 
+# Find the tiles' clock roots
+set roots {}
+for {set k 0} {$k < $tiles} {incr k} {
+  foreach pin [get_pins -of_objects [get_nets "u_tile$k/clk u_tile$k/ring_clk"] -filter "direction == input"] {
+    set name [get_full_name $pin]
+    if {[string match u_tile$k/* $name] && $name ni [list u_tile$k/clk u_tile$k/ring_clk]} {
+      lappend roots [get_cells -of_objects $pin]
+    }
+  }
+}
+if {![llength $roots]} { error "no clock root cells found in the tiles" }
+
 # Read the mode's constraints and propagate the clocks
 # The port budgets take a reference pin only once both trees are built. With clocks from the
 # tiles on, the top's registers stay ideal and each tile's tree starts at its clock pin.
+# The tiles' clock roots are cut while the constraints pick the reference register. Sign-off
+# reads each tile by its views and counts the budgets from the register nearest the mean of the
+# top's own registers. Flat, the tiles' registers outnumber the top's and would move the
+# reference into a tile, 9.6 ps earlier at SS and on another branch of the tree.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+set_disable_timing $roots
 read_sdc constraints/bolson_hvx_$mode.sdc
-say "read constraints/bolson_hvx_$mode.sdc, clocks $clocks"
+set references {}
+if {$clocks eq "propagated"} {
+  foreach clock {clk ring_clk} {
+    dict set references $clock [lindex [at_mean_arrival $clock] end]
+  }
+}
+unset_disable_timing $roots
+say "read constraints/bolson_hvx_$mode.sdc, clocks $clocks, with [llength $roots] tile clock roots cut"
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 } elseif {$clocks eq "tiles"} {
@@ -160,16 +184,18 @@ proc arrival {pin clock corner} {
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 # Show where the port budgets count from
-# The constraints take the register nearest the mean of every register that the layout clocks.
-# Flat, that mean is mostly the tiles', where the top's sign-off sees only the top's own.
+# The reference must be one of the top's own registers, as in sign-off.
 if {$clocks eq "propagated"} {
   set top_pins {}
   foreach pin [get_pins -of_objects $top_registers -filter "is_register_clock == true"] {
     if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend top_pins $pin }
   }
   foreach clock {clk ring_clk} {
-    set reference [lindex [at_mean_arrival $clock] end]
+    set reference [dict get $references $clock]
     if {[llength [get_pins -quiet $reference]] != 1} { error "no reference pin for $clock" }
+    if {[string match u_tile* [get_full_name $reference]]} {
+      error "budgets on $clock count from [get_full_name $reference], a tile register, not one of the top's own"
+    }
     foreach corner $corners {
       set own [lmap pin $top_pins { arrival $pin $clock $corner }]
       set own [lsearch -all -inline -not -exact $own ""]
