@@ -40,6 +40,7 @@ TILE_GDS := $(TILE_OUT)/final/$(TILE).gds
 -include flow/top.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/ir.mk
 -include flow/pictures.mk
 
 # Stamps
@@ -282,6 +283,7 @@ help:
 	@echo "  SIGNOFF_STEPS, SIGNOFF_DRY=1), a line per step and a verdict; logs in build/signoff_run"
 	@echo "handoff: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the func and shift SDCs of both levels,"
 	@echo "  in build/handoff/LEVEL; pin-order writes the edges' pin orders in doc/pins, pin-order-check compares them"
+	@echo "ir-virus: sign-off's power and IR of both levels at the virus load, maps and hot spots in build/ir_virus"
 	@echo "pictures: units, clock trees and worst setup paths in runs/pictures (TILE_PATH_REPORT, TOP_PATH_REPORT)"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 

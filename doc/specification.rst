@@ -354,6 +354,16 @@ the leaf clock buffers, and strap tracks there come from the congested layers.
 Hot spots are cleared by added straps and vias and by spreading the clock
 buffers, with timing kept closed in every mode.
 
+A hot spot is a square of 10 um by 10 um in which the drop map of a level
+averages more than 80% of the level's share of the IR drop at the virus power,
+that is 0.48% of the supply in the tile and 1.44% at the top (3.36 mV and
+10.08 mV at TT). The map holds the largest drop of any cell supply pin in each
+1 um square, from sign-off's static analysis of the routed level. A square
+counts where at least half of its 1 um squares hold supply pins, and at the
+top each tile's outline takes the top's drop at that tile. Overlapping hot
+squares are one hot spot. ``make ir-virus`` draws the maps and lists the hot
+spots.
+
 Clock plan
 ----------
 
