@@ -292,6 +292,12 @@ Not checked
 * The sums add each level's worst point. On VSS they lie apart, so the sum is
   an upper bound.
 * The M8 proposal is an estimate from this run's figures, not a solved grid.
+  A top with M8 laid as VDD, VDD, VSS was built once, outside the build, and
+  its power and IR items were run from a copy of the top's configuration.
+  That run found no tile power under the copy's name (0 mW for the tiles,
+  18.3 mW in all) and read 0.20% on VDD and 1.71% on VSS, so it decided
+  nothing about the grid, and the grid was left as it is. The top's VDD hot
+  spots stay open.
 * The caption under each map names the last commit before the newer layout
   was written. Whether the working tree then held other changes is not known
   to the target.
