@@ -16,66 +16,75 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 
 ## Status
 
-The design is **not signed off**. The tile `hvx_tile` gives SIGNOFF PASS in a
-whole sign-off run (27 checks). The top `bolson_hvx` is routed, its GDS is
-merged, and its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, and
-setup at SS stays open on 357 north inputs (`act_t*`) by up to 9.1 ps, as
-`signoff/pending` lists it. The RTL is frozen at commit f9679ad
-(specification, RTL freeze).
+The design is **not signed off**. One `make signoff` run from a clean checkout
+of commit cdb075d built both levels to GDS and ran both whole sign-off runs
+and the project's checks (run record Full sign-off run from a clean checkout):
 
-| Target (specification) | Limit | Measured | Run record |
+- `hvx_tile` gives SIGNOFF PASS (27 checks).
+- `bolson_hvx` gives SIGNOFF OPEN: 28 checks pass, and setup at SS stays open
+  on 357 north inputs (`act_t*`) by up to 9.1 ps, as `signoff/pending` lists
+  it. The project's flat timing misses the same inputs by 11.1 ps.
+- Scan shift, four-state reset, port-register skew, SLVT share, IR per rail,
+  floorplan checks and equivalence pass.
+
+The RTL is frozen at commit f9679ad (specification, RTL freeze).
+
+| Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +1.6 ps; top -9.1 ps on 357 `act_t*` inputs (open) | Tile sign-off with the north window; Top sign-off after the north-input rework |
-| Hold, 8 ps uncertainty, at FF | >= 0 | tile +2.0 ps; top +1.3 ps | same |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +1.6 ps; top -9.1 ps on 357 `act_t*` inputs (open) | `make signoff`, cdb075d |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +2.0 ps; top +1.3 ps | same |
 | Shift mode, 10 ns, both clocks | >= 0 | met at both levels | same |
-| Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | testbenches `test=workload` |
-| Latency, tile input to output register | at most 6 cycles | 6 | testbenches, every run |
+| Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | same, testbenches `test=workload` |
+| Latency, tile input to output register | at most 6 cycles | 6 | same, every bench run |
 | Tile size at SLOTS = 4 | about 40,000 cells | 38,708 synthesized | same |
-| Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | runs/synthesis.rst |
-| Tile utilization | 62% at the floorplan | 62% (74.1% routed) | Tile sign-off with the north window |
-| Tile and die outline, about 6 to 1 | | 87.75 x 117.99 um; 820.85 x 132.84 um (6.2) | same |
+| Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | same; runs/synthesis.rst |
+| Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | 87.75 x 117.99 um (10,354 um2); 820.85 x 132.84 um (109,042 um2) | same |
 | Channels between tiles | at most 12 um | 10.1 um | runs/top_place_01.rst |
-| SLVT share | at most 32% of cells | tile 1.2%, top 11.7% | `make vt-share` on the layouts above |
-| Static IR at virus power (3% at 1.25 x, shared) | tile 0.6%, top 1.8% | tile 0.40% at 63.6 mW; top 1.71% at 526 mW | sign-off runs above |
+| SLVT share | at most 32% of cells | tile 1.2%, top 11.7% | `make signoff`, cdb075d |
+| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.40% at 63.6 mW; top 1.71% at 526 mW | same |
+| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.64%, VSS 1.19% (sum of worst points) | same, read by `scripts/ir_virus.py` |
+| IR hot spots (specification, Power grid) | none | tile none; top VDD over every tile (95% of its share) | same |
 | Router DRC, DRC deck, LVS | clean | clean at both levels | same |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.1% and 98.4% | same |
-| Clock insertion and skew, top | | 451 ps, 17.9 ps at the registers | Top sign-off after the north-input rework |
-| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | `make scan-sim` on the layouts above |
+| Clock insertion at SS, top | | about 450 ps to the registers | runs/clock_rework_01.rst |
+| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | `make signoff`, cdb075d |
 
-The tile figures come from the sign-off run of the layout built at commit
-0448b83 with the benches of commit 2740334, the top figures from the run at
-commit 83a1806. `runs/signoff.csv` holds both runs' figures.
+The sign-off figures are recorded in `runs/signoff.csv`; the run of commit
+cdb075d gave the same figures as the runs recorded before, so the file did
+not change.
 
-![Routed tile](runs/pictures/hvx_tile_route.png)
+![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
 
 Open items, with their cause in `signoff/pending` and the run records:
 
-- Top setup at the north inputs. The first full pass missed by 12.1 ps
-  because the tile's `act_in` budget left out the 5% derates on the top's
-  clock paths of some 430 ps. The tile's window is now derived from the top
-  (-8 to 498 ps) and the north chains are sized into it at both levels, which
-  took the miss to 9.1 ps on 357 inputs with hold met. The tiles' registers
-  still come 12 ps early at SS and late at FF against the top's, because their
-  clock branches are wire-heavy, so every tile's north inputs are 4 to 8 ps
-  short in setup plus 1.8 times hold. Three configurations were tried (run
-  record North inputs after the first full pass). A shorter clock tree in the
-  tile or at the top is the remedy that is left, and it has not been tried.
-- The project's flat timing fails in functional mode on the north flags
-  (-17.5 ps) and passes in shift mode. It counts the budgets from the register
-  nearest the mean of all registers, 9.6 ps earlier at SS than the mean of the
-  top's own registers that sign-off uses; counted from the latter the flags
-  miss by about 7.9 ps. Sign-off's top timing reads the tiles through their
-  views and passes the flags, so the two disagree by more than the views can
-  explain; that difference has not been traced.
+- Top setup at the north inputs, -9.1 ps. The 5% derates on some 450 ps of
+  clock insertion and the tiles' clock offsets (12 ps early at SS and late at
+  FF against the top's registers) take more than the 442 ps budget leaves,
+  so every tile's north inputs are 4 to 8 ps short in setup plus 1.8 times
+  hold. Two attempts missed it: sizing the north chains at both levels (run
+  record North inputs after the first full pass), and a shorter tile tree and
+  a designed trunk at the top (run record Clock rework trials). LVT clock
+  cells give about 450 ps of insertion at SS, and the trunk's balance moved
+  by 10 to 25 ps from the estimates to the extracted routes, so the flow keeps
+  the tree builder's trees.
+- Flat timing fails functional mode on the same inputs (-11.1 ps); it now
+  counts the budgets from the top's own registers as sign-off does, and the
+  north flags pass (run record North flag outputs in flat timing and
+  sign-off).
+- The top's VDD drop over every tile is a hot spot (1.71% against the 1.44%
+  that defines one), because the VDD bump columns stand 41 to 58 um from the
+  tiles' middles. A grid with more M8 for VDD is proposed and not built (run
+  record IR drop at the virus load).
+- A rebuild after a sign-off run reruns the tile's ECO on sign-off's
+  parasitics and gives another tile, so only a clean checkout reproduces the
+  signed-off layout.
 - Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
   makes a clock gate load on more cycles, which no port shows. The benches'
   clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
   five, but sign-off runs its benches at the ports on flattened netlists and
   cannot count them.
-- The flat timing miss stands in `signoff/pending` as `flat_timing`.
-- The IR figures of `make ir-report` come from the placed layouts with a
-  stand-in activity; sign-off's IR check on the routed layouts is the one
-  that counts.
+
+![Top clock trees, in two halves](runs/pictures/bolson_hvx_clock.png)
 
 ## Using the repository
 
@@ -88,7 +97,11 @@ everything that names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (22 steps, 22 minutes on 15 cores from a fresh clone at commit 158674d, all passed): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift and SLVT share on the routed netlists |
+| `make ci` | The test command (23 steps, 23 minutes on 15 cores from a fresh clone at commit b2ebeb5 with an empty HOME, all passed): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts |
+| `make signoff` | Both levels from a clean checkout to GDS, both whole sign-off runs, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence, with a line each and a verdict (`SIGNOFF_RECORD=1` records the sign-off figures) |
+| `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, of both levels in `build/handoff/` |
+| `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
+| `make ir-virus`, `make pictures` | Sign-off's IR at the virus load with rail maps and hot spots; the unit, clock tree and worst-path pictures in `runs/pictures/` |
 | `make tile-final`, `make top-final` | The flow of one level through clock tree, routing and ECO; `tile-gds`, `top-gds` merge the GDS, `tile-views` writes the tile's hand-off views |
 | `make tile-flow-check`, `make top-flow-check` | Constraints, supply pins, wires, router report and slack of a level's last stage, against `signoff/pending` |
 | `make equiv`, `make scan-sim`, `make vt-share` | Equivalence to the RTL, scan shift simulation and SLVT share |
@@ -108,5 +121,7 @@ committed.
   the model and the testbenches.
 - `doc/design_review.rst`: the review findings and the tests that cover them.
 - `doc/integration.rst`: what the chip needs to know to use the block.
+- `doc/pins/`: the pin order of every edge of both levels, generated from
+  the routed layouts by `scripts/pin_order.py`.
 - `runs/`: the run table (`runs/runs.csv`) and a record of each run that
   decided something.
