@@ -517,10 +517,11 @@ within 1.2 ps, and their setup and hold requirements were 7 to 15 ps tighter
 Open items
 ----------
 
-The tile gives SIGNOFF PASS in the whole sign-off run of its layout of
-commit 0448b83. The top gives SIGNOFF OPEN in the whole sign-off run of
-commit 83a1806, and the design is not signed off at the top while the
-following rows of sign-off's pending list stand.
+In the full sign-off run from a clean checkout of commit cdb075d, the tile
+gives SIGNOFF PASS and the top gives SIGNOFF OPEN, with the same figures as
+the whole runs of commits 0448b83 (tile) and 83a1806 (top) that the tables
+above quote. The design is not signed off at the top while the following rows
+of sign-off's pending list stand.
 
 .. list-table::
    :header-rows: 1
@@ -533,22 +534,23 @@ following rows of sign-off's pending list stand.
        -1.06 ns in all, with hold met
      - The tile's ``act_in`` window of -8 to 498 ps leaves each tile's north
        inputs 4 to 8 ps short, counted as setup at SS plus 1.8 times hold at
-       FF. The 5% derates on the top's clock paths of some 430 ps and the
+       FF. The 5% derates on the top's clock paths of some 450 ps and the
        tiles' clock offsets of up to 12 ps, early at SS and late at FF, take
-       more than the 442 ps budget leaves (run record North inputs after the
-       first full pass).
+       more than the 442 ps budget leaves (run records North inputs after the
+       first full pass, and Clock rework trials).
    * - Flat timing, functional mode
-     - -17.5 ps setup at SS from ``u_tile7`` ``flag_out[3]`` to
-       ``flag_t7[3]``, about -7.9 ps counted from the mean of the top's
-       registers. The north inputs pass (+1.1 ps setup, +5.2 ps hold), and
-       shift mode passes.
-     - The flat timing counts the budgets from the register nearest the mean
-       of all registers, 9.6 ps earlier at SS than the reference of sign-off.
-       Sign-off's top timing reads the tiles through their views and passes
-       the flags, and the difference between the two has not been traced
-       (run record Top sign-off after the north-input rework).
+     - -11.1 ps setup at SS on ``act_t7[271]``. The north flags pass with
+       +2.5 ps, and shift mode passes.
+     - The same cause as the first row, counted from the same reference as
+       sign-off (run record North flag outputs in flat timing and sign-off).
 
 Until the first row is closed, the block meets setup at the ``act_t*`` pins
 only if your paths to them take at most 433 ps (442 ps less 9.1 ps) from the
-reference at SS, a figure derived from that run. The second row suggests
-that the flags may be up to about 8 ps short of their 442 ps budget.
+reference at SS. The flags pass in sign-off with 44 ps to spare and in flat
+timing, which counts the reference on the stricter edge, with 2.5 ps.
+
+The top's VDD drop over every tile is a hot spot as the specification defines
+it (1.71% of the supply against 1.44%), although within the top's 1.8% share
+(run record IR drop at the virus load). Both levels together drop 2.64% at
+1.25 times the virus power against 3%, so your own grid has 0.36% of VDD left
+at the block's worst point.
