@@ -129,7 +129,6 @@ TILE_ROUTE_THREADS := 8
 TILE_ECO ?= yes
 # Options of the place and route tool that OpenROAD lacks, kept with the tools
 TILE_HOOK ?= $(wildcard tools/pnr_tile.tcl)
-TILE_ECO_SPEF ?= build/signoff/$(TILE)/parasitics
 
 $(TILE_STAMPS)/cts.sha: $(TILE_PLACE) FORCE
 	$(call write_stamp,flow/tile/cts.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $<)
@@ -146,12 +145,11 @@ $(TILE_STAMPS)/route.sha: $(TILE_GRT) FORCE
 $(TILE_ROUTE) $(TILE_ROUTE:.odb=.def) &: $(TILE_STAMPS)/route.sha
 	$(call tile_run,route,$(TILE_GRT),$(@D),8_route,$(TILE_ROUTE_THREADS))
 
-# The ECO times the routes with sign-off's parasitics where a sign-off run
-# left them, and reruns when they change
+# Timing ECO on the routes, timed by the tile's own extraction
 $(TILE_STAMPS)/eco.sha: $(TILE_ROUTE) FORCE
-	$(call write_stamp,flow/tile/eco.tcl flow/common/eco.tcl flow/common/north_tune.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $(wildcard $(TILE_ECO_SPEF)/*.spef) $<)
+	$(call write_stamp,flow/tile/eco.tcl flow/common/eco.tcl flow/common/north_tune.tcl $(TILE_COMMON) $(TILE_HOOK) $(TILE_SDC_FILES) $<)
 $(TILE_ECO_DB) $(TILE_ECO_DB:.odb=.def) &: $(TILE_STAMPS)/eco.sha
-	export ECO_SPEF=$(TILE_ECO_SPEF) && $(call tile_run,eco,$(TILE_ROUTE),$(@D),9_eco,$(TILE_ROUTE_THREADS))
+	$(call tile_run,eco,$(TILE_ROUTE),$(@D),9_eco,$(TILE_ROUTE_THREADS))
 
 TILE_FINAL_FROM := $(if $(filter yes,$(TILE_ECO)),$(TILE_ECO_DB),$(TILE_ROUTE))
 $(TILE_FINAL) $(TILE_FINAL:.odb=.def) &: $(TILE_FINAL_FROM)
@@ -279,6 +277,7 @@ help:
 	@echo "  wires, router report and slack in each mode and corner, after final"
 	@echo "checks on routed levels: flat-timing (FLAT_CLOCKS=propagated, FLAT_MIN_SLACK=0), port-skew (SKEW_LIMIT=20), ir-report"
 	@echo "  results in build/flat and build/port_skew; IR_TILE_LIMIT and IR_TOP_LIMIT tighten the IR shares"
+	@echo "check-views: hand-off views against routed and flat timing (VIEWS_BUILD=build, VIEWS_TOLERANCE=2), in build/check_views"
 	@echo "signoff: both levels to GDS, both sign-off runs and every check above (SIGNOFF_RECORD=1, SIGNOFF_JOBS=8,"
 	@echo "  SIGNOFF_STEPS, SIGNOFF_DRY=1), a line per step and a verdict; logs in build/signoff_run"
 	@echo "handoff: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the func and shift SDCs of both levels,"

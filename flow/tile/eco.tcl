@@ -3,40 +3,9 @@
 source flow/common/setup.tcl
 source flow/common/eco.tcl
 
-# Find sign-off's parasitics of this stage's last output. They serve only
-# where that run judged the output and the output came from the same route,
-# and the repair then starts from that output, so that the parasitics and
-# the nets agree. A run of another layout would give other wires to the
-# same net names.
-proc file_hash {path} {
-  return [lindex [exec sha256sum $path] 0]
-}
-set route_def [file rootname $stage_in].def
-set last_db $stage_out/$design.odb
-set last_def $stage_out/$design.def
-set route_note $stage_out/route.sha256
-set spef_dir [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : ""}]
-set report [file dirname $spef_dir]/report.json
-set judged ""
-if {$spef_dir ne "" && [file exists $report]} {
-  set channel [open $report]
-  regexp {"[^"]*/final/[^"]*\.def": "([0-9a-f]+)"} [read $channel] -> judged
-  close $channel
-}
-set start $stage_in
-if {$judged ne "" && [file exists $last_def] && [file exists $route_note]} {
-  set channel [open $route_note]
-  set made_from [string trim [read $channel]]
-  close $channel
-  if {$judged eq [file_hash $last_def] && $made_from eq [file_hash $route_def]} {
-    set start $last_db
-  }
-}
-set route_hash [file_hash $route_def]
-
 # Open the tile at SS and FF
-open_corners $start
-puts "eco: starting from $start"
+open_corners $stage_in
+puts "eco: starting from $stage_in"
 set reports $stage_out/reports
 file mkdir $reports
 
@@ -47,18 +16,11 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
   source $::env(FLOW_HOOK)
 }
 
-# Time the wires as sign-off extracted them, else by the tile's own
-# extraction. That drops the router's patches, which the detailed route
-# below puts back.
-if {$start eq $last_db} {
-  foreach corner $repair_corners {
-    read_spef -corner $corner $spef_dir/$corner.spef
-    puts "eco: read $spef_dir/$corner.spef for $corner"
-  }
-} else {
-  time_routes $reports/start.spef
-  puts "eco: no sign-off parasitics of this layout in '$spef_dir', timing from the tile's own extraction"
-}
+# Time the wires by the tile's own extraction
+# That drops the router's patches, which the detailed route below puts back.
+# Sign-off's parasitics are never read here, so that a rebuild after a sign-off
+# run gives the same tile as a clean checkout.
+time_routes $reports/start.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -109,9 +71,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 save_stage
-set channel [open $route_note w]
-puts $channel $route_hash
-close $channel
 
 # Extract the wires and report timing on them
 time_routes $stage_out/$design.spef
