@@ -157,6 +157,46 @@ port-skew:
 	  if [ "$$(cat $(SKEW_OUT)/port_skew_$$level.status)" != 0 ] || ! grep -q '^port_skew: PASS' $(SKEW_OUT)/port_skew_$$level.log; then \
 	    echo "port_skew: $$level failed, see $(SKEW_OUT)/port_skew_$$level.log"; exit 1; fi; done
 
+# Hand-off views against routed timing, one timer run for each level and corner
+# Each level's Liberty views are held to its own routed netlist and extraction, and the tile's
+# views to the tiles VIEWS_TILES of the flat layout, within VIEWS_TOLERANCE ps. The top reads the
+# tiles through VIEWS_TILE_VIEWS, as when its own views were written. A SPEF name holds CORNER for
+# the corner; sign-off's extraction is VIEWS_BUILD/signoff/LEVEL/parasitics/CORNER.spef.
+VIEWS_BUILD ?= build
+VIEWS_OUT ?= build/check_views
+VIEWS_TOLERANCE ?= 2
+VIEWS_LEVELS ?= hvx_tile bolson_hvx flat
+VIEWS_CORNERS ?= SS TT FF
+VIEWS_TILES ?= 0 3 7
+VIEWS_TILE_VIEWS ?= $(VIEWS_BUILD)/hvx_tile/views
+VIEWS_TOP_VIEWS ?= $(VIEWS_BUILD)/handoff/views/bolson_hvx
+VIEWS_TILE_NETLIST ?= $(VIEWS_BUILD)/hvx_tile/views/hvx_tile.v
+VIEWS_TOP_NETLIST ?= $(VIEWS_BUILD)/bolson_hvx/final/bolson_hvx.v
+VIEWS_TILE_SPEF ?= $(VIEWS_BUILD)/hvx_tile/views/hvx_tile_CORNER.spef
+VIEWS_TOP_SPEF ?= $(VIEWS_TOP_VIEWS)/bolson_hvx_CORNER.spef
+VIEWS_FLAT_TOP_SPEF ?= $(VIEWS_BUILD)/bolson_hvx/final/bolson_hvx.spef
+
+# Run every level and corner, then fail if any missed or could not run
+.PHONY: check-views
+check-views:
+	@mkdir -p $(VIEWS_OUT)
+	@status=0; for level in $(VIEWS_LEVELS); do for corner in $(VIEWS_CORNERS); do \
+	  log=$(VIEWS_OUT)/$${level}_$$corner.log; \
+	  top_spef='$(VIEWS_TOP_SPEF)'; [ $$level = flat ] && top_spef='$(VIEWS_FLAT_TOP_SPEF)'; \
+	  echo "check_views: $$level at $$corner"; \
+	  VIEWS_LEVEL=$$level VIEWS_CORNER=$$corner VIEWS_OUT=$(VIEWS_OUT) VIEWS_TOLERANCE=$(VIEWS_TOLERANCE) \
+	    VIEWS_TILES='$(VIEWS_TILES)' VIEWS_TILE_VIEWS=$(VIEWS_TILE_VIEWS) VIEWS_TOP_VIEWS=$(VIEWS_TOP_VIEWS) \
+	    VIEWS_TILE_NETLIST=$(VIEWS_TILE_NETLIST) VIEWS_TOP_NETLIST=$(VIEWS_TOP_NETLIST) \
+	    VIEWS_TILE_SPEF='$(VIEWS_TILE_SPEF)' VIEWS_TOP_SPEF="$$top_spef" \
+	    $(FLAT_CMD) -threads $(CHECK_THREADS) -exit scripts/check_views.tcl > $$log 2>&1; run=$$?; \
+	  grep -E '^check_views: (miss|note|clock pin|not timed|PASS|FAIL)' $$log; \
+	  if [ $$run != 0 ] || ! grep -q '^check_views: PASS' $$log; then status=1; \
+	    grep -q '^check_views: FAIL' $$log || { grep -E '^(Error|\[ERROR)' $$log; \
+	      echo "check_views: FAIL $$level at $$corner could not run, see $$log"; }; fi; \
+	done; done; \
+	if [ $$status != 0 ]; then echo "check_views: FAIL, tables in $(VIEWS_OUT)"; exit 1; fi; \
+	echo "check_views: PASS, tables in $(VIEWS_OUT)"
+
 # Worst static IR drop of each level's grid at the virus power, from the flow's IR reports
 # Each level is held to its share of the drop, as locked for sign-off; IR_TILE_LIMIT and
 # IR_TOP_LIMIT give another, in percent.
