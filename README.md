@@ -75,9 +75,13 @@ Open items, with their cause in `signoff/pending` and the run records:
   that defines one), because the VDD bump columns stand 41 to 58 um from the
   tiles' middles. A grid with more M8 for VDD is proposed and not built (run
   record IR drop at the virus load).
-- A rebuild after a sign-off run reruns the tile's ECO on sign-off's
-  parasitics and gives another tile, so only a clean checkout reproduces the
-  signed-off layout.
+- The top's own Liberty views give five outputs up to 6.5 ps too early a
+  clock-to-output, because their tables count the pin's own wire as load;
+  `make check-views` fails on them. The tile's views agree with routed and
+  flat timing within 2 ps (run record Hand-off views against routed timing).
+- Release 1.0 (run record Release 1.0): `signoff run --release` passes for
+  `hvx_tile` and fails for `bolson_hvx` on the north-input setup, on the
+  clean-checkout build of commit cdb075d.
 - Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
   makes a clock gate load on more cycles, which no port shows. The benches'
   clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
@@ -101,6 +105,7 @@ everything that names those tools.
 | `make signoff` | Both levels from a clean checkout to GDS, both whole sign-off runs, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence, with a line each and a verdict (`SIGNOFF_RECORD=1` records the sign-off figures) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, of both levels in `build/handoff/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
+| `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps |
 | `make ir-virus`, `make pictures` | Sign-off's IR at the virus load with rail maps and hot spots; the unit, clock tree and worst-path pictures in `runs/pictures/` |
 | `make tile-final`, `make top-final` | The flow of one level through clock tree, routing and ECO; `tile-gds`, `top-gds` merge the GDS, `tile-views` writes the tile's hand-off views |
 | `make tile-flow-check`, `make top-flow-check` | Constraints, supply pins, wires, router report and slack of a level's last stage, against `signoff/pending` |
