@@ -46,9 +46,11 @@ What the release holds
 ----------------------
 
 * Both levels' GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the
-  SDC of each mode, which ``make handoff`` builds. The top's views of this
-  build were written by its view script for the view check; ``make handoff``
-  itself was run on the build of commit e2ce51d, not on this one.
+  SDC of each mode, which ``make handoff`` built into build/handoff after the
+  sign-off runs, with the checkout moved to commit 69b425e. Under that
+  commit's ECO script the tile's ECO ran again, wrote the same database, and
+  neither the tile's views nor the top were rebuilt, so the package holds the
+  signed-off layouts.
 * The pin order of every edge in ``doc/pins/``, which CI compares with the
   routed layouts.
 * The integration notes, with the clock insertion, the budgets' reference,
@@ -69,7 +71,8 @@ Open at release
   views agree with routed and flat timing within 2 ps.
 * At commit cdb075d a rebuild after a sign-off run reran the tile's ECO on
   sign-off's parasitics. Commit fcb5e01 removed that path; the ECO run on the
-  release build's routes then wrote a byte-identical tile.
+  release build's routes then wrote a byte-identical tile, as ``make handoff``
+  above showed again.
 
 The release runs took 15 minutes for the tile and 30 for the top, on 6 and 8
 cores, each reading the full run's build.
