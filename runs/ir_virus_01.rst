@@ -292,13 +292,39 @@ Not checked
 * The sums add each level's worst point. On VSS they lie apart, so the sum is
   an upper bound.
 * The M8 proposal is an estimate from this run's figures, not a solved grid.
-  A top with M8 laid as VDD, VDD, VSS was built once, outside the build, and
-  its power and IR items were run from a copy of the top's configuration.
-  That run found no tile power under the copy's name (0 mW for the tiles,
-  18.3 mW in all) and read 0.20% on VDD and 1.71% on VSS, so it decided
-  nothing about the grid, and the grid was left as it is. The top's VDD hot
-  spots stay open.
+  A first trial of it, from a copy of the top's configuration, counted no
+  tile power (0 mW for the tiles) and decided nothing.
 * The caption under each map names the last commit before the newer layout
   was written. Whether the working tree then held other changes is not known
   to the target.
 * Current density is not judged.
+
+Two VDD straps to each VSS on M8
+--------------------------------
+
+The top was then built again from the floorplan with M8 laid as VDD, VDD,
+VSS in turn (a clean build of commit 69b425e with that grid, the tile of the
+same build), and ``make ir-virus`` ran on it with the tiles at 63.64 mW each.
+The top's ECO ended as before (setup -9.1 ps, TNS -1.24 ns, hold +3.0 ps), so
+the grid did not move the signal routes' timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, worst drop at 526.5 mW
+     - VDD and VSS in turn
+     - Two VDD to each VSS
+   * - VDD
+     - 11.96 mV, 1.708%
+     - 9.92 mV, 1.417%
+   * - VSS
+     - 4.06 mV, 0.580%
+     - 5.15 mV, 0.735%
+   * - VDD hot spots (over 10.08 mV)
+     - 8, one over each tile
+     - none, hottest square 9.92 mV (79%)
+   * - Both levels at 1.25 times, VDD
+     - 2.64% of 3%
+     - 2.27% of 3%
+
+The grid was taken into the flow.

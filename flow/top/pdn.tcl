@@ -42,19 +42,21 @@ set m7_width 0.288
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] -snap_to_grid -extend_to_boundary
 
-# Add M8 straps, VDD and VSS in turn
+# Add M8 straps, two VDD to each VSS
 # Current leaves the pads of one rail sideways on M8, up to 42 um from a pad's edge to half way to
 # the next column of that rail. At a third of M8 per rail (2 um straps and their 1 um space, 1.2
 # ohm/sq) that alone costs J * R * L^2 / 2 = 6.7e-6 * 1.2 * 42^2 / 2 = 7.1 mV of the 12.6 mV, and
 # at the tile's own virus power (121 mW a tile) the grid read 2.0%. Straps under 0.5 um may stand
-# 0.04 um apart, so 0.496 um straps at 0.536 um give each rail 46% of M8 (0.87 ohm/sq), which read
-# 1.6%. The pattern is centred on the die.
+# 0.04 um apart, so 0.496 um straps at 0.536 um fill 93% of M8. Shared equally, VDD read 1.71%
+# and VSS 0.58%, because every tile's middle lies within 9 um of a VSS column and 41 to 58 um
+# from the VDD columns, so VDD takes two straps in three: 1.42% and 0.74%. The pattern is
+# centred on the die.
 set m8_width 0.496
 set m8_step 0.536
 set m8_straps [expr {int(floor(($die_h - $m8_width) / $m8_step)) + 1}]
 set m8_first [expr {($die_h - ($m8_straps - 1) * $m8_step) / 2}]
-add_pdn_stripe -grid top -layer M8 -nets {VDD VSS} -width $m8_width \
-  -spacing [expr {$m8_step - $m8_width}] -pitch [expr {2 * $m8_step}] -offset $m8_first -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -nets {VDD VDD VSS} -width $m8_width \
+  -spacing [expr {$m8_step - $m8_width}] -pitch [expr {3 * $m8_step}] -offset $m8_first -extend_to_boundary
 
 # Place the bumps
 # Bumps stand at a 50 um pitch, centred on the die, in columns that alternate VDD and VSS. Every
