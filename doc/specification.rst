@@ -343,8 +343,11 @@ Power grid
      - Vertical straps under the bump columns
 
 M8 and M9 straps are at most 2 um wide, the layer's MAXWIDTH in the kit's LEF.
-Each rail therefore uses groups of parallel straps that cover about a third of
-the layer. The package bumps are at 50 um pitch over the whole die, in columns
+Each rail therefore uses groups of parallel straps. On M9 each rail covers
+about a third of the layer. On M8 narrow straps fill 93% of the layer, two in
+three for VDD, because every tile's middle lies within 9 um of a VSS bump
+column and 41 to 58 um from the VDD columns, so the tiles' VDD current spreads
+further sideways (run record IR drop at the virus load). The package bumps are at 50 um pitch over the whole die, in columns
 that alternate between VDD and VSS, and land on M9. In the top's IR analysis
 the bumps are the only sources, each as the points on its net's M9 straps
 under the bump's pad.
