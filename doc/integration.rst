@@ -448,14 +448,16 @@ virus workload at TT.
    * - ``hvx_tile``
      - 63.6 mW a tile
      - 0.40% on ``VDD`` (0.6%)
-     - Whole sign-off run of the tile layout of commit 0448b83
+     - Full sign-off run of commit b1f0ce1
    * - ``bolson_hvx``
      - 526 mW for the block with its tiles
-     - 1.71% (1.8%)
-     - Whole sign-off run of commit 83a1806
+     - 1.42% on ``VDD``, 0.74% on ``VSS`` (1.8%)
+     - Full sign-off run of commit b1f0ce1
 
-The two drops add to about 2.1% at the virus power, about 2.6% at 1.25 times
-it when scaled with the current (estimate). At 0.70 V the block draws about
+The two drops add to 1.82% on ``VDD`` at the virus power, 2.27% at 1.25 times
+it when scaled with the current (estimate), so your own grid has 0.73% of
+``VDD`` left at the block's worst point. No hot spot stands, as the
+specification defines one (run record IR drop at the virus load). At 0.70 V the block draws about
 0.75 A, about 28 mA for each of the 27 ``VDD`` bumps on average (estimate).
 The current of single bumps is not measured.
 
@@ -517,10 +519,10 @@ within 1.2 ps, and their setup and hold requirements were 7 to 15 ps tighter
 Open items
 ----------
 
-In the full sign-off run from a clean checkout of commit cdb075d, the tile
-gives SIGNOFF PASS and the top gives SIGNOFF OPEN, with the same figures as
-the whole runs of commits 0448b83 (tile) and 83a1806 (top) that the tables
-above quote. The design is not signed off at the top while the following rows
+In the full sign-off run from a clean checkout of commit b1f0ce1, the tile
+gives SIGNOFF PASS and the top gives SIGNOFF OPEN, with the same timing and
+power as the whole runs of commits 0448b83 (tile) and 83a1806 (top) that the
+tables above quote. The design is not signed off at the top while the following rows
 of sign-off's pending list stand.
 
 .. list-table::
@@ -549,8 +551,9 @@ only if your paths to them take at most 433 ps (442 ps less 9.1 ps) from the
 reference at SS. The flags pass in sign-off with 44 ps to spare and in flat
 timing, which counts the reference on the stricter edge, with 2.5 ps.
 
-The top's VDD drop over every tile is a hot spot as the specification defines
-it (1.71% of the supply against 1.44%), although within the top's 1.8% share
-(run record IR drop at the virus load). Both levels together drop 2.64% at
-1.25 times the virus power against 3%, so your own grid has 0.36% of VDD left
-at the block's worst point.
+The top's own Liberty views give five outputs (``hv_in_hold``,
+``hv_out_valid``, ``hv_out_parity``, ``scan_out``, ``ring_rsp_rdata``) up to
+6.5 ps too early a clock-to-output, because their tables count the pin's own
+wire as load (run record Hand-off views against routed timing). Add that much
+to those arcs, or time those outputs with the pin's own capacitance added to
+your load. The tile's views agree with routed and flat timing within 2 ps.

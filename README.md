@@ -16,9 +16,11 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 
 ## Status
 
-The design is **not signed off**. One `make signoff` run from a clean checkout
-of commit cdb075d built both levels to GDS and ran both whole sign-off runs
-and the project's checks (run record Full sign-off run from a clean checkout):
+The design is **not signed off**. The last `make signoff` run, from a clean
+checkout of commit b1f0ce1, built both levels to GDS and ran both whole
+sign-off runs and the project's checks (run records Full sign-off run with the
+new top grid, and Full sign-off run from a clean checkout for the run of
+commit cdb075d, which gave the same timing):
 
 - `hvx_tile` gives SIGNOFF PASS (27 checks).
 - `bolson_hvx` gives SIGNOFF OPEN: 28 checks pass, and setup at SS stays open
@@ -31,7 +33,7 @@ The RTL is frozen at commit f9679ad (specification, RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +1.6 ps; top -9.1 ps on 357 `act_t*` inputs (open) | `make signoff`, cdb075d |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +1.6 ps; top -9.1 ps on 357 `act_t*` inputs (open) | `make signoff`, b1f0ce1 |
 | Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +2.0 ps; top +1.3 ps | same |
 | Shift mode, 10 ns, both clocks | >= 0 | met at both levels | same |
 | Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | same, testbenches `test=workload` |
@@ -40,18 +42,18 @@ The RTL is frozen at commit f9679ad (specification, RTL freeze).
 | Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | same; runs/synthesis.rst |
 | Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | 87.75 x 117.99 um (10,354 um2); 820.85 x 132.84 um (109,042 um2) | same |
 | Channels between tiles | at most 12 um | 10.1 um | runs/top_place_01.rst |
-| SLVT share | at most 32% of cells | tile 1.2%, top 11.7% | `make signoff`, cdb075d |
-| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.40% at 63.6 mW; top 1.71% at 526 mW | same |
-| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.64%, VSS 1.19% (sum of worst points) | same, read by `scripts/ir_virus.py` |
-| IR hot spots (specification, Power grid) | none | tile none; top VDD over every tile (95% of its share) | same |
+| SLVT share | at most 32% of cells | tile 1.2%, top 11.7% | `make signoff`, b1f0ce1 |
+| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.40% at 63.6 mW; top 1.42% at 526 mW | same |
+| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.27%, VSS 1.38% (sum of worst points) | same, read by `scripts/ir_virus.py` |
+| IR hot spots (specification, Power grid) | none | none (hottest: top VDD over tile 3, 79% of its share) | same |
 | Router DRC, DRC deck, LVS | clean | clean at both levels | same |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.1% and 98.4% | same |
 | Clock insertion at SS, top | | about 450 ps to the registers | runs/clock_rework_01.rst |
-| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | `make signoff`, cdb075d |
+| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | `make signoff`, b1f0ce1 |
 
-The sign-off figures are recorded in `runs/signoff.csv`; the run of commit
-cdb075d gave the same figures as the runs recorded before, so the file did
-not change.
+The sign-off figures are recorded in `runs/signoff.csv`; the runs of commits
+cdb075d and b1f0ce1 gave the same figures as the runs recorded before, so the
+file did not change.
 
 ![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
 
@@ -71,10 +73,6 @@ Open items, with their cause in `signoff/pending` and the run records:
   counts the budgets from the top's own registers as sign-off does, and the
   north flags pass (run record North flag outputs in flat timing and
   sign-off).
-- The top's VDD drop over every tile is a hot spot (1.71% against the 1.44%
-  that defines one), because the VDD bump columns stand 41 to 58 um from the
-  tiles' middles. A grid with more M8 for VDD is proposed and not built (run
-  record IR drop at the virus load).
 - The top's own Liberty views give five outputs up to 6.5 ps too early a
   clock-to-output, because their tables count the pin's own wire as load;
   `make check-views` fails on them. The tile's views agree with routed and
