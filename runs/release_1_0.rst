@@ -2,9 +2,11 @@ Release 1.0
 ===========
 
 Release 1.0 is the layout of the full sign-off run from a clean checkout of
-commit cdb075d (run record Full sign-off run from a clean checkout). On that
+commit b1f0ce1 (run record Full sign-off run with the new top grid). On that
 build, ``signoff run signoff/NAME.toml --release`` was run for each level, in
-which nothing may stand open. The tile passes the release bars. The top fails
+which nothing may stand open. The same release runs on the build of commit
+cdb075d, before the top's grid changed, gave the same verdicts and figures
+but the top's IR drop. The tile passes the release bars. The top fails
 them on the one row of signoff/pending, so **the design is not signed off**,
 and release 1.0 is a hand-off of the best routed layouts with that miss
 stated.
@@ -26,7 +28,7 @@ stated.
      - SIGNOFF FAIL, 29 checks pass, slack fails
      - -9.1 ps on 357 ``act_t*`` inputs
      - +1.3 ps
-     - 526.5 mW, 1.71%
+     - 526.5 mW, 1.42%
 
 Lines from the two runs::
 
@@ -47,23 +49,23 @@ What the release holds
 
 * Both levels' GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the
   SDC of each mode, which ``make handoff`` built into build/handoff after the
-  sign-off runs, with the checkout moved to commit 69b425e. Under that
-  commit's ECO script the tile's ECO ran again, wrote the same database, and
-  neither the tile's views nor the top were rebuilt, so the package holds the
-  signed-off layouts.
+  sign-off runs without rebuilding any layout. On the build of commit
+  cdb075d, with the checkout moved to commit 69b425e, the tile's ECO ran again
+  under the new script and wrote the same database, and neither the tile's
+  views nor the top were rebuilt.
 * The pin order of every edge in ``doc/pins/``, which CI compares with the
   routed layouts.
 * The integration notes, with the clock insertion, the budgets' reference,
   the budgets by mode, resets, scan, power and the open items.
-* The IR report at the virus load (run record IR drop at the virus load),
-  whose figures the full run's sign-off IR results reproduce.
+* The IR report at the virus load from the full run's sign-off IR results:
+  1.42% and 0.74% at the top, 0.40% and 0.37% in the tile, 2.27% for both
+  levels at 1.25 times the virus power, and no hot spot.
 
 Open at release
 ---------------
 
 * Top setup at the north inputs, -9.1 ps, after two attempts (signoff/pending).
   Flat timing misses the same inputs by 11.1 ps.
-* The top's VDD drop over every tile is a hot spot (1.71% against 1.44%).
 * The top's own Liberty views give five outputs (``hv_in_hold``,
   ``hv_out_valid``, ``hv_out_parity``, ``scan_out``, ``ring_rsp_rdata``) up to
   6.5 ps too early a clock-to-output, because their tables count the pin's own
@@ -74,5 +76,7 @@ Open at release
   release build's routes then wrote a byte-identical tile, as ``make handoff``
   above showed again.
 
-The release runs took 15 minutes for the tile and 30 for the top, on 6 and 8
-cores, each reading the full run's build.
+``make check-views`` on this build passed the tile's views at SS, TT and FF
+and in the flat top, and failed the top's views on the five outputs above.
+The release runs took about 15 minutes for the tile and 35 for the top, on 6
+and 8 cores, each reading the full run's build.

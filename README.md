@@ -79,7 +79,8 @@ Open items, with their cause in `signoff/pending` and the run records:
   flat timing within 2 ps (run record Hand-off views against routed timing).
 - Release 1.0 (run record Release 1.0): `signoff run --release` passes for
   `hvx_tile` and fails for `bolson_hvx` on the north-input setup, on the
-  clean-checkout build of commit cdb075d.
+  clean-checkout build of commit b1f0ce1; `make handoff` built the package
+  from that build.
 - Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
   makes a clock gate load on more cycles, which no port shows. The benches'
   clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
