@@ -173,10 +173,10 @@ TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).v \
   $(foreach corner,SS TT FF,$(TILE_HANDOFF)/$(TILE)_$(corner).lib $(TILE_HANDOFF)/$(TILE)_$(corner).spef)
 tile_view_run = mkdir -p $(TILE_HANDOFF) $(TILE_LOGS) && \
   FLOW_CFG=$(TILE_CFG) FLOW_IN=$(TILE_FINAL) FLOW_OUT=$(TILE_HANDOFF) FLOW_SDC=$(TILE_SDC) VIEW_CORNER=$(1) \
-  THREADS=$(TILE_ROUTE_THREADS) $(PNR_CMD) -exit flow/tile/views.tcl > $(TILE_LOGS)/views_$(1).log 2>&1 || \
+  THREADS=$(TILE_ROUTE_THREADS) $(PNR_CMD) -exit flow/common/views.tcl > $(TILE_LOGS)/views_$(1).log 2>&1 || \
   { tail -n 20 $(TILE_LOGS)/views_$(1).log; exit 1; }
 $(TILE_STAMPS)/views.sha: $(TILE_FINAL) FORCE
-	$(call write_stamp,flow/tile/views.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
+	$(call write_stamp,flow/common/views.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
 $(TILE_HANDOFF)/$(TILE)_SS.lib $(TILE_HANDOFF)/$(TILE)_SS.spef $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).v &: \
   $(TILE_STAMPS)/views.sha
 	$(call tile_view_run,SS)

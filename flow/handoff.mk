@@ -17,10 +17,10 @@ TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/$(TOP).lef $(TOP_HANDOFF)/$(TOP).v \
 # Top views, one session a corner; the slow one writes the abstract and the netlist too
 top_handoff_run = mkdir -p $(TOP_HANDOFF) $(HANDOFF_LOGS) && \
   FLOW_CFG=$(TOP_CFG) FLOW_IN=$(TOP_FINAL) FLOW_OUT=$(TOP_HANDOFF) FLOW_SDC=$(TOP_SDC) TILE_VIEWS=$(TOP_VIEWS) \
-  VIEW_CORNER=$(1) THREADS=$(THREADS) $(PNR_CMD) -exit flow/top/views.tcl > $(HANDOFF_LOGS)/$(TOP)_views_$(1).log 2>&1 || \
+  VIEW_CORNER=$(1) THREADS=$(THREADS) $(PNR_CMD) -exit flow/common/views.tcl > $(HANDOFF_LOGS)/$(TOP)_views_$(1).log 2>&1 || \
   { tail -n 20 $(HANDOFF_LOGS)/$(TOP)_views_$(1).log; exit 1; }
 $(HANDOFF_STAMPS)/$(TOP)_views.sha: $(TOP_FINAL) $(TILE_VIEW_FILES) FORCE
-	$(call write_stamp,flow/top/views.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TILE_VIEW_FILES) $<)
+	$(call write_stamp,flow/common/views.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(TILE_VIEW_FILES) $<)
 $(TOP_HANDOFF)/$(TOP)_SS.lib $(TOP_HANDOFF)/$(TOP)_SS.spef $(TOP_HANDOFF)/$(TOP).lef $(TOP_HANDOFF)/$(TOP).v &: \
   $(HANDOFF_STAMPS)/$(TOP)_views.sha
 	$(call top_handoff_run,SS)

@@ -3,7 +3,7 @@ Hand-off views against routed timing
 
 ``make check-views`` ran on the clean-checkout build of commit cdb075d, with
 ``VIEWS_BUILD`` pointing at that build. The top's views are not part of it,
-so they were first written into a scratch folder by ``flow/top/views.tcl``,
+so they were first written into a scratch folder by ``flow/common/views.tcl``,
 one run a corner, in the environment that ``top_handoff_run`` of
 ``flow/handoff.mk`` gives, from the final top database with the tiles read
 through the tile's views of the same build. The check took about a minute on
