@@ -73,14 +73,10 @@ compare_layouts() {
 
 mkdir -p "$logs"
 echo "signoff_run: logs in $logs, sign-off on $jobs cores${record:+, recording into runs/signoff.csv}"
-if [ -d build/signoff/hvx_tile/parasitics ] && [[ -z "$selected" || " $selected " == *" tile-final "* ]]; then
-  echo "signoff_run: note: not a clean checkout, the tile ECO reads build/signoff/hvx_tile/parasitics"
-fi
 
 # Both levels to GDS
-# Every make call that builds comes before the tile's sign-off, which writes
-# the parasitics that the tile ECO reads: a top stage reached after it would
-# rerun the ECO through the tile views.
+# Every make call that builds comes before the sign-off runs, so that both
+# judge the layouts whose hashes the last step compares.
 step tile-final "" "${build[@]}" tile-final
 step tile-gds "tile-final" "${build[@]}" tile-gds
 step tile-views "tile-final" "${build[@]}" tile-views
