@@ -53,3 +53,10 @@ clock_top_top1,e2ce51d,bolson_hvx,cts,-2.3,-61.8,-2.7,,,85064,78,trunk with 130 
 clock_top_top2,e2ce51d,bolson_hvx,eco,-18.7,-12864.0,0.6,,,,78,trunk with wide wires; tiles -20.9 ps at SS and -25.0 ps at FF once routed; not kept
 clock_top_top3,e2ce51d,bolson_hvx,route,-22.0,-17042.8,-4.6,,0,85391,78,trunk with double spacing; tiles +19.5 ps at SS and +20.4 ps at FF once routed; not kept
 clock_top_top4,e2ce51d,bolson_hvx,eco,-12.2,-10575.8,3.8,,,,78,trunk with feeds and clock tuning on the extracted routes; tiles +8.4 and +14.7 ps after the reroute; not kept
+signoff_run_01_tile,cdb075d,hvx_tile,signoff,1.6,0,2.0,,0,7302,,make signoff from a clean checkout: SIGNOFF PASS 27 checks; 63.6 mW; IR 0.40%
+signoff_run_01_top,cdb075d,bolson_hvx,signoff,-9.1,-1064,1.3,,0,,78,make signoff from a clean checkout: OPEN 28 pass; setup open on 357 act inputs; IR 1.71%; flat timing -11.06 ps
+top_ir_m8,69b425e,bolson_hvx,eco,-9.1,-1244.4,3.0,,,,78,M8 two VDD straps to each VSS; trial build; sign-off IR VDD 1.42% VSS 0.74%; no hot spot; taken
+signoff_run_02_tile,b1f0ce1,hvx_tile,signoff,1.6,0,2.0,,0,7302,,make signoff from a clean checkout: SIGNOFF PASS 27 checks; IR 0.40%
+signoff_run_02_top,b1f0ce1,bolson_hvx,signoff,-9.1,-1064,1.3,,0,,78,make signoff from a clean checkout with the new grid: OPEN 28 pass; IR 1.42%; flat timing -11.06 ps
+release_1_0_tile,b1f0ce1,hvx_tile,release,1.6,0,2.0,,0,7302,,signoff run --release: SIGNOFF PASS 28 checks
+release_1_0_top,b1f0ce1,bolson_hvx,release,-9.1,-1064,1.3,,0,,78,signoff run --release: FAIL on slack alone; 29 pass
