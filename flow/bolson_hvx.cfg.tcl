@@ -13,7 +13,7 @@ if {[info exists ::env(TILE_VIEWS)] && $::env(TILE_VIEWS) ne ""} {
 }
 
 # Libraries
-# LVT comes first: it gives the flops, clock buffers and taps. The tile's views come last.
+# LVT comes first: it gives the flops and taps. The tile's views come last.
 set vt_tags {L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -90,18 +90,22 @@ set place_units {
 # Setup is repaired at SS and hold at SS and FF, with both loaded. Hold keeps 5 ps in hand for
 # the routed wires.
 set repair_corners {SS FF}
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-                   BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# Clock buffers, the tile pins' drivers and the clock gates are SLVT, as in the tile: with LVT the
+# tiles' pins were reached after about 230 ps at SS, with SLVT after about 206 ps on the same
+# placement (specification, Clock insertion and the north budget).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                   BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_flavour SL
 set clock_max_skew 20
 set clock_ndr root_only
 set hold_margin 5
 # Cells that may drive a tile clock pin, slowest first, tried for the best balance of its
 # registers. A pin that stays early by more than balance_margin behind the slowest gets a further
 # buffer, up to balance_rounds times a stage.
-set balance_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
-                     BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
-                     BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set balance_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+                     BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                     BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set balance_margin 4
 set balance_rounds 2
 # Offsets of the tiles' registers from the top's own aimed at, by corner and clock, in ps
@@ -127,12 +131,13 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # ECO
 # The top's buffer on each north input is sized for the lesser of the setup and hold slack at the
 # tile pin beyond these margins, since the tiles' clock offsets move each tile's window by a few ps.
-# Where hold stays short, up to two delay cells go in ahead of the tile pin.
-set north_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-                   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
-                   BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# Where hold stays short, up to two delay cells go in ahead of the tile pin. Every cell of these
+# chains is SLVT, as in the tile.
+set north_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                   BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set north_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
-                       BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+                       BUFx2_ASAP7_75t_SL}
+set north_flavour SL
 set north_setup_margin 2
 set north_hold_margin 2
 # Hold comes first. A second pass takes the chains still under 3 ps of hold and sizes them for

@@ -5,7 +5,7 @@ set design hvx_tile
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 
 # Libraries
-# LVT comes first: it gives the flops, clock buffers and taps.
+# LVT comes first: it gives the flops and taps.
 set vt_tags {L SL}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
@@ -84,9 +84,16 @@ set port_buffer BUFx4_ASAP7_75t_L
 
 # Only the root nets get the clock spacing rule, because the 32 gated roots of
 # the configuration words meet in a few gcells of the south edge.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-                   BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
+# Clock buffers and clock gates are SLVT. The 5% derates cost the north inputs
+# about a tenth of the insertion at the registers, and with LVT clock cells the
+# tile's tree took 234 ps at SS and 144 ps at FF; with SLVT it takes 189 and
+# 124 ps on the same placement, and grows less from FF to SS (1.53 against
+# 1.62), nearer the wire-heavy branch that feeds the tile at the top
+# (specification, Clock insertion and the north budget).
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+                   BUFx24_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_gate_flavour SL
 set clock_max_skew 20
 set clock_ndr root_only
 
@@ -107,12 +114,14 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 # The north input chains are sized for the lesser of their setup and hold slack beyond these
 # margins. The ECO's hold repair keeps only 3 ps in hand, so that it leaves those chains where
 # the sizing put them. Where hold stays short, up to two delay cells go in ahead of the
-# register, SLVT first, since their delay grows least from FF to SS.
-set north_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-                   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL
-                   BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+# register. Every cell of these chains is SLVT, since SLVT delay grows less from FF to SS (1.67
+# to 1.73 for these buffers against 1.79 to 1.85 in LVT), so the delay that hold needs at FF
+# costs less setup at SS.
+set north_buffers {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+                   BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set north_delay_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
-                       BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+                       BUFx2_ASAP7_75t_SL}
+set north_flavour SL
 set north_setup_margin 3
 set north_hold_margin 3
 set eco_hold_margin 3

@@ -66,6 +66,21 @@ proc chain_choices {chain masters delays} {
   return $choices
 }
 
+# Give every buffer and delay cell of a chain its twin in the given flavour
+# (BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL for SL), and return how many changed
+proc chain_flavour {chain flavour} {
+  set swapped 0
+  foreach buffer $chain {
+    set master [get_property [get_cells $buffer] ref_name]
+    if {![regexp {^(\w+_ASAP7_75t_)([A-Z]+)$} $master -> base own] || $own eq $flavour} {
+      continue
+    }
+    replace_cell $buffer $base$flavour
+    incr swapped
+  }
+  return $swapped
+}
+
 # Tune one chain, and put delay cells ahead of its pin where hold stays short
 proc tune_chain {chain pin masters delays setup_margin hold_margin} {
   set start [chain_score $pin $setup_margin $hold_margin]
@@ -96,14 +111,19 @@ proc tune_chain {chain pin masters delays setup_margin hold_margin} {
 # Each buffer between a port and its register is sized for the lesser of the
 # two slacks, since hold repair sizes port buffers down and setup repair
 # leaves them, and a delay cell goes in where sizing alone leaves hold short.
-proc tune_north_inputs {ports masters delays setup_margin hold_margin} {
+# Where a flavour is given, every chain first takes that flavour's cells.
+proc tune_north_inputs {ports masters delays setup_margin hold_margin {flavour ""}} {
   set ::north_added 0
   set tuned 0
+  set swapped 0
   set worst_before 1e9
   set worst_after 1e9
   foreach port [lsort -dictionary [lmap object [get_ports $ports] { get_full_name $object }]] {
     lassign [port_chain $port] chain pin
     if {$pin eq ""} continue
+    if {$flavour ne ""} {
+      incr swapped [chain_flavour $chain $flavour]
+    }
     set score [chain_score $pin $setup_margin $hold_margin]
     set worst_before [expr {min($worst_before, [lindex $score 0])}]
     if {[lindex $score 0] >= 0 || ![llength $chain]} {
@@ -118,6 +138,7 @@ proc tune_north_inputs {ports masters delays setup_margin hold_margin} {
       [lindex $before 1] [lindex $before 2] [lindex $after 1] [lindex $after 2] \
       [join [lmap buffer $chain { get_property [get_cells $buffer] ref_name }] " "]]
   }
-  puts [format "north_tune: %d chains tuned, %d delay cells added, worst score %+.1f ps before and %+.1f ps after" \
-    $tuned $::north_added $worst_before $worst_after]
+  puts [format "north_tune: %d cells given their %s twins, %d chains tuned, %d delay cells added,\
+    worst score %+.1f ps before and %+.1f ps after" \
+    $swapped $flavour $tuned $::north_added $worst_before $worst_after]
 }

@@ -54,6 +54,30 @@ proc scan_master_name {name} {
   return ""
 }
 
+# Give every clock gate the twin of its master in the clock cells' flavour
+# (ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL for SL), since synthesis maps the
+# gates to LVT. The twins share their footprint and pins. Returns the count.
+proc set_clock_gate_flavour {flavour} {
+  set db [ord::get_db]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(ICG\w+_ASAP7_75t_)([A-Z]+)$} $name -> base own]} {
+      continue
+    }
+    if {$own eq $flavour} {
+      continue
+    }
+    set twin [$db findMaster $base$flavour]
+    if {$twin eq "NULL"} {
+      error "no $flavour twin of $name for [$inst getName]"
+    }
+    $inst swapMaster $twin
+    incr count
+  }
+  return $count
+}
+
 proc master_area {master} {
   return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
 }

@@ -32,7 +32,9 @@ if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
 buffer_ports -buffer_cell $port_buffer
 detailed_placement
 
-# Build the trees of clk and ring_clk from their south pins
+# Build the trees of clk and ring_clk from their south pins, with the clock
+# gates in the clock cells' flavour
+puts "clock gates: [set_clock_gate_flavour $clock_gate_flavour] given their $clock_gate_flavour twins"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -apply_ndr $clock_ndr {*}$cts_options
 set_propagated_clock [all_clocks]

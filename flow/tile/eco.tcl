@@ -38,7 +38,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -start_incremental
 
   # Size the north input chains into their window
-  tune_north_inputs act_in* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin
+  tune_north_inputs act_in* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin \
+    $north_flavour
 
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning {*}$eco_setup_options
   repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options

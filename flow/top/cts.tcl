@@ -19,9 +19,11 @@ set block [ord::get_db_block]
 set reports $stage_out/reports
 file mkdir $reports
 
-# Build the trees of clk and ring_clk from their south pins
+# Build the trees of clk and ring_clk from their south pins, with the clock gates in the clock
+# cells' flavour
 # The builder counts each tile's insertion delay from its view, so a tile's clock pin is reached
 # that much before the top's registers.
+puts "cts: [set_clock_gate_flavour $clock_gate_flavour] clock gates given their $clock_gate_flavour twins"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
   -apply_ndr $clock_ndr
 set_propagated_clock [all_clocks]

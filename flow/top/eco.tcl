@@ -60,8 +60,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 
   # Size the north input chains into the window that each tile's clock leaves them
-  tune_north_inputs act_t* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin
-  tune_north_inputs act_t* $north_buffers $north_delay_cells {*}$north_hold_first
+  tune_north_inputs act_t* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin \
+    $north_flavour
+  tune_north_inputs act_t* $north_buffers $north_delay_cells {*}$north_hold_first $north_flavour
   unset_case_analysis $test_ports
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
