@@ -26,6 +26,21 @@ proc port_chain {port} {
   }
 }
 
+# Cells and nets of every chain from the given ports
+proc north_chains {ports} {
+  set cells {}
+  set nets {}
+  foreach port [get_ports $ports] {
+    lassign [port_chain [get_full_name $port]] chain pin
+    lappend nets [get_nets -of_objects $port]
+    foreach buffer $chain {
+      lappend cells [get_cells $buffer]
+      lappend nets [get_nets -of_objects [get_pins $buffer/Y]]
+    }
+  }
+  list $cells $nets
+}
+
 # Lesser of the setup and hold slack at a pin beyond their margins, in ps
 proc chain_score {pin setup_margin hold_margin} {
   set setup [expr {[get_property $pin slack_max] - $setup_margin}]

@@ -63,10 +63,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   tune_north_inputs act_t* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin \
     $north_flavour
   tune_north_inputs act_t* $north_buffers $north_delay_cells {*}$north_hold_first $north_flavour
+
+  # Keep the repairs off the tuned chains
+  # Hold repair, with its larger margin, would pad them with LVT cells past what setup allows.
+  lassign [north_chains act_t*] chain_cells chain_nets
+  set_dont_touch $chain_cells
+  set_dont_touch $chain_nets
   unset_case_analysis $test_ports
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_case_analysis 0 $test_ports
+  unset_dont_touch $chain_cells
+  unset_dont_touch $chain_nets
 
   # Legalize the new and resized cells
   set changed [place_changed $before]
