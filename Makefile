@@ -5,6 +5,8 @@ include tools/tools.mk
 
 THREADS ?= 4
 OPENROAD_CMD ?= openroad
+# The layout stages extract their routes with OpenROAD, as sign-off does
+export OPENROAD_CMD
 
 .DEFAULT_GOAL := help
 .PHONY: help FORCE
@@ -19,7 +21,7 @@ TILE_SYNTH_NETLIST := build/$(TILE)/1_synth/$(TILE).v
 TILE_NETLIST ?= $(TILE_SYNTH_NETLIST)
 TILE_PICTURE_WIDTH ?= 360
 TILE_SYNTH ?= yes
-TILE_COMMON := flow/common/setup.tcl $(TILE_CFG)
+TILE_COMMON := flow/common/setup.tcl flow/common/extract.tcl $(TILE_CFG)
 TILE_LOGS = $(TILE_OUT)/logs
 TILE_STAMPS = $(TILE_OUT)/stamps
 

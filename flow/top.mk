@@ -9,7 +9,7 @@ TOP_SYNTH_NETLIST := build/$(TOP)/1_synth/$(TOP).v
 TOP_NETLIST ?= $(TOP_SYNTH_NETLIST)
 TOP_SYNTH ?= yes
 TOP_PICTURE_WIDTH ?= 800
-TOP_COMMON := flow/common/setup.tcl $(TOP_CFG)
+TOP_COMMON := flow/common/setup.tcl flow/common/extract.tcl $(TOP_CFG)
 TOP_LOGS = $(TOP_OUT)/logs
 TOP_STAMPS = $(TOP_OUT)/stamps
 

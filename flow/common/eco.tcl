@@ -21,8 +21,7 @@ proc open_corners {db} {
 # Given corners, each reads the SPEF on its own; without them one read
 # serves every corner.
 proc time_routes {spef {corners {}}} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $spef
+  extract_routes $spef
   if {![llength $corners]} {
     read_spef $spef
   }

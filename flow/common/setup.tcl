@@ -31,6 +31,21 @@ proc open_stage {corner sdc} {
   set_dont_use $::dont_use_cells
 }
 
+# Extract the routed wires into a SPEF as sign-off does, with OpenROAD's extractor and the kit's
+# via resistances on a DEF of the level. The router's own extraction gave the top's clock nets
+# about 10% less capacitance than sign-off's, which moved the mean clock arrival of the top's
+# registers by 10 ps at SS.
+proc extract_routes {spef} {
+  set base [file rootname $spef].extract
+  write_def $base.def
+  set ::env(EXTRACT_DEF) $base.def
+  set ::env(EXTRACT_SPEF) $spef
+  set command [expr {[info exists ::env(OPENROAD_CMD)] ? $::env(OPENROAD_CMD) : "openroad"}]
+  exec $command -no_splash -exit flow/common/extract.tcl > $base.log 2>@1
+  file delete $base.def
+  puts "extracted $spef"
+}
+
 proc save_stage {} {
   set base $::stage_out/$::design
   write_db $base.odb

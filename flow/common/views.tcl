@@ -28,8 +28,7 @@ if {$drivers} {
 }
 
 # Extract the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_out/${design}_$corner.spef
+extract_routes $stage_out/${design}_$corner.spef
 read_spef $stage_out/${design}_$corner.spef
 puts "views: wrote $stage_out/${design}_$corner.spef"
 

@@ -36,10 +36,8 @@ check_placement -verbose
 
 save_stage
 
-# Extract the wires and report timing on them, after the database is saved,
-# because extraction drops the router's patches
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_out/$design.spef
+# Extract the wires and report timing on them
+extract_routes $stage_out/$design.spef
 read_spef $stage_out/$design.spef
 report_worst_slack -max -digits 1
 report_tns -digits 1

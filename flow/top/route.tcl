@@ -37,14 +37,13 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
-# Save the database, DEF and netlist before extraction, which drops the router's patches
+# Save the database, DEF and netlist
 save_stage
 write_verilog -remove_cells $filler_cells $stage_out/$design.v
 puts "route: wrote $stage_out/$design.v"
 
 # Extract the routes and time them at each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_out/$design.spef
+extract_routes $stage_out/$design.spef
 foreach corner $repair_corners {
   read_spef -corner $corner $stage_out/$design.spef
 }
