@@ -127,6 +127,56 @@ proc tune_tile_pins {corners views cells aims estimate margin {clocks {clk ring_
   return $early
 }
 
+# Clock buffers that clock only the given tile pin, nearest the pin first, at most four
+proc private_clock_cells {pin} {
+  set cells {}
+  set net [get_nets -of_objects $pin]
+  while {[llength $cells] < 4} {
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} break
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq "" || ![string match BUF* [get_property [$driver instance] ref_name]]} break
+    set cell [get_full_name [$driver instance]]
+    lappend cells $cell
+    set net [get_nets -of_objects [get_pins $cell/A]]
+  }
+  return $cells
+}
+
+# Give the cells that clock only one tile pin the flavour, L or SL, that brings the tile nearest
+# its aims at every corner
+# A twin keeps the cell's footprint and pins, so this serves on routed wires: an LVT cell is 5 to
+# 8 ps slower than its SLVT twin at SS and 2 to 3 ps at FF.
+proc tune_tile_flavours {corners views aims {clocks {clk ring_clk}}} {
+  foreach corner $corners {
+    foreach clock $clocks { dict set means $corner $clock [mean_clock_arrival $clock $corner] }
+  }
+  foreach clock $clocks {
+    foreach inst [tile_names] {
+      set pin [get_pins $inst/$clock]
+      set cells [private_clock_cells $pin]
+      set bases [lmap cell $cells { regsub {_(L|SL)$} [get_property [get_cells $cell] ref_name] "" }]
+      set best ""
+      for {set choice 0} {$choice < (1 << [llength $cells])} {incr choice} {
+        set flavours [lmap cell $cells { expr {($choice >> [lsearch $cells $cell]) & 1 ? "L" : "SL"} }]
+        foreach cell $cells base $bases flavour $flavours { replace_cell $cell ${base}_$flavour }
+        set worst 0.0
+        set misses {}
+        foreach corner $corners {
+          set miss [expr {[lindex [tile_pin_offset $pin $clock $corner [dict get $means $corner $clock] $views] 3] -
+                          [dict get $aims $corner $clock]}]
+          lappend misses $miss
+          set worst [expr {max($worst, abs($miss))}]
+        }
+        if {$best eq "" || $worst < [lindex $best 1] - 0.1} { set best [list $flavours $worst $misses] }
+      }
+      lassign $best flavours worst misses
+      foreach cell $cells base $bases flavour $flavours { replace_cell $cell ${base}_$flavour }
+      puts [format "clock_balance: %s/%s flavours %s, %s ps off the aims" $inst $clock [join $flavours ,] \
+        [join [lmap miss $misses { format %+.1f $miss }] { and }]]
+    }
+  }
+}
+
 # Put a further buffer ahead of each of the given tile clock pins
 proc delay_tile_pins {pins cell} {
   foreach pin $pins {

@@ -59,6 +59,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     delay_tile_pins $early [lindex $balance_buffers 0]
   }
 
+  # Bring each tile nearest its aims on these wires by the flavour of its own clock cells
+  tune_tile_flavours $repair_corners $tile_views $balance_aims
+
   # Size the north input chains into the window that each tile's clock leaves them
   tune_north_inputs act_t* $north_buffers $north_delay_cells $north_setup_margin $north_hold_margin \
     $north_flavour
