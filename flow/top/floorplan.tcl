@@ -72,8 +72,11 @@ puts "floorplan: die [um $die_w] x [um $die_h] um, channel [um $channel] um, bay
   south strip [um $tile_y0] um, north margin [um [expr {$die_h - $tile_y0 - $tile_h}]] um"
 
 # Make the die, rows and tracks
+# The rows stop one row under the north edge. A rail on the die's edge lies half outside it and
+# gets no via stacks, so the cells of the top row drew their VSS current along 800 um of M1 rail
+# (sign-off read 20 mV there).
 initialize_floorplan -site $site -die_area [list 0 0 [um $die_w] [um $die_h]] \
-  -core_area [list 0 0 [um $die_w] [um $die_h]]
+  -core_area [list 0 0 [um $die_w] [um [expr {$die_h - $row_h}]]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the tiles in one row, all in R0
