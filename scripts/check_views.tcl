@@ -505,10 +505,11 @@ proc effective_load {pin} {
 }
 # Read the view's arcs of one pin at its slews and load
 # Setup takes the early clock and the late data slew, hold the other way round. A level's output
-# is read at the constraints' load, as the level above reads it, and again with the pin's own
-# capacitance added, where the tables' load axis starts. Flat, an input takes the slew at the
-# tile's first cells, after the top's wire, and an output the effective load of the tile's
-# driver, since the tables count the driver's whole load.
+# is read at the constraints' load, as the level above reads it, and again with the capacitance
+# that the view gives the pin added (none, since the views count only the load outside). Flat, an
+# input takes the slew at the tile's first cells, after the top's wire, and an output the
+# effective load of the tile's driver, which counts the tile's own share of the net (under
+# 0.5 fF) that the tables leave out.
 proc read_arcs {pin view_pin clock_slews} {
   if {$::level eq "flat" && [get_property [get_pins $pin] direction] eq "input"} {
     set slew [dict create]
