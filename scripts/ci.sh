@@ -3,7 +3,7 @@
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-THREADS=${THREADS:-8}
+THREADS=${THREADS:-4}
 started=$SECONDS
 passed=0
 failed=0
