@@ -80,6 +80,19 @@ proc tile_offsets {corner views} {
   return $offsets
 }
 
+# Misses of a tile pin's offsets from their aims at each corner, and the largest of them
+proc aim_misses {pin clock corners means aims views} {
+  set worst 0.0
+  set misses {}
+  foreach corner $corners {
+    set miss [expr {[lindex [tile_pin_offset $pin $clock $corner [dict get $means $corner $clock] $views] 3] -
+                    [dict get $aims $corner $clock]}]
+    lappend misses $miss
+    set worst [expr {max($worst, abs($miss))}]
+  }
+  list $worst $misses
+}
+
 # Size the buffer that drives each tile clock pin for the offsets aimed at, by corner and clock
 # Each pin first gets a buffer of its own if its driver has other loads, and the wires are then
 # timed again by the given command. Of the given cells, the one whose worse corner lies nearest
@@ -107,14 +120,7 @@ proc tune_tile_pins {corners views cells aims estimate margin {clocks {clk ring_
       set best ""
       foreach cell $cells {
         replace_cell $buffer $cell
-        set worst 0.0
-        set misses {}
-        foreach corner $corners {
-          set miss [expr {[lindex [tile_pin_offset $pin $clock $corner [dict get $means $corner $clock] $views] 3] -
-                          [dict get $aims $corner $clock]}]
-          lappend misses $miss
-          set worst [expr {max($worst, abs($miss))}]
-        }
+        lassign [aim_misses $pin $clock $corners $means $aims $views] worst misses
         if {$best eq "" || $worst < [lindex $best 1]} { set best [list $cell $worst $misses] }
       }
       lassign $best cell worst misses
@@ -159,14 +165,7 @@ proc tune_tile_flavours {corners views aims {clocks {clk ring_clk}}} {
       for {set choice 0} {$choice < (1 << [llength $cells])} {incr choice} {
         set flavours [lmap cell $cells { expr {($choice >> [lsearch $cells $cell]) & 1 ? "L" : "SL"} }]
         foreach cell $cells base $bases flavour $flavours { replace_cell $cell ${base}_$flavour }
-        set worst 0.0
-        set misses {}
-        foreach corner $corners {
-          set miss [expr {[lindex [tile_pin_offset $pin $clock $corner [dict get $means $corner $clock] $views] 3] -
-                          [dict get $aims $corner $clock]}]
-          lappend misses $miss
-          set worst [expr {max($worst, abs($miss))}]
-        }
+        lassign [aim_misses $pin $clock $corners $means $aims $views] worst misses
         if {$best eq "" || $worst < [lindex $best 1] - 0.1} { set best [list $flavours $worst $misses] }
       }
       lassign $best flavours worst misses
