@@ -392,7 +392,11 @@ then gives each tile pin a driver of its own and sizes it, adding a further
 buffer where a tile stays early, so that every tile's registers come nearest
 their aims against the mean of the top's registers: on time at SS and 3 ps
 early at FF. In the tile, the builder grows the trees from the south pins, and
-every clock gate drives a tree of its own. Clock cells are LVT at both levels.
+every clock gate drives a tree of its own. Clock buffers and clock gates are
+SLVT at both levels (see Clock insertion and the north budget). On the routed
+top, the ECO gives each cell that clocks one tile pin alone the flavour, LVT or
+SLVT, that brings the tile nearest its aims on the extracted wires, since a
+twin keeps the cell's footprint and wires.
 
 A trunk of buffers along the south strip, with equal paths to every tile pin
 and taps to the bays, was built and timed in trials, and not taken (run
@@ -430,7 +434,8 @@ Targets
      - One vector per cycle (1.47 billion vectors per second)
    * - SLVT cells
      - At most 32% of the cells of each level. LVT is the base flavour for
-       flops and clock buffers.
+       flops. Clock buffers, clock gates and the cells of the north input
+       chains are SLVT.
    * - Static IR drop
      - At most 3% per rail at 1.25 times the virus power, shared as 0.6% for
        the tile and 1.8% for the top at the virus power itself
@@ -579,6 +584,31 @@ these chains past what the late edge allows. The ECO then sizes each buffer
 from the pin to R0 for the lesser of its setup and hold slack on extracted
 wires.
 
+With SLVT clock cells the same derivation, from the sign-off run of commit
+89827bd, gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Derivation (ps)
+     - Result
+   * - Late, at SS (tile 0)
+     - 442 + 29.2 (port buffer and wire) + 427.0 (top's reference, late)
+       - 211.6 (tile pin, early) - 186.0 (tile's reference, late) = 500.6
+     - 2.6 ps outside the window
+   * - Early, at FF (tile 7)
+     - 0 + 14.0 (port buffer and wire) + 267.6 (top's reference, early)
+       - 193.0 (tile pin, late) - 104.2 (tile's reference, early) = -15.6
+     - 7.6 ps outside the window
+
+The window is kept. These tiles' chains meet it with 3.0 ps of setup and some
+10 ps of hold in hand, which the top uses: sign-off passes the top's north
+inputs with 1.1 ps of setup and 3.0 ps of hold. A window as wide as these
+figures, 516 ps, is wider than the 513 ps that no sizing of the chains met.
+The ``flag_out`` budget of 482 ps is kept too, since the flags pass at the
+top with 39.5 ps in sign-off and 3.6 ps in flat timing.
+
 Each level counts its port budgets from the register nearest the mean clock
 arrival at that level's own registers, at each corner, as sign-off takes it.
 At the top these are the top's own registers, without the tiles' and without
@@ -609,26 +639,38 @@ The 5% derates cost the north paths about 10% of the insertion at the tile
 registers, because the reference is timed late and the capture early. With
 LVT clock cells at SS a buffer level that drives four to eight loads costs 27
 to 37 ps, and 100 um of trunk about 50 ps. The tile's 6,588 ``clk`` sinks need
-six levels, about 210 ps, and the top reaches the tile pins after about 230
-ps, so the tile registers are clocked about 450 ps after the port at SS and
-290 ps at FF, and the derates take about 45 and 29 ps. An insertion of 320 ps
-at SS, which would give back about 13 ps, needs four levels fewer. A tile tree
-of four levels was slower, because each level then drove three times the load
-(run record Clock rework trials).
+six levels, about 210 ps, and the top reached the tile pins after about 230
+ps, so the tile registers were clocked about 450 ps after the port at SS and
+290 ps at FF, and the derates took about 45 and 29 ps. A tile tree of four
+levels was slower, because each level then drove three times the load (run
+record Clock rework trials). The clock cells are therefore SLVT: on the same
+placement the tile's tree takes 189 ps at SS and 124 ps at FF in place of 234
+and 144 ps, and the top's registers are clocked some 50 ps sooner at SS but no sooner at FF,
+where the clock wires, which grow little between corners, take a larger share. The
+derates then take about 40 and 28 ps. An insertion of 320 ps at SS is not
+reached: sign-off reads the mean at the top's registers at 399 ps at SS and
+279 ps at FF, against 451 and 278 ps with LVT clock cells.
 
 The north inputs' window in the tile (Tile port budgets) assumes that each
 tile's registers stay within about 3 ps of the aims, on time at SS and 3 ps
-early at FF. The routed top leaves them 12 ps early to 12 ps late, and most
-tiles early at SS and late at FF at once, because a tile's registers sit
+early at FF. The routed top leaves them up to 7 ps early at SS and up to 15
+ps late at FF, and most
+tiles later at FF than at SS against the top's, because a tile's registers sit
 behind a long, wire-heavy branch whose delay grows less from FF to SS than
-that of the top's gated branches. Each tile's north inputs then come out some
-4 to 8 ps short, counted as setup at SS plus 1.8 times hold at FF (run record
-North inputs after the first full pass). The offsets would stay within the
-aims at both corners only if the branch to each tile and the branches to the
-top's registers grew alike from FF to SS. A branch of cells grows by about
-1.8, wire by 1.0 to 1.5, and the tile's own tree by 1.59. In the trunk trials
-the top's branch below the shared trunk grew by 1.66 and the tiles' by 1.60,
-which left the tiles 6 to 9 ps later at FF than at SS against the top's.
+that of the top's gated branches. A branch of cells grows by about 1.5 (SLVT)
+or 1.6 (LVT) from FF to SS, and wire not at all, since one set of extraction
+rules serves every corner. Each picosecond that a tile comes late at FF costs
+its north inputs hold, which a delay cell buys back at the price of its SS
+delay in setup. SLVT buffers grow 1.67 to 1.73 from FF to SS and LVT buffers
+1.79 to 1.85, so every cell of the north chains at both levels is SLVT, which
+takes a chain padded for 45 ps of hold at FF some 5 ps under its LVT delay at
+SS (run record SLVT clock cells and north chains).
+
+The clock offsets that matter are those that sign-off extracts. The router's
+own extraction gave the top's clock nets about 10% less capacitance and put
+the mean arrival at the top's registers 10 ps early at SS, so the layout
+stages extract their routes with OpenROAD's extractor and the kit's via
+resistances, as sign-off does.
 
 IR drop split
 ~~~~~~~~~~~~~

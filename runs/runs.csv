@@ -60,3 +60,12 @@ signoff_run_02_tile,b1f0ce1,hvx_tile,signoff,1.6,0,2.0,,0,7302,,make signoff fro
 signoff_run_02_top,b1f0ce1,bolson_hvx,signoff,-9.1,-1064,1.3,,0,,78,make signoff from a clean checkout with the new grid: OPEN 28 pass; IR 1.42%; flat timing -11.06 ps
 release_1_0_tile,b1f0ce1,hvx_tile,release,1.6,0,2.0,,0,7302,,signoff run --release: SIGNOFF PASS 28 checks
 release_1_0_top,b1f0ce1,bolson_hvx,release,-9.1,-1064,1.3,,0,,78,signoff run --release: FAIL on slack alone; 29 pass
+clock_slvt_clocks,dcff71e,hvx_tile,signoff,0.4,0,5.2,,0,7228,,trial of dcff71e without the SLVT north chains: SLVT clock buffers and gates; SIGNOFF PASS
+clock_slvt_clocks,dcff71e,bolson_hvx,signoff,-3.0,-126,1.4,,,,78,trial of dcff71e without the SLVT north chains; flat -2.0 ps; run stopped before DRC and IR
+clock_slvt_chains,dcff71e,hvx_tile,signoff,4.3,0,5.0,,0,7231,,north chains SLVT; SIGNOFF PASS 28
+clock_slvt_chains,dcff71e,bolson_hvx,signoff,-0.8,-1.2,4.6,,,,78,north chains SLVT; flat +1.4 ps; run stopped before DRC and IR
+clock_slvt_flavours,3b851d2,bolson_hvx,signoff,-4.2,-71,0.6,,,,78,trial of 3b851d2 with the tile clock flavours of 81ace8f; chains held during repairs; IR VSS 2.35% at the north edge
+clock_slvt_extraction,81ace8f,bolson_hvx,signoff,-3.7,-64,1.1,,,,78,OpenROAD extraction in the flow; slack and IR only; IR VSS 2.93% at the north edge
+clock_slvt_rows,0a268a6,bolson_hvx,signoff,1.1,0,3.0,,,,78,rows stop one row under the north edge; slack and IR only; IR passes; flat -0.8 ps
+signoff_run_03_tile,89827bd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout: SIGNOFF PASS 27 checks; IR 0.39%; recorded
+signoff_run_03_top,89827bd,bolson_hvx,signoff,1.1,0,3.0,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing -0.80 ps; recorded

@@ -1,31 +1,31 @@
 name,figure,value
 bolson_hvx,bench_vectors_per_cycle,1
-bolson_hvx,cell_area_um2,2425.59
-bolson_hvx,core_area_um2,109042
+bolson_hvx,cell_area_um2,2109.19
+bolson_hvx,core_area_um2,108821
 bolson_hvx,die_area_um2,109042
 bolson_hvx,excepted_endpoints,30
 bolson_hvx,exceptions,15
-bolson_hvx,hold_slack_ns,0.001277
+bolson_hvx,hold_slack_ns,0.003013
 bolson_hvx,max_delays_ns,15.68
 bolson_hvx,period_ns,0.68
-bolson_hvx,power_mw,526.474
-bolson_hvx,setup_slack_ns,-0.009138
+bolson_hvx,power_mw,521.601
+bolson_hvx,setup_slack_ns,0.001147
 bolson_hvx,synth_cells,5817
 bolson_hvx,timed_endpoints,27029
 bolson_hvx,vector_rate_gps,1.47059
-bolson_hvx,wire_length_um,165084
+bolson_hvx,wire_length_um,157613
 hvx_tile,bench_vectors_per_cycle,1
-hvx_tile,cell_area_um2,7301.88
+hvx_tile,cell_area_um2,7230.32
 hvx_tile,core_area_um2,9926.4
 hvx_tile,die_area_um2,10353.6
 hvx_tile,excepted_endpoints,1968
 hvx_tile,exceptions,6
-hvx_tile,hold_slack_ns,0.001971
+hvx_tile,hold_slack_ns,0.005244
 hvx_tile,max_delays_ns,15
 hvx_tile,period_ns,0.68
-hvx_tile,power_mw,63.6404
-hvx_tile,setup_slack_ns,0.001629
+hvx_tile,power_mw,63.4313
+hvx_tile,setup_slack_ns,0.002977
 hvx_tile,synth_cells,38708
 hvx_tile,timed_endpoints,32042
 hvx_tile,vector_rate_gps,1.47059
-hvx_tile,wire_length_um,365577
+hvx_tile,wire_length_um,362755
