@@ -186,8 +186,9 @@ stands with the builder's trees.
      - high
      - The trunk was not taken. With the builder's tree the top's hold is
        met in every mode at SS and FF.
-     - Top sign-off hold check (+1.3 ps, run of commit 83a1806), and the flat
-       timing's hold across the tile boundaries in both modes
+     - Top sign-off hold check (+3.0 ps, run of commit 89827bd), and the flat
+       timing's hold across the tile boundaries in both modes (28.5 ps and more
+       between tiles at FF)
    * - C2
      - Scan shift links between tiles and between domains have no logic, so
        the same clock pessimism falls on them, and chains that changed clock
@@ -202,17 +203,23 @@ stands with the builder's trees.
        late, while every north register is in a tile and captures with the
        early derate, which costs about 10% of the insertion.
      - high
-     - Derived in Clock insertion and the north budget. The north inputs
-       stay 9.1 ps short at SS.
-     - Top sign-off setup check, listed in signoff/pending
+     - Derived in Clock insertion and the north budget. The clock cells are
+       SLVT, which takes the mean arrival at the top's registers from 451 to
+       399 ps at SS, and the north chains are SLVT. Sign-off passes the north
+       inputs with 1.1 ps of setup; flat timing misses one by 0.8 ps.
+     - Top sign-off setup check (run of commit 89827bd), and flat timing,
+       listed in signoff/pending
    * - C4
      - Delay cells balanced at SS alone add about twice as much at SS as at
        FF, where the tile branch adds 1.5 to 1.6 times as much, so the tiles
        come out early at SS and late at FF.
      - high
      - Measured in the trials (pads 1.79, tile branch 1.60). The trunk was not
-       taken.
-     - Run record Clock rework trials
+       taken. On the routed top the ECO picks the flavour of each cell that
+       clocks one tile alone, which moves a tile about three times as far at
+       SS as at FF. The tiles still come up to 7 ps early at SS and 15 ps
+       late at FF.
+     - Run records Clock rework trials, and SLVT clock cells and north chains
    * - C5
      - A trunk balanced on estimates before routing is not balanced on the
        extracted wires.

@@ -7,10 +7,9 @@ copies in series, A feeding B, so you place eight copies. The ports and
 protocols are specified in the Bolson-HVX interface, and the floorplan, clock
 plan and targets in the Bolson-HVX specification.
 
-Build figures below come from the flow build of commit e2ce51d, whose design,
-constraints and flow are those of commit 83a1806. Sign-off figures come from
-the whole sign-off run of commit 83a1806 for the top and from the whole
-sign-off run of the tile layout of commit 0448b83.
+The figures below come from the full sign-off run from a clean checkout of
+commit 89827bd (``make signoff``), in which both levels give SIGNOFF PASS, and
+from the flow build of that run, unless a row names another run.
 
 Outline and pins
 ----------------
@@ -101,52 +100,46 @@ they are read.
      - FF
      - Source
    * - ``clk``, mean at the top's registers
-     - 442.0
-     - not measured
-     - 271.6
-     - ECO balance reports (``build/bolson_hvx/9_eco/reports/balance_*_after.rpt``),
-       flow build of commit e2ce51d
-   * - ``clk``, mean at the top's registers
-     - 451
-     -
-     -
-     - Whole sign-off run of commit 83a1806
+     - 399.0
+     - 321.2
+     - 279.4
+     - Whole sign-off run of commit 89827bd
    * - ``ring_clk``, mean at the top's registers
-     - 355.6
-     - not measured
-     - 221.1
-     - ECO balance reports, flow build of commit e2ce51d
-   * - ``clk``, earliest to latest register of the block
-     - 404.3 to 454.5
-     - 307.8 to 347.0
-     - 251.0 to 289.1
-     - The top's Liberty views of ``make handoff``, same build
-   * - ``ring_clk``, earliest to latest register of the block
-     - 332.2 to 370.2
-     - 252.7 to 286.2
-     - 205.7 to 239.2
+     - 299.6
+     - 234.5
+     - 199.3
      - Same
-   * - ``clk``, registers of one tile
-     - 191.8 to 222.2
-     - 145.8 to 170.4
-     - 119.3 to 141.8
-     - The tile's Liberty views, same build
+   * - ``clk``, earliest to latest register of the block
+     - 365.5 to 418.9
+     - 293.0 to 344.4
+     - 249.9 to 304.9
+     - The top's Liberty views of the same layout
+   * - ``ring_clk``, earliest to latest register of the block
+     - 276.4 to 308.2
+     - 217.7 to 246.8
+     - 186.8 to 214.6
+     - Same
    * - ``clk``, mean at the registers of one tile
-     - 215
-     -
-     -
-     - Whole sign-off run of the tile layout of commit 0448b83
+     - 171.5
+     - 133.3
+     - 113.4
+     - Whole sign-off run of the tile, same commit
+   * - ``clk``, registers of one tile
+     - 147.6 to 178.7
+     - 117.0 to 141.8
+     - 100.3 to 122.4
+     - The tile's Liberty views, same layout
    * - ``ring_clk``, registers of one tile
-     - 138.1 to 161.9
-     - 104.6 to 121.4
-     - 85.0 to 98.4
-     - The tile's Liberty views, same build
+     - 115.4 to 135.8
+     - 90.7 to 105.8
+     - 77.5 to 89.9
+     - Same
 
 The Liberty figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs at 20 ps input transition, and the views give
 them for other transitions. They give no mean, so take the reference from the
-mean rows. The sign-off run of commit 83a1806 measured 17.9 ps of skew across
-the top's registers and kept the port registers within 10.5 ps of the mean.
+mean rows. The sign-off run of commit 89827bd measured 43.9 ps of skew across
+the top's registers and kept the port registers within 22.4 ps of the mean.
 If you rebuild the top's clock tree, take the insertion delay of the tiles
 from the tile's Liberty views, as the top does.
 
@@ -394,8 +387,8 @@ the specification and Scan in the Bolson-HVX interface).
      - The top's ``ring_clk`` flops
      - 57
 
-The lengths come from the scan stitch reports of the flow build of commit
-e2ce51d (823 or 824 flops in each ``clk`` chain of a tile, 534 and 535 in its
+The lengths come from the scan stitch reports of the build of commit
+89827bd (823 or 824 flops in each ``clk`` chain of a tile, 534 and 535 in its
 ``ring_clk`` chains). The chains are stitched by location after placement,
 so a new layout can change their lengths and the flop order, and the routed
 netlist of the hand-off gives both. Every flop is a scan flop with an
@@ -446,16 +439,16 @@ virus workload at TT.
      - Drop (share)
      - Run
    * - ``hvx_tile``
-     - 63.6 mW a tile
-     - 0.40% on ``VDD`` (0.6%)
-     - Full sign-off run of commit b1f0ce1
+     - 63.4 mW a tile
+     - 0.39% on ``VDD`` (0.6%)
+     - Full sign-off run of commit 89827bd
    * - ``bolson_hvx``
-     - 526 mW for the block with its tiles
-     - 1.42% on ``VDD``, 0.74% on ``VSS`` (1.8%)
-     - Full sign-off run of commit b1f0ce1
+     - 522 mW for the block with its tiles
+     - 1.41% on ``VDD``, 0.61% on ``VSS`` (1.8%)
+     - Full sign-off run of commit 89827bd
 
-The two drops add to 1.82% on ``VDD`` at the virus power, 2.27% at 1.25 times
-it when scaled with the current (estimate), so your own grid has 0.73% of
+The two drops add to 1.80% on ``VDD`` at the virus power, 2.25% at 1.25 times
+it when scaled with the current (estimate), so your own grid has 0.75% of
 ``VDD`` left at the block's worst point. No hot spot stands, as the
 specification defines one (run record IR drop at the virus load). At 0.70 V the block draws about
 0.75 A, about 28 mA for each of the 27 ``VDD`` bumps on average (estimate).
@@ -488,7 +481,8 @@ time the block, and the tile's to read the top's netlist with its tiles.
    * - Liberty
      - SS, TT, FF
      - Timing of the ports against the clock pins, written from the SDC
-       without driving cells
+       without driving cells. Each output's tables count only the load
+       outside the block, and the output pins carry no capacitance.
      - On-chip variation inside the block, crosstalk and power. Clock
        insertion is given only as ``min_clock_tree_path`` and
        ``max_clock_tree_path``. Path exceptions with ``-through`` or ``-to``
@@ -500,9 +494,10 @@ time the block, and the tile's to read the top's netlist with its tiles.
      - Filler cells
    * - SPEF
      - SS, TT, FF
-     - Parasitics of the router's extraction, the top's nets in the top's
+     - Parasitics from OpenROAD's extractor with the kit's rules and via
+       resistances, as sign-off extracts them, the top's nets in the top's
        file and the tile's in the tile's
-     - Sign-off's extraction, which is made afresh in each sign-off run
+     - Nothing
    * - SDC
      - ``func``, ``shift``
      - Constraints of each mode, with the constraint files that they source
@@ -519,11 +514,9 @@ within 1.2 ps, and their setup and hold requirements were 7 to 15 ps tighter
 Open items
 ----------
 
-In the full sign-off run from a clean checkout of commit b1f0ce1, the tile
-gives SIGNOFF PASS and the top gives SIGNOFF OPEN, with the same timing and
-power as the whole runs of commits 0448b83 (tile) and 83a1806 (top) that the
-tables above quote. The design is not signed off at the top while the following rows
-of sign-off's pending list stand.
+In the full sign-off run from a clean checkout of commit 89827bd, both the
+tile and the top give SIGNOFF PASS, and the tables above quote that run. One
+of the project's own checks stays open:
 
 .. list-table::
    :header-rows: 1
@@ -531,29 +524,16 @@ of sign-off's pending list stand.
    * - Item
      - Figure
      - Cause
-   * - Top setup at the north inputs, functional mode, SS
-     - -9.1 ps on 357 ``act_t*`` inputs to the tiles' ``act_in`` pins,
-       -1.06 ns in all, with hold met
-     - The tile's ``act_in`` window of -8 to 498 ps leaves each tile's north
-       inputs 4 to 8 ps short, counted as setup at SS plus 1.8 times hold at
-       FF. The 5% derates on the top's clock paths of some 450 ps and the
-       tiles' clock offsets of up to 12 ps, early at SS and late at FF, take
-       more than the 442 ps budget leaves (run records North inputs after the
-       first full pass, and Clock rework trials).
    * - Flat timing, functional mode
-     - -11.1 ps setup at SS on ``act_t7[271]``. The north flags pass with
-       +2.5 ps, and shift mode passes.
-     - The same cause as the first row, counted from the same reference as
-       sign-off (run record North flag outputs in flat timing and sign-off).
+     - -0.8 ps setup at SS on ``act_t0[182]``. The north flags pass with
+       +3.6 ps, and shift mode passes.
+     - Flat timing reads each tile's netlist and extraction inside the top,
+       and times these paths about 2 ps tighter than sign-off does through
+       the tile's views, which passes them with +1.1 ps (run record SLVT
+       clock cells and north chains).
 
-Until the first row is closed, the block meets setup at the ``act_t*`` pins
-only if your paths to them take at most 433 ps (442 ps less 9.1 ps) from the
-reference at SS. The flags pass in sign-off with 44 ps to spare and in flat
-timing, which counts the reference on the stricter edge, with 2.5 ps.
-
-The top's own Liberty views give five outputs (``hv_in_hold``,
-``hv_out_valid``, ``hv_out_parity``, ``scan_out``, ``ring_rsp_rdata``) up to
-6.5 ps too early a clock-to-output, because their tables count the pin's own
-wire as load (run record Hand-off views against routed timing). Add that much
-to those arcs, or time those outputs with the pin's own capacitance added to
-your load. The tile's views agree with routed and flat timing within 2 ps.
+The north inputs meet the 442 ps budget by 1.1 ps in sign-off and miss it by
+0.8 ps in flat timing. Keep your paths to the ``act_t*`` pins at least 1 ps
+inside the budget at SS until that is closed. The flags pass in sign-off with
+39.5 ps to spare and in flat timing, which counts the reference on the
+stricter edge, with 3.6 ps.

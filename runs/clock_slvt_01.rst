@@ -273,5 +273,5 @@ Not met or not checked
   few ps.
 * Flat timing misses one north input by 0.8 ps at SS, where sign-off passes
   it by 1.1 ps through the tile's views (signoff/pending).
-* Hold between tiles and the flags' hold are met with margins of 20 ps and
-  more in flat timing; they were not analysed further.
+* Flat timing meets hold between tiles with 28.5 ps and more at FF, and the
+  flags' hold at FF with only 2.6 ps; neither was analysed further.

@@ -16,25 +16,25 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 
 ## Status
 
-The design is **not signed off**. The last `make signoff` run, from a clean
-checkout of commit b1f0ce1, built both levels to GDS and ran both whole
-sign-off runs and the project's checks (run records Full sign-off run with the
-new top grid, and Full sign-off run from a clean checkout for the run of
-commit cdb075d, which gave the same timing):
+Both levels are signed off. The last `make signoff` run, from a clean
+checkout of commit 89827bd, built both levels to GDS and ran both whole
+sign-off runs and the project's checks (run record SLVT clock cells and north
+chains):
 
 - `hvx_tile` gives SIGNOFF PASS (27 checks).
-- `bolson_hvx` gives SIGNOFF OPEN: 28 checks pass, and setup at SS stays open
-  on 357 north inputs (`act_t*`) by up to 9.1 ps, as `signoff/pending` lists
-  it. The project's flat timing misses the same inputs by 11.1 ps.
+- `bolson_hvx` gives SIGNOFF PASS (29 checks).
 - Scan shift, four-state reset, port-register skew, SLVT share, IR per rail,
-  floorplan checks and equivalence pass.
+  floorplan checks and equivalence pass. The project's flat timing misses one
+  north input by 0.8 ps, which `signoff/pending` lists.
 
-The RTL is frozen at commit f9679ad (specification, RTL freeze).
+The commits after 89827bd change documents, records and CI, and share one
+loop of the clock balance; the top built from them is byte-identical. The RTL
+is frozen at commit f9679ad (specification, RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +1.6 ps; top -9.1 ps on 357 `act_t*` inputs (open) | `make signoff`, b1f0ce1 |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +2.0 ps; top +1.3 ps | same |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +3.0 ps; top +1.1 ps (on `act_t0[182]`) | `make signoff`, 89827bd |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +5.2 ps; top +3.0 ps | same |
 | Shift mode, 10 ns, both clocks | >= 0 | met at both levels | same |
 | Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | same, testbenches `test=workload` |
 | Latency, tile input to output register | at most 6 cycles | 6 | same, every bench run |
@@ -42,45 +42,35 @@ The RTL is frozen at commit f9679ad (specification, RTL freeze).
 | Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | same; runs/synthesis.rst |
 | Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | 87.75 x 117.99 um (10,354 um2); 820.85 x 132.84 um (109,042 um2) | same |
 | Channels between tiles | at most 12 um | 10.1 um | runs/top_place_01.rst |
-| SLVT share | at most 32% of cells | tile 1.2%, top 11.7% | `make signoff`, b1f0ce1 |
-| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.40% at 63.6 mW; top 1.42% at 526 mW | same |
-| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.27%, VSS 1.38% (sum of worst points) | same, read by `scripts/ir_virus.py` |
-| IR hot spots (specification, Power grid) | none | none (hottest: top VDD over tile 3, 79% of its share) | same |
+| SLVT share | at most 32% of cells | tile 3.1%, top 17.8% | `make signoff`, 89827bd |
+| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.39% at 63.4 mW; top VDD 1.41%, VSS 0.61% at 521.6 mW | same |
+| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.25%, VSS 1.22% (sum of worst points) | same, read by `scripts/ir_virus.py` |
+| IR hot spots (specification, Power grid) | none | none (hottest: top VDD over tile 3, 78% of its share) | same |
 | Router DRC, DRC deck, LVS | clean | clean at both levels | same |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.1% and 98.4% | same |
-| Clock insertion at SS, top | | about 450 ps to the registers | runs/clock_rework_01.rst |
-| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | `make signoff`, b1f0ce1 |
+| Clock insertion at SS and FF, mean at the top's registers | | 399 and 279 ps (SLVT clock cells) | same |
+| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | same |
 
-The sign-off figures are recorded in `runs/signoff.csv`; the runs of commits
-cdb075d and b1f0ce1 gave the same figures as the runs recorded before, so the
-file did not change.
+The sign-off figures of that run are recorded in `runs/signoff.csv`.
 
 ![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
 
 Open items, with their cause in `signoff/pending` and the run records:
 
-- Top setup at the north inputs, -9.1 ps. The 5% derates on some 450 ps of
-  clock insertion and the tiles' clock offsets (12 ps early at SS and late at
-  FF against the top's registers) take more than the 442 ps budget leaves,
-  so every tile's north inputs are 4 to 8 ps short in setup plus 1.8 times
-  hold. Two attempts missed it: sizing the north chains at both levels (run
-  record North inputs after the first full pass), and a shorter tile tree and
-  a designed trunk at the top (run record Clock rework trials). LVT clock
-  cells give about 450 ps of insertion at SS, and the trunk's balance moved
-  by 10 to 25 ps from the estimates to the extracted routes, so the flow keeps
-  the tree builder's trees.
-- Flat timing fails functional mode on the same inputs (-11.1 ps); it now
-  counts the budgets from the top's own registers as sign-off does, and the
-  north flags pass (run record North flag outputs in flat timing and
-  sign-off).
-- The top's own Liberty views give five outputs up to 6.5 ps too early a
-  clock-to-output, because their tables count the pin's own wire as load;
-  `make check-views` fails on them. The tile's views agree with routed and
-  flat timing within 2 ps (run record Hand-off views against routed timing).
-- Release 1.0 (run record Release 1.0): `signoff run --release` passes for
-  `hvx_tile` and fails for `bolson_hvx` on the north-input setup, on the
-  clean-checkout build of commit b1f0ce1; `make handoff` built the package
-  from that build.
+- Flat timing of the routed hierarchy fails functional mode on one north
+  input, -0.8 ps at SS on `act_t0[182]`, where sign-off passes the same
+  input by 1.1 ps through the tile's views. The flags pass with 3.6 ps, and
+  shift mode passes.
+- The north inputs pass by about 1 ps. The clock cells and the north chains
+  are SLVT, and the flow extracts its routes as sign-off does, but the tiles'
+  registers still come up to 7 ps early at SS and 15 ps late at FF against
+  the top's, since a tile's branch is wire-heavy, and each change of the flow
+  moved the north inputs by up to 4 ps from one top to the next (run record
+  SLVT clock cells and north chains). The aims of about 320 ps of insertion
+  and 4 ps of offset are not met.
+- Release 1.0 (run record Release 1.0) was cut from commit b1f0ce1, before
+  this work, and fails `signoff run --release` at the top; no release has
+  been cut from 89827bd.
 - Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
   makes a clock gate load on more cycles, which no port shows. The benches'
   clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
@@ -95,7 +85,8 @@ Sign-off is the machine's `signoff` command, configured in `signoff/` for each
 level with the specification's limits locked in `signoff/*.limits.toml`. Only
 its verdict SIGNOFF PASS at every level counts as signed off. You need it, the
 tools listed in `tools/README.rst` (synthesis, place and route, simulation and
-equivalence), OpenROAD, KLayout and Python 3 with pytest. `tools/` holds
+equivalence), OpenROAD (pictures, floorplan checks and the extraction of the
+routes), KLayout and Python 3 with pytest. `tools/` holds
 everything that names those tools.
 
 | Command | What it does |
@@ -104,7 +95,7 @@ everything that names those tools.
 | `make signoff` | Both levels from a clean checkout to GDS, both whole sign-off runs, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence, with a line each and a verdict (`SIGNOFF_RECORD=1` records the sign-off figures) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, of both levels in `build/handoff/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
-| `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps |
+| `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps (passes at every level and corner on the layouts of 89827bd) |
 | `make ir-virus`, `make pictures` | Sign-off's IR at the virus load with rail maps and hot spots; the unit, clock tree and worst-path pictures in `runs/pictures/` |
 | `make tile-final`, `make top-final` | The flow of one level through clock tree, routing and ECO; `tile-gds`, `top-gds` merge the GDS, `tile-views` writes the tile's hand-off views |
 | `make tile-flow-check`, `make top-flow-check` | Constraints, supply pins, wires, router report and slack of a level's last stage, against `signoff/pending` |
