@@ -69,3 +69,5 @@ clock_slvt_extraction,81ace8f,bolson_hvx,signoff,-3.7,-64,1.1,,,,78,OpenROAD ext
 clock_slvt_rows,0a268a6,bolson_hvx,signoff,1.1,0,3.0,,,,78,rows stop one row under the north edge; slack and IR only; IR passes; flat -0.8 ps
 signoff_run_03_tile,89827bd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout: SIGNOFF PASS 27 checks; IR 0.39%; recorded
 signoff_run_03_top,89827bd,bolson_hvx,signoff,1.1,0,3.0,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing -0.80 ps; recorded
+release_1_1_tile,89827bd,hvx_tile,release,3.0,0,5.2,,0,7230,,signoff run --release: SIGNOFF PASS 28 checks
+release_1_1_top,89827bd,bolson_hvx,release,1.1,0,3.0,,0,,78,signoff run --release: SIGNOFF PASS 30 checks

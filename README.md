@@ -68,9 +68,10 @@ Open items, with their cause in `signoff/pending` and the run records:
   moved the north inputs by up to 4 ps from one top to the next (run record
   SLVT clock cells and north chains). The aims of about 320 ps of insertion
   and 4 ps of offset are not met.
-- Release 1.0 (run record Release 1.0) was cut from commit b1f0ce1, before
-  this work, and fails `signoff run --release` at the top; no release has
-  been cut from 89827bd.
+- Release 1.1 (run record Release 1.1): `signoff run --release` passes for
+  both levels on the clean-checkout build of commit 89827bd, and `make
+  handoff` built the package from that build. Release 1.0 (commit b1f0ce1)
+  had failed at the top on the north inputs.
 - Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
   makes a clock gate load on more cycles, which no port shows. The benches'
   clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
