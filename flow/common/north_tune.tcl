@@ -81,16 +81,17 @@ proc chain_choices {chain masters delays} {
   return $choices
 }
 
-# Give every buffer and delay cell of a chain its twin in the given flavour
-# (BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL for SL), and return how many changed
+# Give every buffer and delay cell of a chain its twin in the given flavour, and
+# return how many changed
 proc chain_flavour {chain flavour} {
   set swapped 0
   foreach buffer $chain {
     set master [get_property [get_cells $buffer] ref_name]
-    if {![regexp {^(\w+_ASAP7_75t_)([A-Z]+)$} $master -> base own] || $own eq $flavour} {
+    set twin [flavour_twin $master $flavour]
+    if {$twin eq $master} {
       continue
     }
-    replace_cell $buffer $base$flavour
+    replace_cell $buffer $twin
     incr swapped
   }
   return $swapped

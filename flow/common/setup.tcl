@@ -69,21 +69,24 @@ proc scan_master_name {name} {
   return ""
 }
 
-# Give every clock gate the twin of its master in the clock cells' flavour
-# (ICGx1_ASAP7_75t_L to ICGx1_ASAP7_75t_SL for SL), since synthesis maps the
-# gates to LVT. The twins share their footprint and pins. Returns the count.
+# Twin of a master in another flavour (BUFx4_ASAP7_75t_L to BUFx4_ASAP7_75t_SL
+# for SL), or the master itself where it has that flavour or none
+proc flavour_twin {master flavour} {
+  regsub {^(\w+_ASAP7_75t_)[A-Z]+$} $master "\\1$flavour"
+}
+
+# Give every clock gate the twin of its master in the clock cells' flavour,
+# since synthesis maps the gates to LVT. The twins share their footprint and
+# pins. Returns the count.
 proc set_clock_gate_flavour {flavour} {
   set db [ord::get_db]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^(ICG\w+_ASAP7_75t_)([A-Z]+)$} $name -> base own]} {
+    if {![string match ICG* $name] || [flavour_twin $name $flavour] eq $name} {
       continue
     }
-    if {$own eq $flavour} {
-      continue
-    }
-    set twin [$db findMaster $base$flavour]
+    set twin [$db findMaster [flavour_twin $name $flavour]]
     if {$twin eq "NULL"} {
       error "no $flavour twin of $name for [$inst getName]"
     }

@@ -160,16 +160,19 @@ proc tune_tile_flavours {corners views aims {clocks {clk ring_clk}}} {
     foreach inst [tile_names] {
       set pin [get_pins $inst/$clock]
       set cells [private_clock_cells $pin]
-      set bases [lmap cell $cells { regsub {_(L|SL)$} [get_property [get_cells $cell] ref_name] "" }]
+      set masters [lmap cell $cells { get_property [get_cells $cell] ref_name }]
       set best ""
       for {set choice 0} {$choice < (1 << [llength $cells])} {incr choice} {
-        set flavours [lmap cell $cells { expr {($choice >> [lsearch $cells $cell]) & 1 ? "L" : "SL"} }]
-        foreach cell $cells base $bases flavour $flavours { replace_cell $cell ${base}_$flavour }
+        set flavours {}
+        for {set bit 0} {$bit < [llength $cells]} {incr bit} {
+          lappend flavours [expr {($choice >> $bit) & 1 ? "L" : "SL"}]
+        }
+        foreach cell $cells master $masters flavour $flavours { replace_cell $cell [flavour_twin $master $flavour] }
         lassign [aim_misses $pin $clock $corners $means $aims $views] worst misses
         if {$best eq "" || $worst < [lindex $best 1] - 0.1} { set best [list $flavours $worst $misses] }
       }
       lassign $best flavours worst misses
-      foreach cell $cells base $bases flavour $flavours { replace_cell $cell ${base}_$flavour }
+      foreach cell $cells master $masters flavour $flavours { replace_cell $cell [flavour_twin $master $flavour] }
       puts [format "clock_balance: %s/%s flavours %s, %s ps off the aims" $inst $clock [join $flavours ,] \
         [join [lmap miss $misses { format %+.1f $miss }] { and }]]
     }
