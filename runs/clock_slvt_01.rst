@@ -107,8 +107,13 @@ the top.
 North edge rail
 ---------------
 
-Sign-off's IR check then failed on VSS, 2.93% (20.5 mV) at a port buffer on the
-north edge, where the LVT build had read about 3 mV. The top's rows ran up to the
+Sign-off's IR check then failed on VSS at a port buffer on the north edge,
+where the LVT build had read about 3 mV (run *extraction*, and 2.35% in run
+*flavours*)::
+
+    FAIL  ir           1 of 2 items passed, 479 s
+            fail drop/VSS: 2.9304 % (at most 1.8), 20.5 mV at input1090 (46.656, 132.84)
+ The top's rows ran up to the
 die's north edge, so the rail there lay half outside the die, and pdngen
 placed none of its 312 via stacks (``3_pdn/failed_vias.rpt``). The cells of the
 top row drew their VSS current along 800 um of M1 to the east end. The SLVT
@@ -130,6 +135,14 @@ at every corner of the top).
 
 Runs
 ----
+
+The failed sign-off runs read, for the top's setup::
+
+    *clocks*      fail setup/func/SS: -0.002968 ns (at least 0), act_t6[64] to u_tile6/act_in[64]; 116 of 12689 endpoints miss
+    *chains*      fail setup/func/SS: -0.00079 ns (at least 0), act_t2[129] to u_tile2/act_in[129]; 2 of 12689 endpoints miss
+    *flavours*    fail setup/func/SS: -0.0042 ns (at least 0), act_t5[132] to u_tile5/act_in[132]; 67 of 12689 endpoints miss
+    *extraction*  fail setup/func/SS: -0.003702 ns (at least 0), act_t7[182] to u_tile7/act_in[182]; 70 of 12689 endpoints miss
+
 
 .. list-table::
    :header-rows: 1

@@ -27,8 +27,9 @@ chains):
   floorplan checks and equivalence pass. The project's flat timing misses one
   north input by 0.8 ps, which `signoff/pending` lists.
 
-The commits after 89827bd change documents, records and CI, and share one
-loop of the clock balance; the top built from them is byte-identical. The RTL
+The commits after 89827bd change documents, records and CI, share one loop of
+the clock balance and name a cell's flavour twin in one place; both levels
+built from them are byte-identical to those of 89827bd. The RTL
 is frozen at commit f9679ad (specification, RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
