@@ -113,12 +113,13 @@ where the LVT build had read about 3 mV (run *extraction*, and 2.35% in run
 
     FAIL  ir           1 of 2 items passed, 479 s
             fail drop/VSS: 2.9304 % (at most 1.8), 20.5 mV at input1090 (46.656, 132.84)
- The top's rows ran up to the
-die's north edge, so the rail there lay half outside the die, and pdngen
-placed none of its 312 via stacks (``3_pdn/failed_vias.rpt``). The cells of the
-top row drew their VSS current along 800 um of M1 to the east end. The SLVT
-chains put 487 cells into that row where there had been 122. The rows now stop
-one row under the north edge, and every stack is placed.
+
+The top's rows ran up to the die's north edge, so the rail there lay half
+outside the die, and pdngen placed none of its 312 via stacks
+(``3_pdn/failed_vias.rpt``). The cells of the top row drew their VSS current
+along 800 um of M1 to the east end. The builds with SLVT chains put 487 cells
+into that row, where the LVT build had 122. The rows now stop one row under
+the north edge, and every stack is placed.
 
 Views
 -----
