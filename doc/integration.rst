@@ -527,13 +527,19 @@ of the project's own checks stays open:
    * - Flat timing, functional mode
      - -0.8 ps setup at SS on ``act_t0[182]``. The north flags pass with
        +3.6 ps, and shift mode passes.
-     - Flat timing reads each tile's netlist and extraction inside the top,
-       and times these paths about 2 ps tighter than sign-off does through
-       the tile's views, which passes them with +1.1 ps (run record SLVT
-       clock cells and north chains).
+     - Sign-off through the tile's views passes the input with +1.1 ps, but
+       the views are about 2 ps optimistic on it: they show the 60 um trunk
+       from the tile's south ``clk`` pin to its tree's root as a lumped
+       10.85 fF on the pin, so the top's driver of the pin times 2.7 ps slow
+       and the tile's registers about 2 ps late. Flat timing sees the trunk's
+       resistance and is the nearer figure (run record Clock pin buffers).
 
 The north inputs meet the 442 ps budget by 1.1 ps in sign-off and miss it by
 0.8 ps in flat timing. Keep your paths to the ``act_t*`` pins at least 1 ps
-inside the budget at SS until that is closed. The flags pass in sign-off with
+inside the budget at SS until that is closed. The same lumped pin load makes
+the tile's views about 2 ps pessimistic on the hold of the ``act_in`` pins
+and on the setup of the ``flag_out`` pins; time the tile flat, with its
+netlist and extraction, where a path to or from it is within 3 ps of its
+limit. The flags pass in sign-off with
 39.5 ps to spare and in flat timing, which counts the reference on the
 stricter edge, with 3.6 ps.

@@ -622,6 +622,19 @@ opposite edge with the common part of the tree given back, which costs the
 flags some 39 ps at SS. The flag outputs are held to flat timing's figure, the
 stricter one (run record North flag outputs in flat timing and sign-off).
 
+On the north inputs the tile's views are about 2 ps optimistic in setup, and
+flat timing is the nearer figure. The tile's ``clk`` pin lies on the south
+edge, some 60 um of trunk from the tree's root, and a view can show that trunk
+only as a lumped load of 10.85 fF on the pin. Sign-off then times the top's
+driver of the pin 2.7 ps slower than flat timing does on the trunk's
+resistance, and clocks the tile's registers about 2 ps late: optimistic for
+the setup of the tile's inputs, pessimistic for their hold and for the setup
+of its outputs. A buffer beside each clock pin removes the difference (views
+0.85 ps stricter than flat timing in a trial), but the top's first pass on it
+missed the north inputs by 4.6 ps, so the layouts keep the pin unbuffered and
+the north inputs are held to flat timing's figure (run record Clock pin
+buffers).
+
 Clock insertion and the north budget
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -35,7 +35,7 @@ top_signoff_01,4c17f00,bolson_hvx,signoff,-12.1,,0.0,,0,,,second whole run; setu
 tile_eco_02_window482,8f11a54,hvx_tile,eco,-14.7,,0.2,,,7361,74,routed tile of the first pass timed with act_in -8 to 498 ps; before any sizing
 tile_eco_02_sized,8f11a54,hvx_tile,eco,2.2,0,0.2,,0,7361,74,north chains sized on that tile (one round); not kept since the layout had been built with the old window
 tile_eco_02_wide,8f11a54,hvx_tile,eco,-1.5,,-4.1,,0,7363,74,same with act_in -13 to 500 ps; 7 ps short at both edges; window not taken
-tile_route_02_first,0448b83,hvx_tile,eco,-3.9,,-5.2,,0,7352,74,tile rebuilt with the new window; sizing only, one round; hold repair could not pad without breaking setup
+tile_route_02_first,0448b83,hvx_tile,eco,-3.9,,-5.2,,0,7352,74,"tile rebuilt with the new window; sizing only, one round; hold repair could not pad without breaking setup"
 tile_route_02_delay,0448b83,hvx_tile,eco,-9.9,,2.3,,0,7352,74,delay cells added; a weak delay cell mid-chain read 15 ps slower once routed
 tile_route_02,0448b83,hvx_tile,eco,0.5,0,1.9,,0,7352,74,two rounds of sizing on extracted wires; 16 and 2 delay cells
 tile_signoff_02,0448b83,hvx_tile,signoff,1.6,0,2.0,,0,7302,74,whole run PASS (27 checks); 63.6 mW; VDD drop 0.40%
@@ -71,3 +71,6 @@ signoff_run_03_tile,89827bd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff fro
 signoff_run_03_top,89827bd,bolson_hvx,signoff,1.1,0,3.0,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing -0.80 ps; recorded
 release_1_1_tile,89827bd,hvx_tile,release,3.0,0,5.2,,0,7230,,signoff run --release: SIGNOFF PASS 28 checks
 release_1_1_top,89827bd,bolson_hvx,release,1.1,0,3.0,,0,,78,signoff run --release: SIGNOFF PASS 30 checks
+clock_pin_buffers_01_sizing,d132054,bolson_hvx,eco,0.4,0,4.0,,,,,trial: tile clk drivers sized on routed wires in ECO round 1; flat timing -1.29 ps on act_t7[182]; not kept
+clock_pin_buffers_01_tile,838e4cf,hvx_tile,eco,4.7,0,3.5,,,7281,73,trial: BUFx12 SLVT beside each tile clock pin; clk pin load 10.85 to 1.33 fF; flow timing not sign-off
+clock_pin_buffers_01_top,838e4cf,bolson_hvx,eco,-4.6,-130.7,6.0,,,,,trial: top on the pin-buffered tile; flat timing -3.75 ps on act_t0[53]; views 0.85 ps stricter than flat; not kept

@@ -16,7 +16,9 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 
 ## Status
 
-Both levels are signed off. The last `make signoff` run, from a clean
+The design is not signed off: the sign-off command passes both levels, but
+the project's flat timing misses one north input by 0.8 ps, and
+`signoff/pending` lists it. The last `make signoff` run, from a clean
 checkout of commit 89827bd, built both levels to GDS and ran both whole
 sign-off runs and the project's checks (run record SLVT clock cells and north
 chains):
@@ -24,8 +26,8 @@ chains):
 - `hvx_tile` gives SIGNOFF PASS (27 checks).
 - `bolson_hvx` gives SIGNOFF PASS (29 checks).
 - Scan shift, four-state reset, port-register skew, SLVT share, IR per rail,
-  floorplan checks and equivalence pass. The project's flat timing misses one
-  north input by 0.8 ps, which `signoff/pending` lists.
+  floorplan checks and equivalence pass. Flat timing fails functional mode
+  by 0.8 ps on one north input, which `signoff/pending` lists.
 
 The commits after 89827bd change documents, records and CI, share one loop of
 the clock balance and name a cell's flavour twin in one place; both levels
@@ -60,8 +62,14 @@ Open items, with their cause in `signoff/pending` and the run records:
 
 - Flat timing of the routed hierarchy fails functional mode on one north
   input, -0.8 ps at SS on `act_t0[182]`, where sign-off passes the same
-  input by 1.1 ps through the tile's views. The flags pass with 3.6 ps, and
-  shift mode passes.
+  input by 1.1 ps through the tile's views. The views are the optimistic
+  side: they show the 60 um trunk from the tile's south clock pin to its
+  root as a lumped 10.85 fF pin load, so the top's driver of the pin times
+  2.7 ps slow and the tile's registers about 2 ps late. A buffer beside each
+  tile clock pin removed the difference but left the top 4.6 ps short, and
+  sizing the tiles' clock drivers on the routed wires moved the miss to tile
+  7 (-1.3 ps); neither is on the main line (run record Clock pin buffers).
+  The flags pass with 3.6 ps, and shift mode passes.
 - The north inputs pass by about 1 ps. The clock cells and the north chains
   are SLVT, and the flow extracts its routes as sign-off does, but the tiles'
   registers still come up to 7 ps early at SS and 15 ps late at FF against
