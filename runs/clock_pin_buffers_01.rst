@@ -69,7 +69,8 @@ wires, and only trims the ``clk`` pins by the flavour of their own cells,
 because sizing had moved the ``clk`` pins by more than it gained. On the
 routed wires of 89827bd tile 0 came 7.2 ps early at SS and 9.4 ps early at
 FF, behind a driver that was already LVT. The trial sized the ``clk`` drivers
-as well in the first ECO round (one line of the ECO script), with the
+as well in the first ECO round (one line of the ECO script, changed on a
+copy of commit d132054 and not committed), with the
 flavour trim of every round after it:
 
 .. list-table::
@@ -148,6 +149,42 @@ inputs then miss by 4.6 ps in the views. No sign-off run was made of the
 trial. Closing it needs the top's branches to the tiles and to its own
 registers given like shares of wire and cells, which is the aim of the clock
 plan that is not met (specification, Clock insertion and the north budget).
+
+Report lines
+------------
+
+Sign-off of 89827bd, ``timing/func/SS/setup.rpt``, the capture clock of the
+traced path and its slack (times in ns)::
+
+     3   19.6448    0.0290    0.0506    0.8265 ^ clkbuf_3_0__f_clk/Y (BUFx12_ASAP7_75t_SL)
+     1   10.4147    0.0404    0.0644    0.8909 ^ clkbuf_leaf_0_clk/Y (BUFx4_ASAP7_75t_L)
+                    0.0405    0.0007    0.8916 ^ u_tile0/clk (hvx_tile)
+                              0.0278    0.8994   library setup time
+                                        0.0011   slack (MET)
+
+Flat timing of 89827bd, ``flat_func_SS_paths.rpt``, the same stretch (ps)::
+
+  50.6  826.5 ^ clkbuf_3_0__f_clk/Y (BUFx12_ASAP7_75t_SL)
+  61.7  888.3 ^ clkbuf_leaf_0_clk/Y (BUFx4_ASAP7_75t_L)
+  41.3  929.6 ^ u_tile0/clkbuf_0_clk/Y (BUFx24_ASAP7_75t_SL)
+         -0.8   slack (VIOLATED)
+
+Trial 1, the top's ECO log and flat timing::
+
+  eco: after: worst setup slack 0.4 ps, TNS 0.0 ps, worst hold slack 4.0 ps, hold TNS 0.0 ps, tile registers against the top's: SS +5.5 ps, FF +11.3 ps
+  flat: all           SS  setup     -1.29  act_t7[182] -> u_tile7/u_in/act_r0[180]$_DFF_P_/D
+  flat: FAIL in mode func, clocks propagated, 2 misses, 32 s
+
+Trial 2, the top's ECO log, its balance report and flat timing::
+
+  eco: after: worst setup slack -4.6 ps, TNS -130.7 ps, worst hold slack 6.0 ps, hold TNS 0.0 ps, tile registers against the top's: SS -14.3 ps, FF +10.3 ps
+  clk at SS: mean arrival at the top's registers 402.9 ps
+    u_tile0  pin  202.6 ps, slew  12.4 ps, insertion  185.9 ps, registers  388.6 ps, offset  -14.3 ps
+  flat: north act in  SS  setup     -3.75  act_t0[53] -> u_tile0/u_in/act_r0[53]$_DFF_P_/D
+  flat: FAIL in mode func, clocks propagated, 2 misses, 30 s
+
+The ECO's worst offsets in these lines count both clocks; the FF offset of
++10.3 ps in trial 2 is ``ring_clk`` on tile 0.
 
 What stands
 -----------

@@ -71,6 +71,6 @@ signoff_run_03_tile,89827bd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff fro
 signoff_run_03_top,89827bd,bolson_hvx,signoff,1.1,0,3.0,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing -0.80 ps; recorded
 release_1_1_tile,89827bd,hvx_tile,release,3.0,0,5.2,,0,7230,,signoff run --release: SIGNOFF PASS 28 checks
 release_1_1_top,89827bd,bolson_hvx,release,1.1,0,3.0,,0,,78,signoff run --release: SIGNOFF PASS 30 checks
-clock_pin_buffers_01_sizing,d132054,bolson_hvx,eco,0.4,0,4.0,,,,,trial: tile clk drivers sized on routed wires in ECO round 1; flat timing -1.29 ps on act_t7[182]; not kept
+clock_pin_buffers_01_sizing,d132054,bolson_hvx,eco,0.4,0,4.0,,,,,trial (one-line ECO change not committed): tile clk drivers sized on routed wires in ECO round 1; flat timing -1.29 ps on act_t7[182]; not kept
 clock_pin_buffers_01_tile,838e4cf,hvx_tile,eco,4.7,0,3.5,,,7281,73,trial: BUFx12 SLVT beside each tile clock pin; clk pin load 10.85 to 1.33 fF; flow timing not sign-off
 clock_pin_buffers_01_top,838e4cf,bolson_hvx,eco,-4.6,-130.7,6.0,,,,,trial: top on the pin-buffered tile; flat timing -3.75 ps on act_t0[53]; views 0.85 ps stricter than flat; not kept
