@@ -114,6 +114,17 @@ set balance_rounds 2
 # time or early. Hold comes first, since a setup miss only slows the block down, so the tiles are
 # aimed on time at SS and a little early at FF.
 set balance_aims {SS {clk 0 ring_clk 0} FF {clk -3 ring_clk 0}}
+# After the ECO's repairs, each tile's clk registers are placed in the window that the tile's own
+# pins leave them, for the best lesser of setup and hold beyond these margins, in ps, in up to
+# window_rounds rounds on the routed wires. The aims above count from the mean of the top's
+# registers, and some tiles met them with setup short at their north inputs and setup to spare at
+# their flags (run record Tile windows).
+set tile_window_margins {2 2}
+set window_rounds 2
+# A tile pin's driver is not made so small that the edge at the pin is slower than this at SS, in
+# ps. The tile's root buffer re-drives the edge: its views hold the insertion delay for pin slews
+# up to 300 ps, and sign-off's 60 ps limit at TT applies to the register clock pins behind it.
+set tile_pin_max_slew 80
 # The west inputs need about 40 ps of hold delay each at both corners, which takes more buffers
 # than the repair's default share.
 set hold_buffer_percent 50

@@ -39,14 +39,23 @@ proc cell_masters {} {
   return $masters
 }
 
+# Whether a cell only changed its flavour: its masters differ in the suffix alone
+# The twins differ only in their implant layers, so such a cell keeps its place and wires.
+proc flavour_only {old new} {
+  expr {$old ne $new && [regsub {_ASAP7_75t_[A-Z]+$} $old ""] eq [regsub {_ASAP7_75t_[A-Z]+$} $new ""]}
+}
+
 # Legalize the cells that are new or resized since the given masters
-# The other cells are held in place meanwhile. Returns the changed cells.
-proc place_changed {masters} {
+# The other cells are held in place meanwhile, and with keep_twins so are the cells that only
+# changed their flavour. Returns the changed cells.
+proc place_changed {masters {keep_twins 0}} {
   set block [ord::get_db_block]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name] ||
+        ([dict get $masters $name] ne $master && !($keep_twins && [flavour_only [dict get $masters $name] $master]))} {
       lappend changed $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

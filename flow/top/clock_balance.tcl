@@ -219,3 +219,72 @@ proc report_tile_balance {corner views out} {
   foreach line $lines { puts "clock_balance: $line" }
   return $worst
 }
+
+# Worst setup and hold slack, in ps, at the data pins of one tile
+# The pins are the tile's own, so every path into or out of the tile counts: the north inputs and
+# flags, the hops to the next tiles, the ring and the scan chains. Unconstrained pins are left out.
+proc tile_window {pins} {
+  set setup 1e9
+  set hold 1e9
+  foreach pin $pins {
+    set max [get_property $pin slack_max]
+    set min [get_property $pin slack_min]
+    if {[string is double -strict $max] && abs($max) < 1e6} { set setup [expr {min($setup, $max)}] }
+    if {[string is double -strict $min] && abs($min) < 1e6} { set hold [expr {min($hold, $min)}] }
+  }
+  if {$setup == 1e9 || $hold == 1e9} { error "clock_balance: no timed data pin among [llength $pins] tile pins" }
+  list $setup $hold
+}
+
+# Score of a tile's window: the lesser of its setup and hold slack beyond their margins
+proc window_score {pins setup_margin hold_margin} {
+  lassign [tile_window $pins] setup hold
+  list [expr {min($setup - $setup_margin, $hold - $hold_margin)}] $setup $hold
+}
+
+# Place each tile's registers in the middle of the window that its own pins leave, by the
+# cells that clock only its pin
+# The tiles share one layout, so each tile's data paths are the same, and what tells the tiles
+# apart is where the top's tree clocks their registers against the top's. Aiming every tile at the
+# mean of the top's registers, as the placement and route stages do, left some tiles with
+# setup at their north inputs and hold to spare, or setup at their flags to spare. Here each
+# tile's clock cells take the masters that give the best lesser of setup and hold at its pins, at
+# every corner loaded: the pin's driver any of the given cells in either flavour, so that its
+# wires are routed again, and the cells before it either flavour, which keeps their footprint and
+# wires. A master that slows the edge at the tile pin past the given slew, in ps, is not taken.
+# Each cell is tried in turn, nearest the pin first, twice over.
+proc tune_tile_windows {clock cells setup_margin hold_margin max_slew} {
+  foreach inst [tile_names] {
+    set pins [get_pins $inst/* -filter "direction != inout"]
+    set pins [lsearch -all -inline -not -regexp [lmap pin $pins { get_full_name $pin }] {/(clk|ring_clk)$}]
+    set pins [get_pins $pins]
+    set clock_pin [get_pins $inst/$clock]
+    set private [private_clock_cells $clock_pin]
+    if {![llength $private]} { error "clock_balance: no clock cell drives only $inst/$clock" }
+    set start [window_score $pins $setup_margin $hold_margin]
+    set best $start
+    for {set pass 0} {$pass < 2} {incr pass} {
+      foreach cell $private {
+        set kept [get_property [get_cells $cell] ref_name]
+        if {$cell eq [lindex $private 0]} {
+          set masters [concat $cells [lmap master $cells { flavour_twin $master L }]]
+        } else {
+          set masters [lsort -unique [list [flavour_twin $kept SL] [flavour_twin $kept L]]]
+        }
+        foreach master $masters {
+          if {$master eq $kept} continue
+          replace_cell $cell $master
+          set score [window_score $pins $setup_margin $hold_margin]
+          if {[lindex $score 0] > [lindex $best 0] + 0.1 && [get_property $clock_pin slew_max] <= $max_slew} {
+            set best $score
+            set kept $master
+          }
+        }
+        replace_cell $cell $kept
+      }
+    }
+    puts [format "clock_balance: %s/%s cells %s, setup %.1f and hold %.1f ps at its pins, were %.1f and %.1f, pin slew %.1f ps" \
+      $inst $clock [join [lmap cell $private { get_property [get_cells $cell] ref_name }] ,] \
+      [lindex $best 1] [lindex $best 2] [lindex $start 1] [lindex $start 2] [get_property $clock_pin slew_max]]
+  }
+}

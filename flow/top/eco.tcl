@@ -88,6 +88,31 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/drc.rpt -verbose 1
 }
+
+# Place each tile's clk registers in the window that its own pins leave, on the routed wires
+# The repairs are done. Each round sizes the cells that clock only a tile's pin for the best lesser
+# of setup and hold at the tile's pins, and routes the nets of the resized cells again; a cell that
+# only changed its flavour keeps its wires. A round that changes no cell ends the tuning.
+for {set round 1} {$round <= $window_rounds} {incr round} {
+  time_routes $stage_out/routes.spef $repair_corners
+  read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  report_stage window$round
+  set before [cell_masters]
+  tune_tile_windows clk $balance_buffers {*}$tile_window_margins $tile_pin_max_slew
+  set swapped [llength [lmap {name master} [cell_masters] {
+    if {[dict get $before $name] eq $master} continue
+    set name
+  }]]
+  puts "eco: window round $round, $swapped cells changed"
+  if {!$swapped} break
+  global_route -start_incremental
+  set changed [place_changed $before 1]
+  set nets [unroute_nets $changed]
+  puts "eco: window round $round, [llength $changed] cells moved or resized, $nets nets to route again"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $reports/drc.rpt -verbose 1
+}
 set channel [open $reports/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
