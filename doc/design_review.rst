@@ -186,8 +186,8 @@ stands with the builder's trees.
      - high
      - The trunk was not taken. With the builder's tree the top's hold is
        met in every mode at SS and FF.
-     - Top sign-off hold check (+3.0 ps, run of commit 89827bd), and the flat
-       timing's hold across the tile boundaries in both modes (28.5 ps and more
+     - Top sign-off hold check (+2.9 ps, run of commit 9ad9ffd), and the flat
+       timing's hold across the tile boundaries in both modes (31.4 ps and more
        between tiles at FF)
    * - C2
      - Scan shift links between tiles and between domains have no logic, so
@@ -205,10 +205,12 @@ stands with the builder's trees.
      - high
      - Derived in Clock insertion and the north budget. The clock cells are
        SLVT, which takes the mean arrival at the top's registers from 451 to
-       399 ps at SS, and the north chains are SLVT. Sign-off passes the north
-       inputs with 1.1 ps of setup; flat timing misses one by 0.8 ps.
-     - Top sign-off setup check (run of commit 89827bd), and flat timing,
-       listed in signoff/pending
+       399 ps at SS, and the north chains are SLVT. The top's ECO ends by
+       placing each tile's registers in the window that its own pins leave.
+       Sign-off passes the north inputs with 3.2 ps of setup, flat timing
+       with 1.2 ps.
+     - Top sign-off setup check and flat timing (``make signoff`` of commit
+       9ad9ffd, run record Tile windows)
    * - C4
      - Delay cells balanced at SS alone add about twice as much at SS as at
        FF, where the tile branch adds 1.5 to 1.6 times as much, so the tiles
@@ -256,7 +258,11 @@ stands with the builder's trees.
      - Small tile pin drivers and delay cells on long spans can give slow
        clock edges at SS.
      - medium
-     - The clock slew at every register is within the limit.
+     - The clock slew at every register is within the limit. The ECO's
+       tuning of the tile windows takes no pin driver that slows the edge at a
+       tile pin past 80 ps at SS; the slowest, on tiles 0 and 1, are about 71
+       ps, which the tile's root buffer re-drives and its views cover (run
+       record Tile windows).
      - Sign-off's clocks check (slew at TT) and electrical check
    * - C10
      - The hand-off gives no insertion delay at the block's clock pins and no

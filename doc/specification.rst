@@ -396,7 +396,12 @@ every clock gate drives a tree of its own. Clock buffers and clock gates are
 SLVT at both levels (see Clock insertion and the north budget). On the routed
 top, the ECO gives each cell that clocks one tile pin alone the flavour, LVT or
 SLVT, that brings the tile nearest its aims on the extracted wires, since a
-twin keeps the cell's footprint and wires.
+twin keeps the cell's footprint and wires. Once the ECO's repairs are done, it
+places each tile's ``clk`` registers in the window that the tile's own pins
+leave them: the driver of the tile pin takes the size and flavour, and the
+cells before it the flavour, that give the best lesser of setup and hold at
+the tile's pins beyond 2 ps each, with the edge at the pin no slower than 80
+ps at SS (see Clock insertion and the north budget).
 
 A trunk of buffers along the south strip, with equal paths to every tile pin
 and taps to the bays, was built and timed in trials, and not taken (run
@@ -603,11 +608,13 @@ With SLVT clock cells the same derivation, from the sign-off run of commit
      - 7.6 ps outside the window
 
 The window is kept. These tiles' chains meet it with 3.0 ps of setup and some
-10 ps of hold in hand, which the top uses: sign-off passes the top's north
-inputs with 1.1 ps of setup and 3.0 ps of hold. A window as wide as these
-figures, 516 ps, is wider than the 513 ps that no sizing of the chains met.
-The ``flag_out`` budget of 482 ps is kept too, since the flags pass at the
-top with 39.5 ps in sign-off and 3.6 ps in flat timing.
+10 ps of hold in hand, which the top uses: sign-off passed the top's north
+inputs with 1.1 ps of setup and 3.0 ps of hold, and passes them with 3.2 and
+2.9 ps since the top's ECO places each tile in its own window (commit 9ad9ffd,
+run record Tile windows). A window as wide as these figures, 516 ps, is wider
+than the 513 ps that no sizing of the chains met. The ``flag_out`` budget of
+482 ps is kept too, since the flags pass at the top with 39.5 ps in sign-off
+and 4.0 ps of setup and 1.7 ps of hold in flat timing.
 
 Each level counts its port budgets from the register nearest the mean clock
 arrival at that level's own registers, at each corner, as sign-off takes it.
@@ -666,8 +673,8 @@ reached: sign-off reads the mean at the top's registers at 399 ps at SS and
 
 The north inputs' window in the tile (Tile port budgets) assumes that each
 tile's registers stay within about 3 ps of the aims, on time at SS and 3 ps
-early at FF. The routed top leaves them up to 7 ps early at SS and up to 15
-ps late at FF, and most
+early at FF. The routed top of commit 89827bd left them up to 7 ps early at
+SS and up to 15 ps late at FF, and most
 tiles later at FF than at SS against the top's, because a tile's registers sit
 behind a long, wire-heavy branch whose delay grows less from FF to SS than
 that of the top's gated branches. A branch of cells grows by about 1.5 (SLVT)
@@ -678,6 +685,21 @@ delay in setup. SLVT buffers grow 1.67 to 1.73 from FF to SS and LVT buffers
 1.79 to 1.85, so every cell of the north chains at both levels is SLVT, which
 takes a chain padded for 45 ps of hold at FF some 5 ps under its LVT delay at
 SS (run record SLVT clock cells and north chains).
+
+The aims count from the mean of the top's registers, but what a tile's
+registers must meet is the window that its own pins leave, and the tiles'
+windows differ on the top's side: their flag outputs carry hold buffers of
+different delay, and their north inputs ports of different length. At SS a
+tile's north inputs and its flags share one window, since clocking the tile
+later gives its inputs setup and takes as much from its flags. On the routed
+top of commit 89827bd, tile 0 met its aims with its inputs 0.8 ps short and
+its flags 11.6 ps to spare in flat timing. The ECO therefore ends by placing
+each tile's registers in the middle of its own window (Clock plan), which
+leaves the tiles between 4.2 ps early and 5.6 ps late at SS and between 13.3
+ps early and 14.9 ps late at FF (run record Tile windows). A pin driver that
+small gives an edge of about 71 ps at the tile pin at SS; the tile's root
+buffer re-drives it, and the tile's views hold the insertion delay for pin
+slews up to 300 ps, so the cap is 80 ps.
 
 The clock offsets that matter are those that sign-off extracts. The router's
 own extraction gave the top's clock nets about 10% less capacitance and put

@@ -74,3 +74,8 @@ release_1_1_top,89827bd,bolson_hvx,release,1.1,0,3.0,,0,,78,signoff run --releas
 clock_pin_buffers_01_sizing,d132054,bolson_hvx,eco,0.4,0,4.0,,,,,trial (one-line ECO change not committed): tile clk drivers sized on routed wires in ECO round 1; flat timing -1.29 ps on act_t7[182]; not kept
 clock_pin_buffers_01_tile,838e4cf,hvx_tile,eco,4.7,0,3.5,,,7281,73,trial: BUFx12 SLVT beside each tile clock pin; clk pin load 10.85 to 1.33 fF; flow timing not sign-off
 clock_pin_buffers_01_top,838e4cf,bolson_hvx,eco,-4.6,-130.7,6.0,,,,,trial: top on the pin-buffered tile; flat timing -3.75 ps on act_t0[53]; views 0.85 ps stricter than flat; not kept
+tile_windows_01_before_repairs,43f9913,bolson_hvx,eco,-10.6,-1613.8,2.6,,,,,trial (not committed): tile window tuning in each ECO round before the repairs with sizes in round 1; not kept
+tile_windows_01_after_each_round,43f9913,bolson_hvx,eco,-4.9,-245.7,3.0,,,,,trial (not committed): tile window tuning after the repairs of each ECO round; flags padded for the early clock held tile 0; not kept
+tile_windows_01,e688223,bolson_hvx,eco,1.6,0,2.9,,0,,78,tile window tuning after both ECO rounds; flat timing +1.20 ps setup and +1.69 ps hold; kept
+signoff_run_04_tile,9ad9ffd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout: SIGNOFF PASS 27 checks; IR 0.39%; layout as 89827bd; recorded
+signoff_run_04_top,9ad9ffd,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing passes (+1.20 ps and +1.69 ps); signoff/pending empty; recorded

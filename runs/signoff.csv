@@ -1,19 +1,19 @@
 name,figure,value
 bolson_hvx,bench_vectors_per_cycle,1
-bolson_hvx,cell_area_um2,2109.19
+bolson_hvx,cell_area_um2,2109.22
 bolson_hvx,core_area_um2,108821
 bolson_hvx,die_area_um2,109042
 bolson_hvx,excepted_endpoints,30
 bolson_hvx,exceptions,15
-bolson_hvx,hold_slack_ns,0.003013
+bolson_hvx,hold_slack_ns,0.002921
 bolson_hvx,max_delays_ns,15.68
 bolson_hvx,period_ns,0.68
-bolson_hvx,power_mw,521.601
-bolson_hvx,setup_slack_ns,0.001147
+bolson_hvx,power_mw,521.604
+bolson_hvx,setup_slack_ns,0.003168
 bolson_hvx,synth_cells,5817
 bolson_hvx,timed_endpoints,27029
 bolson_hvx,vector_rate_gps,1.47059
-bolson_hvx,wire_length_um,157613
+bolson_hvx,wire_length_um,157618
 hvx_tile,bench_vectors_per_cycle,1
 hvx_tile,cell_area_um2,7230.32
 hvx_tile,core_area_um2,9926.4
