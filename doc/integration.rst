@@ -8,8 +8,9 @@ protocols are specified in the Bolson-HVX interface, and the floorplan, clock
 plan and targets in the Bolson-HVX specification.
 
 The figures below come from the full sign-off run from a clean checkout of
-commit 89827bd (``make signoff``), in which both levels give SIGNOFF PASS, and
-from the flow build of that run, unless a row names another run.
+commit 9ad9ffd (``make signoff``), in which both levels give SIGNOFF PASS and
+every check of the project passes, and from the flow build of that run, unless
+a row names another run.
 
 Outline and pins
 ----------------
@@ -100,23 +101,23 @@ they are read.
      - FF
      - Source
    * - ``clk``, mean at the top's registers
-     - 399.0
-     - 321.2
-     - 279.4
-     - Whole sign-off run of commit 89827bd
+     - 400.1
+     - 322.2
+     - 280.4
+     - Whole sign-off run of commit 9ad9ffd
    * - ``ring_clk``, mean at the top's registers
      - 299.6
      - 234.5
      - 199.3
      - Same
    * - ``clk``, earliest to latest register of the block
-     - 365.5 to 418.9
-     - 293.0 to 344.4
-     - 249.9 to 304.9
+     - 366.7 to 420.0
+     - 294.1 to 345.4
+     - 250.0 to 305.9
      - The top's Liberty views of the same layout
    * - ``ring_clk``, earliest to latest register of the block
-     - 276.4 to 308.2
-     - 217.7 to 246.8
+     - 276.0 to 308.2
+     - 217.7 to 246.9
      - 186.8 to 214.6
      - Same
    * - ``clk``, mean at the registers of one tile
@@ -138,8 +139,8 @@ they are read.
 The Liberty figures are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs at 20 ps input transition, and the views give
 them for other transitions. They give no mean, so take the reference from the
-mean rows. The sign-off run of commit 89827bd measured 43.9 ps of skew across
-the top's registers and kept the port registers within 22.4 ps of the mean.
+mean rows. The sign-off run of commit 9ad9ffd measured 43.9 ps of skew across
+the top's registers and kept the port registers within 22.3 ps of the mean.
 If you rebuild the top's clock tree, take the insertion delay of the tiles
 from the tile's Liberty views, as the top does.
 
@@ -388,7 +389,7 @@ the specification and Scan in the Bolson-HVX interface).
      - 57
 
 The lengths come from the scan stitch reports of the build of commit
-89827bd (823 or 824 flops in each ``clk`` chain of a tile, 534 and 535 in its
+9ad9ffd (823 or 824 flops in each ``clk`` chain of a tile, 534 and 535 in its
 ``ring_clk`` chains). The chains are stitched by location after placement,
 so a new layout can change their lengths and the flop order, and the routed
 netlist of the hand-off gives both. Every flop is a scan flop with an
@@ -441,11 +442,11 @@ virus workload at TT.
    * - ``hvx_tile``
      - 63.4 mW a tile
      - 0.39% on ``VDD`` (0.6%)
-     - Full sign-off run of commit 89827bd
+     - Full sign-off run of commit 9ad9ffd
    * - ``bolson_hvx``
      - 522 mW for the block with its tiles
      - 1.41% on ``VDD``, 0.61% on ``VSS`` (1.8%)
-     - Full sign-off run of commit 89827bd
+     - Full sign-off run of commit 9ad9ffd
 
 The two drops add to 1.80% on ``VDD`` at the virus power, 2.25% at 1.25 times
 it when scaled with the current (estimate), so your own grid has 0.75% of
@@ -514,9 +515,10 @@ within 1.2 ps, and their setup and hold requirements were 7 to 15 ps tighter
 Open items
 ----------
 
-In the full sign-off run from a clean checkout of commit 89827bd, both the
-tile and the top give SIGNOFF PASS, and the tables above quote that run. One
-of the project's own checks stays open:
+In the full sign-off run from a clean checkout of commit 9ad9ffd, both the
+tile and the top give SIGNOFF PASS, the project's own checks all pass, and
+the tables above quote that run. What stays open is margin, and what the
+views leave out:
 
 .. list-table::
    :header-rows: 1
@@ -524,22 +526,29 @@ of the project's own checks stays open:
    * - Item
      - Figure
      - Cause
-   * - Flat timing, functional mode
-     - -0.8 ps setup at SS on ``act_t0[182]``. The north flags pass with
-       +3.6 ps, and shift mode passes.
-     - Sign-off through the tile's views passes the input with +1.1 ps, but
-       the views are about 2 ps optimistic on it: they show the 60 um trunk
-       from the tile's south ``clk`` pin to its tree's root as a lumped
-       10.85 fF on the pin, so the top's driver of the pin times 2.7 ps slow
-       and the tile's registers about 2 ps late. Flat timing sees the trunk's
-       resistance and is the nearer figure (run record Clock pin buffers).
+   * - North inputs, setup at SS
+     - +3.2 ps in sign-off, +1.2 ps in flat timing (tile 7)
+     - The tile's views are about 2 ps optimistic on the setup of its
+       ``act_in`` pins: they show the 60 um trunk from the tile's south
+       ``clk`` pin to its tree's root as a lumped 10.85 fF on the pin, so the
+       top's driver of the pin times about 2.7 ps slow and the tile's
+       registers about 2 ps late. Flat timing sees the trunk's resistance and
+       is the nearer figure (run record Clock pin buffers).
+   * - North inputs, hold at FF
+     - +2.9 ps in sign-off, +5.1 ps in flat timing (tile 7)
+     - Tile 7's registers come about 15 ps late at FF against the top's, and
+       no driver of its pin moves them earlier at FF alone (run record Tile
+       windows).
+   * - Flags, hold at FF
+     - +1.7 ps in flat timing (tile 1); sign-off, which counts the reference
+       on the data's own edge, passes them with about 37 ps
+     - The flags' setup and the north inputs' setup share one window at SS,
+       and the top's ECO places each tile in the middle of its own.
 
-The north inputs meet the 442 ps budget by 1.1 ps in sign-off and miss it by
-0.8 ps in flat timing. Keep your paths to the ``act_t*`` pins at least 1 ps
-inside the budget at SS until that is closed. The same lumped pin load makes
-the tile's views about 2 ps pessimistic on the hold of the ``act_in`` pins
-and on the setup of the ``flag_out`` pins; time the tile flat, with its
+Keep your paths to the ``act_t*`` pins at least 2 ps inside the budget at SS
+when you time the block through its views, or time the tile flat, with its
 netlist and extraction, where a path to or from it is within 3 ps of its
-limit. The flags pass in sign-off with
-39.5 ps to spare and in flat timing, which counts the reference on the
-stricter edge, with 3.6 ps.
+limit. The same lumped pin load makes the tile's views about 2 ps
+pessimistic on the hold of the ``act_in`` pins and on the setup of the
+``flag_out`` pins. The flags pass in sign-off with 39.5 ps of setup and in
+flat timing, which counts the reference on the stricter edge, with 4.0 ps.

@@ -79,3 +79,5 @@ tile_windows_01_after_each_round,43f9913,bolson_hvx,eco,-4.9,-245.7,3.0,,,,,tria
 tile_windows_01,e688223,bolson_hvx,eco,1.6,0,2.9,,0,,78,tile window tuning after both ECO rounds; flat timing +1.20 ps setup and +1.69 ps hold; kept
 signoff_run_04_tile,9ad9ffd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout: SIGNOFF PASS 27 checks; IR 0.39%; layout as 89827bd; recorded
 signoff_run_04_top,9ad9ffd,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing passes (+1.20 ps and +1.69 ps); signoff/pending empty; recorded
+release_1_2_tile,9ad9ffd,hvx_tile,release,3.0,0,5.2,,0,7230,,signoff run --release: SIGNOFF PASS 28 checks
+release_1_2_top,9ad9ffd,bolson_hvx,release,3.2,0,2.9,,0,,78,signoff run --release: SIGNOFF PASS 30 checks

@@ -16,28 +16,23 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 
 ## Status
 
-The design is not signed off: the sign-off command passes both levels, but
-the project's flat timing misses one north input by 0.8 ps, and
-`signoff/pending` lists it. The last `make signoff` run, from a clean
-checkout of commit 89827bd, built both levels to GDS and ran both whole
-sign-off runs and the project's checks (run record SLVT clock cells and north
-chains):
+Both levels are signed off at the specification's targets. The last `make
+signoff` run, from a clean checkout of commit 9ad9ffd, built both levels to
+GDS and ran both whole sign-off runs and the project's checks, with
+`signoff/pending` empty (run record Tile windows):
 
 - `hvx_tile` gives SIGNOFF PASS (27 checks).
 - `bolson_hvx` gives SIGNOFF PASS (29 checks).
-- Scan shift, four-state reset, port-register skew, SLVT share, IR per rail,
-  floorplan checks and equivalence pass. Flat timing fails functional mode
-  by 0.8 ps on one north input, which `signoff/pending` lists.
+- Scan shift, four-state reset, flat timing, port-register skew, SLVT share,
+  IR per rail, floorplan checks and equivalence pass.
 
-The commits after 89827bd change documents, records and CI, share one loop of
-the clock balance and name a cell's flavour twin in one place; both levels
-built from them are byte-identical to those of 89827bd. The RTL
-is frozen at commit f9679ad (specification, RTL freeze).
+The commits after 9ad9ffd change documents and records only. The RTL is
+frozen at commit f9679ad (specification, RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +3.0 ps; top +1.1 ps (on `act_t0[182]`) | `make signoff`, 89827bd |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +5.2 ps; top +3.0 ps | same |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +3.0 ps; top +3.2 ps (tile 7's north inputs); flat timing +1.2 ps | `make signoff`, 9ad9ffd |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +5.2 ps; top +2.9 ps; flat timing +1.7 ps | same |
 | Shift mode, 10 ns, both clocks | >= 0 | met at both levels | same |
 | Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | same, testbenches `test=workload` |
 | Latency, tile input to output register | at most 6 cycles | 6 | same, every bench run |
@@ -45,47 +40,48 @@ is frozen at commit f9679ad (specification, RTL freeze).
 | Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | same; runs/synthesis.rst |
 | Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | 87.75 x 117.99 um (10,354 um2); 820.85 x 132.84 um (109,042 um2) | same |
 | Channels between tiles | at most 12 um | 10.1 um | runs/top_place_01.rst |
-| SLVT share | at most 32% of cells | tile 3.1%, top 17.8% | `make signoff`, 89827bd |
+| SLVT share | at most 32% of cells | tile 3.1%, top 17.8% | `make signoff`, 9ad9ffd |
 | Static IR at virus power | tile 0.6%, top 1.8% | tile 0.39% at 63.4 mW; top VDD 1.41%, VSS 0.61% at 521.6 mW | same |
 | Static IR at 1.25 x virus power, both levels | 3% | VDD 2.25%, VSS 1.22% (sum of worst points) | same, read by `scripts/ir_virus.py` |
 | IR hot spots (specification, Power grid) | none | none (hottest: top VDD over tile 3, 78% of its share) | same |
 | Router DRC, DRC deck, LVS | clean | clean at both levels | same |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.1% and 98.4% | same |
-| Clock insertion at SS and FF, mean at the top's registers | | 399 and 279 ps (SLVT clock cells) | same |
+| Clock insertion at SS and FF, mean at the top's registers | | 400 and 280 ps (SLVT clock cells) | same |
 | Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | same |
 
 The sign-off figures of that run are recorded in `runs/signoff.csv`.
 
 ![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
 
-Open items, with their cause in `signoff/pending` and the run records:
+Open items and weaknesses, with the run records that give their cause:
 
-- Flat timing of the routed hierarchy fails functional mode on one north
-  input, -0.8 ps at SS on `act_t0[182]`, where sign-off passes the same
-  input by 1.1 ps through the tile's views. The views are the optimistic
-  side: they show the 60 um trunk from the tile's south clock pin to its
-  root as a lumped 10.85 fF pin load, so the top's driver of the pin times
-  2.7 ps slow and the tile's registers about 2 ps late. A buffer beside each
-  tile clock pin removed the difference but left the top 4.6 ps short, and
-  sizing the tiles' clock drivers on the routed wires moved the miss to tile
-  7 (-1.3 ps); neither is on the main line (run record Clock pin buffers).
-  The flags pass with 3.6 ps, and shift mode passes.
-- The north inputs pass by about 1 ps. The clock cells and the north chains
-  are SLVT, and the flow extracts its routes as sign-off does, but the tiles'
-  registers still come up to 7 ps early at SS and 15 ps late at FF against
-  the top's, since a tile's branch is wire-heavy, and each change of the flow
-  moved the north inputs by up to 4 ps from one top to the next (run record
-  SLVT clock cells and north chains). The aims of about 320 ps of insertion
-  and 4 ps of offset are not met.
-- Release 1.1 (run record Release 1.1): `signoff run --release` passes for
-  both levels on the clean-checkout build of commit 89827bd, and `make
-  handoff` built the package from that build. Release 1.0 (commit b1f0ce1)
-  had failed at the top on the north inputs.
+- The margins are thin. At the top, sign-off passes the north inputs with
+  3.2 ps of setup and tile 7's with 2.9 ps of hold, and flat timing passes
+  them with 1.2 ps of setup and tile 1's flags with 1.7 ps of hold at FF.
+  The top's ECO ends by placing each tile's registers in the window that its
+  own pins leave (run record Tile windows); tile 7's window is the narrowest,
+  since its registers come 15 ps late at FF against the top's.
+- The tile's views are about 2 ps optimistic on the setup of its `act_in`
+  pins and pessimistic on their hold and on the setup of `flag_out`: they
+  show the 60 um trunk from the tile's south clock pin to its root as a
+  lumped 10.85 fF pin load (run record Clock pin buffers). Flat timing, which
+  sees the trunk's resistance, passes, and the integration notes give the
+  difference.
+- The aims of about 320 ps of insertion and 4 ps of tile offset are not met:
+  the tiles' registers sit 4 ps early to 6 ps late at SS and 13 ps early to
+  15 ps late at FF against the top's, since a tile's branch is wire-heavy
+  (run record SLVT clock cells and north chains). The edge at the clock pins
+  of tiles 0 and 1 is about 71 ps at SS behind small drivers; the tile's root
+  buffer re-drives it.
 - Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
   makes a clock gate load on more cycles, which no port shows. The benches'
   clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
   five, but sign-off runs its benches at the ports on flattened netlists and
   cannot count them.
+- Release 1.2 (run record Release 1.2): `signoff run --release` passes for
+  both levels on the clean-checkout build of commit 9ad9ffd, and `make
+  handoff` built the package from that build. Release 1.1 (commit 89827bd)
+  passed sign-off with flat timing 0.8 ps short on one north input.
 
 ![Top clock trees, in two halves](runs/pictures/bolson_hvx_clock.png)
 
@@ -105,7 +101,7 @@ everything that names those tools.
 | `make signoff` | Both levels from a clean checkout to GDS, both whole sign-off runs, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence, with a line each and a verdict (`SIGNOFF_RECORD=1` records the sign-off figures) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, of both levels in `build/handoff/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
-| `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps (passes at every level and corner on the layouts of 89827bd) |
+| `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps (passes at every level and corner on the layouts of 9ad9ffd) |
 | `make ir-virus`, `make pictures` | Sign-off's IR at the virus load with rail maps and hot spots; the unit, clock tree and worst-path pictures in `runs/pictures/` |
 | `make tile-final`, `make top-final` | The flow of one level through clock tree, routing and ECO; `tile-gds`, `top-gds` merge the GDS, `tile-views` writes the tile's hand-off views |
 | `make tile-flow-check`, `make top-flow-check` | Constraints, supply pins, wires, router report and slack of a level's last stage, against `signoff/pending` |
