@@ -81,3 +81,5 @@ signoff_run_04_tile,9ad9ffd,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff fro
 signoff_run_04_top,9ad9ffd,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff from a clean checkout: SIGNOFF PASS 29 checks; IR VDD 1.41% VSS 0.61%; flat timing passes (+1.20 ps and +1.69 ps); signoff/pending empty; recorded
 release_1_2_tile,9ad9ffd,hvx_tile,release,3.0,0,5.2,,0,7230,,signoff run --release: SIGNOFF PASS 28 checks
 release_1_2_top,9ad9ffd,bolson_hvx,release,3.2,0,2.9,,0,,78,signoff run --release: SIGNOFF PASS 30 checks
+signoff_run_05_tile,898be81,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout on a newly started machine: SIGNOFF PASS 28 checks; figures as 9ad9ffd; not recorded
+signoff_run_05_top,898be81,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff from a clean checkout on a newly started machine: SIGNOFF PASS 30 checks; flat timing +1.20 ps and +1.69 ps; layouts unchanged; not recorded

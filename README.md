@@ -26,7 +26,10 @@ GDS and ran both whole sign-off runs and the project's checks, with
 - Scan shift, four-state reset, flat timing, port-register skew, SLVT share,
   IR per rail, floorplan checks and equivalence pass.
 
-The commits after 9ad9ffd change documents and records only. The RTL is
+A second `make signoff` run, from a fresh clone of commit 898be81 on a newly
+started machine, passed all 18 steps with the same figures (run record Full
+sign-off run on a newly started machine). The commits after 9ad9ffd change
+documents and records only. The RTL is
 frozen at commit f9679ad (specification, RTL freeze).
 
 | Target (specification) | Limit | Measured | Source |
