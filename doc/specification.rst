@@ -689,17 +689,20 @@ SS (run record SLVT clock cells and north chains).
 The aims count from the mean of the top's registers, but what a tile's
 registers must meet is the window that its own pins leave, and the tiles'
 windows differ on the top's side: their flag outputs carry hold buffers of
-different delay, and their north inputs ports of different length. At SS a
+different delay, and their north inputs ports of different lengths. At SS a
 tile's north inputs and its flags share one window, since clocking the tile
 later gives its inputs setup and takes as much from its flags. On the routed
 top of commit 89827bd, tile 0 met its aims with its inputs 0.8 ps short and
 its flags 11.6 ps to spare in flat timing. The ECO therefore ends by placing
 each tile's registers in the middle of its own window (Clock plan), which
 leaves the tiles between 4.2 ps early and 5.6 ps late at SS and between 13.3
-ps early and 14.9 ps late at FF (run record Tile windows). A pin driver that
-small gives an edge of about 71 ps at the tile pin at SS; the tile's root
-buffer re-drives it, and the tile's views hold the insertion delay for pin
-slews up to 300 ps, so the cap is 80 ps.
+ps early and 14.9 ps late at FF (run record Tile windows). The smallest
+drivers taken, ``BUFx2`` on tiles 0 and 1, give an edge of about 71 ps at the
+tile pin at SS. The tuning takes no driver whose edge at the pin is slower
+than 80 ps at SS. That bound is set, not derived: it lies above the slowest
+edge taken, the tile's root buffer re-drives the edge, sign-off holds the
+registers' clock pins to 60 ps at TT, and the tile's views hold the insertion
+delay for pin slews up to 300 ps.
 
 The clock offsets that matter are those that sign-off extracts. The router's
 own extraction gave the top's clock nets about 10% less capacitance and put
