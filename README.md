@@ -100,7 +100,7 @@ everything that names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (23 steps, 30 minutes on 15 cores from a fresh clone at commit 898be81 with an empty HOME on a newly started machine, all passed; the flow runs on four threads, as `make signoff`): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts |
+| `make ci` | The test command (23 steps, 31 minutes on 15 cores from a fresh clone at commit 23c716d with an empty HOME on a newly started machine, all passed; the flow runs on four threads, as `make signoff`): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts |
 | `make signoff` | Both levels from a clean checkout to GDS, both whole sign-off runs, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence, with a line each and a verdict (`SIGNOFF_RECORD=1` records the sign-off figures) |
 | `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, of both levels in `build/handoff/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
