@@ -81,16 +81,46 @@ the tile registers, not to the tile clock pins (see Clock plan in the
 specification).
 
 The port budgets count from the mean clock arrival at the top's registers,
-that is the registers outside the tiles. The sign-off's SDC helper takes, for
-each clock, the top's register whose clock arrival (midway between early and
-late) lies nearest that mean at all corners, and counts each input and
-output delay of that clock from this register's clock pin. Tile registers and
-clock gates are not counted. The budgets of your chip must count from the
-same reference. Clock the logic on the other side of each port at the
-block's mean arrival, and to do so reach each copy's clock pins earlier than
-that logic by the insertion delay below, at SS and at FF. The hand-off SDC
-files source the same helper and find the reference on the layout wherever
-they are read.
+that is the registers outside the tiles. For each clock and corner, the
+constraints take the top's register whose clock arrival (midway between early
+and late) lies nearest that mean, and count each input and output delay of
+that clock from this register's clock pin (``-reference_pin``). Tile
+registers and clock gates are not counted. The budgets of your chip must
+count from the same reference. Clock the logic on the other side of each port
+at the block's mean arrival, and to do so reach each copy's clock pins earlier
+than that logic by the insertion delay below, at SS and at FF.
+
+The hand-off SDC names these pins in plain commands, one file for each mode
+and corner. The reference pins of the layouts of commit 9ad9ffd are the same
+in both modes:
+
+.. list-table:: Reference pins of the hand-off SDC
+   :header-rows: 1
+
+   * - Level and clock
+     - SS
+     - TT
+     - FF
+   * - ``bolson_hvx``, ``clk``
+     - ``u_egress/staged_valid$_SDFF_PP0_/CLK``
+     - Same
+     - Same
+   * - ``bolson_hvx``, ``ring_clk``
+     - ``u_ring_master/data[15]$_DFFE_PP_/CLK``
+     - ``u_ring_master/state[0]$_SDFFE_PP0P_/CLK``
+     - ``u_ring_master/data[15]$_DFFE_PP_/CLK``
+   * - ``hvx_tile``, ``clk``
+     - ``g_slot[3].u_dec/imm[5]$_SDFF_PP0_/CLK``
+     - ``u_hdr/hdr_r4[4]$_DFF_P_/CLK``
+     - ``u_hdr/hdr_r2[328]$_DFF_P_/CLK``
+   * - ``hvx_tile``, ``ring_clk``
+     - ``u_cfg/g_word[3].word_q[1]$_DFF_P_/CLK``
+     - ``u_cfg/g_word[2].word_q[21]$_DFF_P_/CLK``
+     - ``u_cfg/g_word[30].word_q[18]$_DFF_P_/CLK``
+
+Many registers lie within a fraction of a picosecond of the mean, so a layout
+rebuilt by an ECO can name other pins. Take them from the first lines of each
+SDC file, which list them.
 
 .. list-table:: Clock insertion delay from the clock pin (ps)
    :header-rows: 1
@@ -462,6 +492,15 @@ Hand-off views
 package to ``build/handoff/LEVEL/``. You need the top's package to place and
 time the block, and the tile's to read the top's netlist with its tiles.
 
+Each SDC file (``LEVEL_MODE_CORNER.sdc``) is written by
+``scripts/handoff_sdc.tcl``, which its first line names. The script reads
+the level's own constraints on the routed database and extracted routes, and
+writes what they resolve to. It then reads the written file alone on the same
+layout, and ``make handoff`` fails unless the worst setup and hold slack of
+each clock agree within 0.1 ps. ``make handoff-sdc`` writes the files of one
+level from another database, such as an ECO's, with ``HANDOFF_SDC_LEVEL``,
+``HANDOFF_SDC_DB`` and ``HANDOFF_SDC_OUT``.
+
 .. list-table::
    :header-rows: 1
 
@@ -500,10 +539,10 @@ time the block, and the tile's to read the top's netlist with its tiles.
        file and the tile's in the tile's
      - Nothing
    * - SDC
-     - ``func``, ``shift``
-     - Constraints of each mode, with the constraint files that they source
-       set in line. They still source the sign-off's SDC helper, which must
-       be at hand where you read them.
+     - ``func`` and ``shift``, each at SS, TT and FF
+     - Constraints of each mode in plain SDC commands, written from the
+       routed layout with the reference pins resolved at the file's corner.
+       They read no other file. Times are in ps and loads in fF.
      - Nothing
 
 Apply the 5% derates of your chip to the arcs of the Liberty views, as

@@ -367,6 +367,47 @@ top each tile's outline takes the top's drop at that tile. Overlapping hot
 squares are one hot spot. ``make ir-virus`` draws the maps and lists the hot
 spots.
 
+The IR drop is judged on the routed levels from sign-off's static analysis at
+the virus load. ``make ir-rails`` reads the drop of each rail from the sign-off
+runs of both levels and prints each against its level's share, which sign-off
+judges itself. It holds the sum of the two levels at 1.25 times the virus power
+against the 3% limit, which no single sign-off run sees. It fails
+when a run, an item or a figure is missing or cannot be read, and when the top
+was not signed off with the power of the tile run beside it. You can point it
+at other sign-off runs, such as those of an ECO, with ``IR_TILE_SIGNOFF`` and
+``IR_TOP_SIGNOFF``.
+
+The placed IR estimate (``make tile-ir``, ``make top-ir``) checks the grid
+before routing. It toggles every flop output and every input in each cycle
+(activity 1.0), with estimated wires, so it is an early check of the straps
+and vias, not a figure to sign off. It overstates the tile's power about two
+times and can put the worst rail on the other net than sign-off does, as the
+layouts of commit 9ad9ffd show:
+
+.. list-table:: Placed estimate against sign-off, layouts of commit 9ad9ffd
+   :header-rows: 1
+
+   * - Level
+     - Figure
+     - Placed estimate
+     - Sign-off, routed
+   * - ``hvx_tile``
+     - Power
+     - 120.5 mW
+     - 63.4 mW
+   * - ``hvx_tile``
+     - Drop, ``VDD`` and ``VSS``
+     - 0.48% and 0.46%
+     - 0.39% and 0.36%
+   * - ``bolson_hvx``
+     - Power
+     - 495 mW
+     - 521.6 mW
+   * - ``bolson_hvx``
+     - Drop, ``VDD`` and ``VSS``
+     - 0.55% and 1.31%
+     - 1.41% and 0.61%
+
 Clock plan
 ----------
 
@@ -723,7 +764,7 @@ so each rail's columns are 100 um apart. Current spreads up to 50 um sideways
 on M8 and on the tiles' M6 to reach a column. With M8 straps of at most 2 um
 covering a third of the layer, that spread alone costs about 1.0 to 1.5%. The
 tile's own drop, from its M6 pins through the via stacks to the rails, is
-about 0.3 to 0.5%. The placed IR estimate of each level checks this split.
+about 0.3 to 0.5%. Sign-off holds the drop of each routed level to its share.
 
 Virus power
 ~~~~~~~~~~~

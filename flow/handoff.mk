@@ -29,35 +29,62 @@ $(TOP_HANDOFF)/$(TOP)_TT.lib $(TOP_HANDOFF)/$(TOP)_TT.spef &: $(HANDOFF_STAMPS)/
 $(TOP_HANDOFF)/$(TOP)_FF.lib $(TOP_HANDOFF)/$(TOP)_FF.spef &: $(HANDOFF_STAMPS)/$(TOP)_views.sha
 	$(call top_handoff_run,FF)
 
-# Write one mode's SDC with the files that it sources from constraints/ set in line
-# The sign-off helper stays a source line: the port budgets count from the layout's clock tree
-# wherever the SDC is read.
-flatten_sdc = awk 'function put(file, line, status) { \
-    while ((status = (getline line < file)) > 0) { \
-      if (line ~ /^[ \t]*source constraints\/[A-Za-z0-9_]+\.sdc[ \t]*$$/) { \
-        sub(/^[ \t]*source /, "", line); sub(/[ \t]*$$/, "", line); put(line) } \
-      else print line } \
-    if (status < 0) { print "handoff: cannot read " file > "/dev/stderr"; exit 1 } \
-    close(file) } \
-  BEGIN { put(ARGV[1]) }' $(1) > $(2) || { rm -f $(2); exit 1; }
+# Hand-off SDC of one level: level, routed database and output folder
+# Each mode and corner is written in a session of its own, because the helper resolves the
+# reference pins at every corner that a session holds. The routes are extracted once, since
+# the kit has one set of RC rules for every corner. Each SDC is then read alone on the same
+# layout and must time as the project's constraints.
+HANDOFF_MODES := func shift
+HANDOFF_SDC_THREADS ?= 2
+handoff_sdc_run = mkdir -p $(3) && \
+  export FLOW_CFG=flow/$(1).cfg.tcl FLOW_IN=$(2) FLOW_OUT=$(3) THREADS=$(HANDOFF_SDC_THREADS) \
+    TILE_VIEWS=$(TOP_VIEWS) SDC_SPEF=$(3)/$(1).spef && \
+  echo "handoff: $(1) routes of $(2:.odb=.def), log $(3)/$(1)_extract.log" && \
+  { EXTRACT_DEF=$(2:.odb=.def) EXTRACT_SPEF=$(3)/$(1).spef $(OPENROAD_CMD) -no_splash -exit flow/common/extract.tcl \
+    > $(3)/$(1)_extract.log 2>&1 || { tail -n 20 $(3)/$(1)_extract.log; exit 1; }; } && \
+  echo "handoff: $(1) SDC of $(HANDOFF_MODES) at $(HANDOFF_CORNERS), logs $(3)/$(1)_MODE_CORNER_*.log" && \
+  pids= && \
+  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    ( for action in write check; do \
+        SDC_MODE=$$mode SDC_CORNER=$$corner SDC_ACTION=$$action $(PNR_CMD) -exit scripts/handoff_sdc.tcl \
+          > $(3)/$(1)_$${mode}_$${corner}_$$action.log 2>&1 || exit 1; \
+      done ) & pids="$$pids $$!"; \
+  done; done; \
+  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+  for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+    for action in write check; do log=$(3)/$(1)_$${mode}_$${corner}_$$action.log; \
+      grep -h '^handoff_sdc: \(Reference\|PASS:\|FAIL:\|SS \|TT \|FF \)' $$log; \
+      grep -h -m 3 '^\(Error\|\[ERROR\)' $$log; \
+    done; done; done; \
+  exit $$status
 
-# Package of one level: variable prefix, level, GDS, views and SDC files
+# Hand-off SDC of any routed level, for one rebuilt by the ECO, say:
+# make handoff-sdc HANDOFF_SDC_LEVEL=hvx_tile HANDOFF_SDC_DB=DATABASE HANDOFF_SDC_OUT=FOLDER
+HANDOFF_SDC_LEVEL ?= $(TILE)
+HANDOFF_SDC_DB ?= $(if $(filter $(TOP),$(HANDOFF_SDC_LEVEL)),$(TOP_FINAL),$(TILE_FINAL))
+HANDOFF_SDC_OUT ?= $(HANDOFF)/sdc/$(HANDOFF_SDC_LEVEL)
+.PHONY: handoff-sdc
+handoff-sdc:
+	@test -f $(HANDOFF_SDC_DB) || { echo "handoff: missing $(HANDOFF_SDC_DB)" >&2; exit 1; }
+	@$(call handoff_sdc_run,$(HANDOFF_SDC_LEVEL),$(HANDOFF_SDC_DB),$(HANDOFF_SDC_OUT))
+
+# Package of one level: variable prefix, level, GDS, views, SDC files and routed database
 # The package is copied again only when the content of its inputs changes.
 define handoff_level
 $(1)_PACKAGE := $$(HANDOFF)/$(2)
-$(1)_PACKAGE_FILES := $$($(1)_PACKAGE)/$(2).gds $$(addprefix $$($(1)_PACKAGE)/,$$(notdir $(4))) \
-  $$($(1)_PACKAGE)/$(2)_func.sdc $$($(1)_PACKAGE)/$(2)_shift.sdc
-$$(HANDOFF_STAMPS)/$(2).sha: $(3) $(4) FORCE
-	$$(call write_stamp,$(3) $(4) $(5))
+$(1)_PACKAGE_SDC := $$(foreach mode,$$(HANDOFF_MODES),$$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_PACKAGE)/$(2)_$$(mode)_$$(corner).sdc))
+$(1)_PACKAGE_FILES := $$($(1)_PACKAGE)/$(2).gds $$(addprefix $$($(1)_PACKAGE)/,$$(notdir $(4))) $$($(1)_PACKAGE_SDC)
+$$(HANDOFF_STAMPS)/$(2).sha: $(3) $(4) $(6) FORCE
+	$$(call write_stamp,$(3) $(4) $(5) $(6) scripts/handoff_sdc.tcl flow/common/extract.tcl)
 $$($(1)_PACKAGE_FILES) &: $$(HANDOFF_STAMPS)/$(2).sha
 	mkdir -p $$($(1)_PACKAGE)
 	cp $(3) $(4) $$($(1)_PACKAGE)/
-	$$(call flatten_sdc,constraints/$(2)_func.sdc,$$($(1)_PACKAGE)/$(2)_func.sdc)
-	$$(call flatten_sdc,constraints/$(2)_shift.sdc,$$($(1)_PACKAGE)/$(2)_shift.sdc)
+	@$$(call handoff_sdc_run,$(2),$(6),$$(HANDOFF)/sdc/$(2))
+	cp $$(patsubst $$($(1)_PACKAGE)/%,$$(HANDOFF)/sdc/$(2)/%,$$($(1)_PACKAGE_SDC)) $$($(1)_PACKAGE)/
 	@echo "handoff: $(2) in $$($(1)_PACKAGE)"
 endef
-$(eval $(call handoff_level,TILE,$(TILE),$(TILE_GDS),$(TILE_HANDOFF_VIEWS),$(TILE_SDC_FILES)))
-$(eval $(call handoff_level,TOP,$(TOP),$(TOP_GDS),$(TOP_HANDOFF_VIEWS),$(TOP_SDC_FILES)))
+$(eval $(call handoff_level,TILE,$(TILE),$(TILE_GDS),$(TILE_HANDOFF_VIEWS),$(TILE_SDC_FILES),$(TILE_FINAL)))
+$(eval $(call handoff_level,TOP,$(TOP),$(TOP_GDS),$(TOP_HANDOFF_VIEWS),$(TOP_SDC_FILES),$(TOP_FINAL)))
 
 # Both levels, from the existing stages
 .PHONY: handoff handoff-views

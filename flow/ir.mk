@@ -35,3 +35,12 @@ ir-virus:
 	echo "ir-virus: report $(IR_VIRUS_OUT)/ir_virus.rpt, maps in $(IR_VIRUS_PICTURES)"; \
 	if [ $$status -ne 0 ]; then echo "ir-virus: a sign-off run failed; see its log above" >&2; fi; \
 	exit $$status
+
+# Drop per rail of both signed-off levels, and their sum at the margin load
+# The folders are variables, so that the levels rebuilt by the ECO are judged from their
+# own sign-off runs.
+IR_TILE_SIGNOFF ?= build/signoff/$(TILE)
+IR_TOP_SIGNOFF ?= build/signoff/$(TOP)
+.PHONY: ir-rails
+ir-rails:
+	python3 scripts/ir_rails.py --tile $(IR_TILE_SIGNOFF) --top $(IR_TOP_SIGNOFF)
