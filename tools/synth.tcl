@@ -34,8 +34,15 @@ flow_source $platform/setRC.tcl
 
 # Bar flops without a scan twin, scan flops, SLVT sequentials and the platform's congested sizes
 # Flops and clock gates stay LVT. The xp and x1p sizes are barred as the layout platform bars them.
-set_dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DFF*_SL DHL*_SL DLL*_SL ICG*_SL
+set dont_use {DFFHQx4* DFFLQx4* DFFASRHQNx1* SDF* DFF*_SL DHL*_SL DLL*_SL ICG*_SL
     *xp*_ASAP7_75t_* *x1p*_ASAP7_75t_*}
+
+# Bar more cells where the caller asks, as the functional ECO does for its cones
+if {[info exists env(SYNTH_DONT_USE)] && $env(SYNTH_DONT_USE) ne ""} {
+    lappend dont_use {*}$env(SYNTH_DONT_USE)
+    step "also barred: $env(SYNTH_DONT_USE)"
+}
+set_dont_use $dont_use
 
 # Keep registers as the RTL writes them, and module paths for the layout
 set_keep_hierarchy -all
