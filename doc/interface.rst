@@ -458,13 +458,27 @@ Operations
    * - 25
      - LES
      - Compare: A <= B, signed
-   * - 26 to 31
+   * - 26
+     - ADD1C
+     - Two 16-bit one's complement sums, A[31:16] + B[31:16] and
+       A[15:0] + B[15:0], each with its end-around carry
+   * - 27 to 31
      - reserved
      - No write, as NOP
 
 Signed operations read A and B as two's complement numbers. The immediate form
 of every operation, NOP and the reserved codes included, is bit 5 set on the
-same code.
+same code, so the immediate form of ADD1C is 58.
+
+ADD1C adds each 16-bit half on its own and adds the carry out of the half back
+into its lowest bit. The halves never carry into each other. For example,
+0x0001 + 0xFFFF gives 0x0001, 0xFFFF + 0xFFFF gives 0xFFFF and 0x0000 +
+0x0000 gives 0x0000 in either half. This is the sum of the Internet checksum,
+so a chain of slots in later tiles can update an IPv4 header checksum
+incrementally after an earlier tile rewrites a field, as HC' = ~(~HC + ~m +
+m') (Computation of the Internet Checksum via Incremental Update, section 3).
+ADD1C exists from release 1.3, which adds it to the signed-off layout as a
+functional ECO. In release 1.2 opcode 26 is reserved.
 
 Predicate select and slot enable
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -488,8 +502,8 @@ entered the tile, so a compare in one tile can only steer slots of later tiles.
 Writes
 ~~~~~~
 
-An acting slot with an operation from ADD to MOV writes result byte j to vector
-byte d + j, where d is the destination offset, for each j from 0 to 3 whose
+An acting slot with an operation from ADD to MOV or with ADD1C writes result
+byte j to vector byte d + j, where d is the destination offset, for each j from 0 to 3 whose
 byte mask bit is 1 and for which d + j is at most 71. Bytes past 71 are not
 written, so an offset of 72 or more writes nothing. In byte 68 only bits 1:0
 (drop and mirror) are written; bits 7:2 are protected.

@@ -1,0 +1,3 @@
+eco/rtl.patch
+eco/model.patch
+eco/bench.patch
