@@ -44,6 +44,8 @@ TILE_GDS := $(TILE_OUT)/final/$(TILE).gds
 -include flow/handoff.mk
 -include flow/ir.mk
 -include flow/pictures.mk
+-include flow/eco.mk
+-include flow/eco_checks.mk
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
