@@ -1,6 +1,7 @@
 # Bolson-HVX checks
 
 CHECK_THREADS ?= $(TOOL_THREADS)
+CHECK_LAYOUTS ?= build
 EQUIV_OUT ?= build/equiv
 EQUIV_BUDGET ?= 3600
 SCAN_SIM_OUT ?= build/scan_sim
@@ -13,9 +14,10 @@ checks_saved_goal := $(.DEFAULT_GOAL)
 
 # Latest netlist of each level
 # The routed netlist comes first, then the scan-stitched placed one, then synthesis's. A routed or
-# placed netlist is written from its database into EQUIV_OUT/STAGE.
-stitched = $(and $(wildcard build/$(1)/4_2_scan_stitch/$(1).odb),$(wildcard build/$(1)/5_place/$(1).odb))
-check_netlist = $(or $(wildcard build/$(1)/final/$(1).v),$(if $(wildcard build/$(1)/final/$(1).odb),$(EQUIV_OUT)/final/$(1).v),$(if $(call stitched,$(1)),$(EQUIV_OUT)/5_place/$(1).v),build/$(1)/1_synth/$(1).v)
+# placed netlist is written from its database into EQUIV_OUT/STAGE. The checks read each level's
+# stages from CHECK_LAYOUTS/LEVEL.
+stitched = $(and $(wildcard $(CHECK_LAYOUTS)/$(1)/4_2_scan_stitch/$(1).odb),$(wildcard $(CHECK_LAYOUTS)/$(1)/5_place/$(1).odb))
+check_netlist = $(or $(wildcard $(CHECK_LAYOUTS)/$(1)/final/$(1).v),$(if $(wildcard $(CHECK_LAYOUTS)/$(1)/final/$(1).odb),$(EQUIV_OUT)/final/$(1).v),$(if $(call stitched,$(1)),$(EQUIV_OUT)/5_place/$(1).v),$(CHECK_LAYOUTS)/$(1)/1_synth/$(1).v)
 TILE_CHECK_NETLIST ?= $(call check_netlist,hvx_tile)
 TOP_CHECK_NETLIST ?= $(call check_netlist,bolson_hvx)
 
@@ -23,25 +25,27 @@ TOP_CHECK_NETLIST ?= $(call check_netlist,bolson_hvx)
 # No stage of the flow is named as a prerequisite, so a check never reruns the layout.
 stage_of = $(notdir $(patsubst %/,%,$(dir $(1))))
 define export_netlist
-	@echo "checks: writing $(2) from build/$(1)/$(call stage_of,$(2))/$(1).odb"
+	@echo "checks: writing $(2) from $(CHECK_LAYOUTS)/$(1)/$(call stage_of,$(2))/$(1).odb"
 	@mkdir -p $(dir $(2))
-	@EXPORT_DB=build/$(1)/$(call stage_of,$(2))/$(1).odb EXPORT_NETLIST=$(2) FLOW_CFG=flow/$(1).cfg.tcl \
+	@EXPORT_DB=$(CHECK_LAYOUTS)/$(1)/$(call stage_of,$(2))/$(1).odb EXPORT_NETLIST=$(2) FLOW_CFG=flow/$(1).cfg.tcl \
 	  $(PNR_CMD) -exit tools/export_netlist.tcl > $(2:.v=.log) 2>&1 || { tail -n 20 $(2:.v=.log); exit 1; }
 endef
 exported = $(if $(filter $(EQUIV_OUT)/%,$(2)),$(call export_netlist,$(1),$(2)))
 
 # Equivalence of each level with its RTL
 # At the top the tiles are black boxes in both designs.
+TILE_EQUIV_DESIGN ?= designs/hvx_tile.json
+TOP_EQUIV_DESIGN ?= design.json
 .PHONY: equiv tile-equiv top-equiv
 equiv: tile-equiv top-equiv
 tile-equiv:
 	$(call exported,hvx_tile,$(TILE_CHECK_NETLIST))
-	python3 tools/equiv.py --level hvx_tile --design designs/hvx_tile.json --netlist $(TILE_CHECK_NETLIST) \
+	python3 tools/equiv.py --level hvx_tile --design $(TILE_EQUIV_DESIGN) --netlist $(TILE_CHECK_NETLIST) \
 	  --out $(EQUIV_OUT)/hvx_tile --budget $(EQUIV_BUDGET) --threads $(CHECK_THREADS) \
 	  --synth-cmd $(SYNTH_CMD) --equiv-cmd $(EQUIV_CMD)
 top-equiv:
 	$(call exported,bolson_hvx,$(TOP_CHECK_NETLIST))
-	python3 tools/equiv.py --level bolson_hvx --design design.json --netlist $(TOP_CHECK_NETLIST) \
+	python3 tools/equiv.py --level bolson_hvx --design $(TOP_EQUIV_DESIGN) --netlist $(TOP_CHECK_NETLIST) \
 	  --out $(EQUIV_OUT)/bolson_hvx --budget $(EQUIV_BUDGET) --threads $(CHECK_THREADS) \
 	  --synth-cmd $(SYNTH_CMD) --equiv-cmd $(EQUIV_CMD)
 
@@ -84,19 +88,21 @@ top-scan-sim:
 # placement's wire estimate. FLAT_CLOCKS=tiles propagates the clocks inside the tiles alone, and
 # ideal none, for a trial before the trees are built. FLAT_MIN_SLACK is the least slack, in ps.
 FLAT_MIN_SLACK ?= 0
-tile_routed = $(and $(wildcard build/hvx_tile/views/hvx_tile.v),$(wildcard build/hvx_tile/views/hvx_tile_SS.spef),$(wildcard build/hvx_tile/views/hvx_tile_FF.spef))
-top_routed = $(and $(wildcard build/bolson_hvx/final/bolson_hvx.v),$(wildcard build/bolson_hvx/final/bolson_hvx.spef))
-FLAT_TILE_NETLIST ?= $(if $(tile_routed),build/hvx_tile/views/hvx_tile.v,$(FLAT_OUT)/5_place/hvx_tile.v)
-FLAT_TOP_NETLIST ?= $(if $(top_routed),build/bolson_hvx/final/bolson_hvx.v,$(FLAT_OUT)/5_place/bolson_hvx.v)
-FLAT_TILE_SPEF_SS ?= $(if $(tile_routed),build/hvx_tile/views/hvx_tile_SS.spef,$(FLAT_OUT)/5_place/hvx_tile.spef)
-FLAT_TILE_SPEF_FF ?= $(if $(tile_routed),build/hvx_tile/views/hvx_tile_FF.spef,$(FLAT_OUT)/5_place/hvx_tile.spef)
-FLAT_TOP_SPEF_SS ?= $(if $(top_routed),build/bolson_hvx/final/bolson_hvx.spef,$(FLAT_OUT)/5_place/bolson_hvx.spef)
+routed_tile_views = $(CHECK_LAYOUTS)/hvx_tile/views
+routed_top_final = $(CHECK_LAYOUTS)/bolson_hvx/final
+tile_routed = $(and $(wildcard $(routed_tile_views)/hvx_tile.v),$(wildcard $(routed_tile_views)/hvx_tile_SS.spef),$(wildcard $(routed_tile_views)/hvx_tile_FF.spef))
+top_routed = $(and $(wildcard $(routed_top_final)/bolson_hvx.v),$(wildcard $(routed_top_final)/bolson_hvx.spef))
+FLAT_TILE_NETLIST ?= $(if $(tile_routed),$(routed_tile_views)/hvx_tile.v,$(FLAT_OUT)/5_place/hvx_tile.v)
+FLAT_TOP_NETLIST ?= $(if $(top_routed),$(routed_top_final)/bolson_hvx.v,$(FLAT_OUT)/5_place/bolson_hvx.v)
+FLAT_TILE_SPEF_SS ?= $(if $(tile_routed),$(routed_tile_views)/hvx_tile_SS.spef,$(FLAT_OUT)/5_place/hvx_tile.spef)
+FLAT_TILE_SPEF_FF ?= $(if $(tile_routed),$(routed_tile_views)/hvx_tile_FF.spef,$(FLAT_OUT)/5_place/hvx_tile.spef)
+FLAT_TOP_SPEF_SS ?= $(if $(top_routed),$(routed_top_final)/bolson_hvx.spef,$(FLAT_OUT)/5_place/bolson_hvx.spef)
 FLAT_TOP_SPEF_FF ?= $(FLAT_TOP_SPEF_SS)
 
 define export_estimate
-	@echo "flat: writing $(FLAT_OUT)/5_place/$(1).v and .spef from build/$(1)/5_place/$(1).odb"
+	@echo "flat: writing $(FLAT_OUT)/5_place/$(1).v and .spef from $(CHECK_LAYOUTS)/$(1)/5_place/$(1).odb"
 	@mkdir -p $(FLAT_OUT)/5_place
-	@EXPORT_DB=build/$(1)/5_place/$(1).odb EXPORT_NETLIST=$(FLAT_OUT)/5_place/$(1).v \
+	@EXPORT_DB=$(CHECK_LAYOUTS)/$(1)/5_place/$(1).odb EXPORT_NETLIST=$(FLAT_OUT)/5_place/$(1).v \
 	  EXPORT_SPEF=$(FLAT_OUT)/5_place/$(1).spef FLOW_CFG=flow/$(1).cfg.tcl \
 	  $(PNR_CMD) -exit tools/export_netlist.tcl > $(FLAT_OUT)/5_place/$(1).log 2>&1 || \
 	  { tail -n 20 $(FLAT_OUT)/5_place/$(1).log; exit 1; }
@@ -131,7 +137,7 @@ flat-timing:
 # each tile's mean register arrival from the top's own registers in the flat layout, in ps.
 SKEW_OUT ?= build/port_skew
 SKEW_LIMIT ?= 20
-SKEW_TILE_VIEWS ?= build/hvx_tile/views
+SKEW_TILE_VIEWS ?= $(routed_tile_views)
 
 define skew_level
 	@echo "port_skew: $(1)"
@@ -210,7 +216,7 @@ ir-report:
 	exit $$status
 
 # SLVT share of each level's latest layout, or of VT_SHARE_FILE
-latest_layout = $(or $(wildcard build/$(1)/final/$(1).def),$(wildcard build/$(1)/5_place/$(1).def),build/$(1)/final/$(1).def)
+latest_layout = $(or $(wildcard $(CHECK_LAYOUTS)/$(1)/final/$(1).def),$(wildcard $(CHECK_LAYOUTS)/$(1)/5_place/$(1).def),$(CHECK_LAYOUTS)/$(1)/final/$(1).def)
 .PHONY: vt-share tile-vt-share top-vt-share
 vt-share: tile-vt-share top-vt-share
 tile-vt-share:
