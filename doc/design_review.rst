@@ -277,3 +277,109 @@ stands with the builder's trees.
      - Sign-off holds every port register within 30 ps of the mean, and the
        project's port-skew check holds each tile within 20 ps.
      - Sign-off's clocks check and ``make port-skew``
+
+The plan of the functional ECO that adds ADD1C (specification, Functional
+ECO) was reviewed from the requirements, the change request and the plan
+alone. Each finding below changed the plan before the ECO's database was
+built, or is covered as the last column says.
+
+.. list-table:: ECO review
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan took the wires off every net of the 140 changed registers.
+       Those include their clock, scan in and scan enable nets, so the
+       router would have routed the gated clock leaves of the R3 stage again
+       and moved the clock arrival of the whole stage, with 3.5 ps of hold
+       in hand.
+     - high
+     - Only the nets of the new cells, which hold the registers' new D nets,
+       and nets that lost a load are routed again. The registers' clock and
+       scan wires stay.
+     - Sign-off's frozen check of the ECO'd tile (clock tree unchanged) and
+       its hold slack at SS and FF
+   * - E2
+     - The plan patched only the RTL. Opcode 26 with the predicate true
+       gives ``wr_q`` = 1 in the ECO'd netlist and 0 in the frozen model and
+       RTL, so the benches and an equivalence check against the frozen RTL
+       must fail.
+     - medium
+     - The model, cases and benches are patched with the RTL, and the ECO's
+       configurations read the patched copies. The ECO'd tile netlist is
+       proved equal to the patched RTL.
+     - ``make eco-equiv``, and sign-off's equiv and rtl checks of
+       ``hvx_tile-eco``
+   * - E3
+     - The plan named no tests. The shorter incremental update HC + m + ~m'
+       gives 0xFFFF where the full recomputation gives 0x0000 (HC = 0xDD2F,
+       m = 0x5555, m' = 0x3285), so only the form of section 3 may be used.
+     - medium
+     - Model tests, tile ``test=add1c`` and the top's IPv4 case, which
+       updates the checksum as HC' = ~(~HC + ~m + m') and compares it with a
+       full recomputation, checksum 0x0000 on the way in and out included.
+     - ``make ci`` (model), tile bench ``test=add1c``, top bench
+       ``test=parity,add1c``
+   * - E4
+     - For opcode 26 the plan gave only x = 0, and left the carry, overflow,
+       sign, equality, compare outcome and flags undefined.
+     - medium
+     - The interface states that ADD1C writes bytes exactly as ADD does and
+       is no compare. The R3 carry and compare terms are internal and
+       reach no port, and the flags change only through writes of bytes 66
+       and 67.
+     - Tile bench random runs against the model, with ADD1C in the mix
+   * - E5
+     - Synthesis's estimate put the new ``opa_q`` to ``y_q[31]`` path at 0.5
+       ps of slack, and the new cells go into free sites with no placement
+       of their own, so the Y slack of +296.6 ps was no argument.
+     - medium
+     - The ECO was tried on the signed-off database and changed after each
+       trial (run record Functional ECO of the tile): a prefix adder, no full
+       adder cells in the cones, repair on placement estimates with 70 ps in
+       hand, then rounds on the routes.
+     - Sign-off's slack check of ``hvx_tile-eco``
+   * - E6
+     - The one's complement adders are not gated by the opcode, so they
+       toggle with every operation of the virus workload, ADD1C or not.
+     - medium
+     - The ECO's sign-off runs measure power and IR on the ECO'd layouts
+       with the patched workload, which has ADD1C in its mix, and the IR of
+       both levels is added again.
+     - Sign-off's power and IR checks of both ECO configurations, and
+       ``make ir-rails`` on their runs
+   * - E7
+     - The top's ECO had no goals and no start, and a balance buffer at a
+       tile's clock pin that the window tuning sizes again breaks the top's
+       frozen clock tree.
+     - medium
+     - The top's ECO configuration names the signed-off top as its start
+       and has its own goals. The tuning changes only cells that it must, and
+       each is listed under except with its reason.
+     - Sign-off's frozen check and goals of ``bolson_hvx-eco``
+   * - E8
+     - Cones that come out all SLVT could push the tile over its SLVT share.
+     - low
+     - The share is measured on the ECO'd tile.
+     - ``make eco-vt-share``
+   * - E9
+     - Sweeping every gate without loads could remove cells that had no
+       loads before the ECO.
+     - low
+     - The sweep starts only from the changed registers' old D nets and
+       follows their fan-in. The removed cells are listed by name in the
+       frozen table.
+     - Sign-off's frozen check of ``hvx_tile-eco``
+   * - E10
+     - The plan did not say whether the immediate form needs a change in the
+       slot decode, or whether R4's compare reads the two carry selects.
+     - low
+     - The slot decode takes the immediate form from opcode bit 5 alone, and
+       the compare outcome reads only the equality and less-than terms, so
+       neither changes.
+     - Tile bench ``test=add1c`` (opcode 58, and 26 with the predicate true)

@@ -60,25 +60,44 @@ step "tile xcheck" make --no-print-directory tile-xcheck
 step "top xcheck" make --no-print-directory top-xcheck
 step "clock gate checks" make --no-print-directory whitebox
 
+# ECO sources, model and cases
+step "eco sources" make --no-print-directory eco-src
+after "eco sources" "eco model" python3 -m pytest -q -p no:cacheprovider build/eco/src/model/
+after "eco sources" "eco cases" sh -c 'cd build/eco/src && python3 model/gen_cases.py --check'
+
 # Flow at full size through the ECO, with each level's flow check
-# It runs in the background, so its outcomes go through a file to be counted here.
+# It runs in the background, so its outcomes go through a file to be counted
+# here. The functional ECO of the tile runs beside the top's flow once the
+# tile is routed, and its netlist is proved equal to the patched RTL.
 flow() {
   step "tile flow" make --no-print-directory tile-final THREADS="$THREADS"
   after "tile flow" "tile flow check" make --no-print-directory tile-flow-check THREADS="$THREADS"
+  ( after "tile flow" "eco tile flow" make --no-print-directory eco-tile-final THREADS="$THREADS"
+    after "eco tile flow" "eco tile equivalence" make --no-print-directory eco-tile-equiv
+    for name in "eco tile flow" "eco tile equivalence"; do
+      echo "${ok[$name]:-0} $name"
+    done > build/ci/eco_flow.steps ) &
+  local eco_pid=$!
   after "tile flow" "tile views" make --no-print-directory tile-views THREADS="$THREADS"
   after "tile views" "top flow" make --no-print-directory top-final THREADS="$THREADS"
   after "top flow" "top flow check" make --no-print-directory top-flow-check THREADS="$THREADS"
+  wait "$eco_pid"
   for name in "tile flow" "tile flow check" "tile views" "top flow" "top flow check"; do
     echo "${ok[$name]:-0} $name"
   done > build/ci/flow.steps
+  cat build/ci/eco_flow.steps >> build/ci/flow.steps 2>/dev/null
 }
-rm -f build/ci/flow.steps
+rm -f build/ci/flow.steps build/ci/eco_flow.steps
 flow_start=$SECONDS
 flow &
 flow_pid=$!
 
-# Testbenches with coverage and mutants, as sign-off runs them, beside the flow
+# Testbenches as sign-off runs them, beside the flow
+# The frozen design's runs take coverage and mutants as well; the ECO's runs
+# take its lock, design and bench checks, and make signoff runs the rest.
 signoff_step "tile bench" run signoff/hvx_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/tile_bench
+after "eco sources" "eco tile bench" signoff run signoff/hvx_tile_eco.toml --only lock,design,bench -j 4 --out build/ci/eco_tile_bench
+after "eco sources" "eco top bench" signoff run signoff/bolson_hvx_eco.toml --only lock,design,bench -j 4 --out build/ci/eco_top_bench
 signoff_step "top bench" run signoff/bolson_hvx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_bench
 
 # Count the flow's steps once it ends
@@ -94,6 +113,13 @@ if [ -f build/ci/flow.steps ]; then
       failed_steps+=("$name")
     fi
   done < build/ci/flow.steps
+  for name in "eco tile flow" "eco tile equivalence"; do
+    if ! grep -q " $name\$" build/ci/flow.steps; then
+      failed=$((failed + 1))
+      failed_steps+=("$name")
+      echo "ci: $name FAILED, it left no outcome"
+    fi
+  done
 else
   failed=$((failed + 1))
   failed_steps+=("flow")

@@ -16,10 +16,9 @@ def log(text):
     print(f"eco_frozen: {text}", flush=True)
 
 
-# Name as sign-off prints it, as a pattern that matches only that name
+# Name as sign-off prints it
 def pattern(name):
-    printed = name.replace("\\", "").replace("/", ".")
-    return printed.replace("[", "\0").replace("]", "[]]").replace("\0", "[[]")
+    return name.replace("\\", "").replace("/", ".")
 
 
 def main():
@@ -36,7 +35,8 @@ def main():
         words = line.split()
         if len(words) != 2 or words[0] not in (*KINDS, "added"):
             raise SystemExit(f"eco_frozen: {args.cells} line {number} is not 'KIND NAME': {line!r}")
-        if words[0] in groups:
+        # Taps are physical cells alone, which sign-off leaves out of the placement
+        if words[0] in groups and not words[1].startswith("TAP_"):
             groups[words[0]].append(words[1])
     for kind, names in groups.items():
         log(f"{len(names)} cells {kind}")

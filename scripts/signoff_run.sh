@@ -3,13 +3,20 @@
 
 cd "$(dirname "$0")/.."
 logs=${SIGNOFF_LOGS:-build/signoff_run}
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-4}
+parallel=${SIGNOFF_PARALLEL:-1}
 selected=${SIGNOFF_STEPS:-}
+selected_all=$selected
 dry=${SIGNOFF_DRY:-0}
+# Only the ECO's runs record: the frozen design's figures stand recorded from
+# its release. The ECO's tile run ends long before its top run, so the two
+# never write runs/signoff.csv at once.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
-names="tile-final tile-gds tile-views tile-ir top-final top-gds top-ir tile-signoff top-signoff
-  scan-sim xcheck flat-timing port-skew vt-share ir-report check-floorplan equiv layouts-unchanged"
+names="tile-final tile-gds tile-views top-final top-gds eco-tile-final eco-tile-gds eco-tile-views eco-top-final
+  eco-top-gds tile-signoff top-signoff eco-tile-signoff eco-top-signoff scan-sim xcheck flat-timing port-skew
+  vt-share ir-rails check-floorplan equiv eco-scan-sim eco-xcheck eco-flat-timing eco-port-skew eco-vt-share
+  eco-ir-rails eco-check-floorplan eco-equiv eco-check-views eco-pin-order-check layouts-unchanged"
 build=(make --no-print-directory)
 check=(make --no-print-directory --keep-going)
 started=$SECONDS
@@ -63,7 +70,8 @@ step() {
 
 # Hash what sign-off judges
 layouts() {
-  sha256sum build/hvx_tile/final/* build/hvx_tile/views/* build/bolson_hvx/final/* 2>&1
+  sha256sum build/hvx_tile/final/* build/hvx_tile/views/* build/bolson_hvx/final/* \
+    build/eco/hvx_tile/final/* build/eco/hvx_tile/views/* build/eco/bolson_hvx/final/* 2>&1
 }
 
 # Compare the layouts with their hashes from before the sign-off runs
@@ -72,37 +80,79 @@ compare_layouts() {
 }
 
 mkdir -p "$logs"
-echo "signoff_run: logs in $logs, sign-off on $jobs cores${record:+, recording into runs/signoff.csv}"
+echo "signoff_run: logs in $logs, sign-off on $jobs cores a run${record:+, the ECO runs recording into runs/signoff.csv}"
 
-# Both levels to GDS
-# Every make call that builds comes before the sign-off runs, so that both
+# Both levels to GDS, then the ECO on them
+# Every make call that builds comes before the sign-off runs, so that they all
 # judge the layouts whose hashes the last step compares.
 step tile-final "" "${build[@]}" tile-final
 step tile-gds "tile-final" "${build[@]}" tile-gds
 step tile-views "tile-final" "${build[@]}" tile-views
-step tile-ir "" "${build[@]}" tile-ir
 step top-final "tile-views" "${build[@]}" top-final
 step top-gds "top-final tile-gds" "${build[@]}" top-gds
-step top-ir "tile-views" "${build[@]}" top-ir
+step eco-tile-final "tile-final" "${build[@]}" eco-tile-final
+step eco-tile-gds "eco-tile-final" "${build[@]}" eco-tile-gds
+step eco-tile-views "eco-tile-final" "${build[@]}" eco-tile-views
+step eco-top-final "top-final eco-tile-views" "${build[@]}" eco-top-final
+step eco-top-gds "eco-top-final eco-tile-gds" "${build[@]}" eco-top-gds
 
-# Sign-off of each level
+# Sign-off of each level, the frozen design and its ECO
 # Hash the layouts first, so that the last step can show that nothing rebuilt them.
+# The four runs go side by side on their share of the cores, each in its own step.
 [ "$dry" = 1 ] || layouts > "$logs/layouts.sha"
-step tile-signoff "tile-final tile-gds" \
-  signoff run signoff/hvx_tile.toml --out build/signoff/hvx_tile -j "$jobs" "${record[@]}"
-step top-signoff "tile-views tile-gds top-final top-gds" \
-  signoff run signoff/bolson_hvx.toml --out build/signoff/bolson_hvx -j "$jobs" "${record[@]}"
+signoff_steps() {
+  step tile-signoff "tile-final tile-gds" \
+    signoff run signoff/hvx_tile.toml --out build/signoff/hvx_tile -j "$jobs"
+  step top-signoff "tile-views tile-gds top-final top-gds" \
+    signoff run signoff/bolson_hvx.toml --out build/signoff/bolson_hvx -j "$jobs"
+  step eco-tile-signoff "eco-tile-final eco-tile-gds" \
+    signoff run signoff/hvx_tile_eco.toml --out build/signoff/hvx_tile-eco -j "$jobs" "${record[@]}"
+  step eco-top-signoff "eco-tile-views eco-tile-gds eco-top-final eco-top-gds" \
+    signoff run signoff/bolson_hvx_eco.toml --out build/signoff/bolson_hvx-eco -j "$jobs" "${record[@]}"
+}
+if [ "$parallel" = 1 ] && [ "$dry" != 1 ]; then
+  for name in tile-signoff top-signoff eco-tile-signoff eco-top-signoff; do
+    [ -n "$selected_all" ] && [[ " $selected_all " != *" $name "* ]] && continue
+    ( SIGNOFF_STEPS=$name; selected=$name; count=0; failed=(); signoff_steps; \
+      echo "${result[$name]:-SKIP}" > "$logs/$name.result" ) > "$logs/$name.line" &
+  done
+  wait
+  for name in tile-signoff top-signoff eco-tile-signoff eco-top-signoff; do
+    [ -n "$selected_all" ] && [[ " $selected_all " != *" $name "* ]] && continue
+    cat "$logs/$name.line"
+    outcome=$(cat "$logs/$name.result" 2>/dev/null)
+    [ "$outcome" = SKIP ] && continue
+    count=$((count + 1))
+    result[$name]=${outcome:-FAIL}
+    [ "${result[$name]}" = FAIL ] && failed+=("$name")
+  done
+else
+  signoff_steps
+fi
 
-# Project checks
+# Project checks of the frozen design
 step scan-sim "tile-final top-final" "${check[@]}" scan-sim
 step xcheck "" "${check[@]}" xcheck
 step flat-timing "tile-views top-final" "${check[@]}" flat-timing
 step port-skew "tile-views top-final" "${check[@]}" port-skew
 step vt-share "tile-final top-final" "${check[@]}" vt-share
-step ir-report "tile-ir top-ir" "${check[@]}" ir-report
+step ir-rails "tile-signoff top-signoff" "${check[@]}" ir-rails
 step check-floorplan "tile-final top-final" "${check[@]}" check-floorplan
 step equiv "tile-final top-final" "${check[@]}" equiv
-step layouts-unchanged "tile-final tile-gds tile-views top-final top-gds" compare_layouts
+
+# Project checks of the ECO'd levels
+step eco-scan-sim "eco-tile-final eco-top-final" "${check[@]}" eco-scan-sim
+step eco-xcheck "eco-tile-final" "${check[@]}" eco-xcheck
+step eco-flat-timing "eco-tile-views eco-top-final" "${check[@]}" eco-flat-timing
+step eco-port-skew "eco-tile-views eco-top-final" "${check[@]}" eco-port-skew
+step eco-vt-share "eco-tile-final eco-top-final" "${check[@]}" eco-vt-share
+step eco-ir-rails "eco-tile-signoff eco-top-signoff" "${check[@]}" ir-rails \
+  IR_TILE_SIGNOFF=build/signoff/hvx_tile-eco IR_TOP_SIGNOFF=build/signoff/bolson_hvx-eco
+step eco-check-floorplan "eco-tile-final eco-top-final" "${check[@]}" eco-check-floorplan
+step eco-equiv "eco-tile-final eco-top-final" "${check[@]}" eco-equiv
+step eco-check-views "eco-tile-views eco-top-final" "${check[@]}" eco-check-views
+step eco-pin-order-check "eco-tile-final eco-top-final" "${check[@]}" eco-pin-order-check
+step layouts-unchanged "tile-final tile-gds tile-views top-final top-gds eco-tile-final eco-tile-gds eco-tile-views eco-top-final eco-top-gds" compare_layouts
 
 # Verdict
 took=$((SECONDS - started))

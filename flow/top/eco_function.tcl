@@ -34,6 +34,7 @@ proc report_windows {label} {
 # changes, so that a top whose windows still hold keeps its signed-off layout.
 set start [cell_masters]
 set refill 0
+set ::north_touched {}
 for {set round 1} {$round <= $window_rounds} {incr round} {
   time_routes $stage_out/routes.spef $repair_corners
   read_sdc $::env(FLOW_SDC)
