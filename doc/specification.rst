@@ -513,6 +513,142 @@ reason.
 The figures of the first full pass stand in the README's status table, with
 the runs that gave them.
 
+Functional ECO: ADD1C
+---------------------
+
+Release 1.3 adds ADD1C (opcode 26, immediate form 58) to every slot of every
+tile as a functional ECO on the signed-off layouts of release 1.2. The frozen
+RTL in ``rtl/`` and the flow that builds release 1.2 stay as they are. The
+change is a patch in ``eco/`` (RTL, model, cases and testbenches), which
+``make eco-src`` applies to a copy in ``build/eco/src``, and a scripted stage
+on the routed tile database (``flow/tile/eco_function.tcl``).
+
+Function and cones
+~~~~~~~~~~~~~~~~~~
+
+A new module, ``hvx_ones_add``, forms both 16-bit one's complement sums from
+the R2 operands. Each half takes the generate and propagate of every bit span
+from a 16-bit prefix tree and joins its carry out as the carry in one gate
+later, so the carry never ripples. The sum enters each slot's Y result, and
+opcode 26 sets both carry selects of R3, so that R4 takes Y whatever the
+carry. X, the adder, the compare terms and the write path stay as they are,
+so ADD1C writes bytes exactly as ADD does. The sum goes through Y because the
+X paths had +42.4 ps of setup slack at SS on the signed-off tile and the Y
+paths +296.6 ps.
+
+.. list-table:: Registers whose next state changes, per slot (R3, ``g_slot[s].u_alu``)
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Change
+   * - ``y_q``
+     - 32
+     - ORs in the one's complement sum when the opcode is 26
+   * - ``rctl_q[8]``, ``rctl_q[7]``
+     - 2
+     - The carry selects, also set by opcode 26
+   * - ``wr_q``
+     - 1
+     - Set by opcode 26 with its predicate
+
+That makes 35 registers a slot and 140 a tile. Their fan-in cones reach back
+only to the same slot's R2 registers (``opa_q``, ``opb_q``, three bits of
+``ctrl_q``, ``op_q`` and ``pred_q``). No flop is added or removed, no clock
+gate or enable changes, and the scan chains stay as stitched.
+
+The stage
+~~~~~~~~~
+
+#. The patched RTL is synthesized with the frozen design's script, with the
+   full adder cell barred (39,679 cells, against 38,708 frozen). The fan-in
+   cones of the 140 registers are taken from that netlist
+   (``scripts/eco_cones.py``): 1,146 cells and 292 boundary nets, all of them
+   register outputs.
+#. On the routed tile, with the fill taken out, the cone cells are created,
+   joined to the same registers' outputs, and the registers' D pins are moved
+   onto them. The gates left without loads are removed (169), starting from
+   the registers' old D nets.
+#. Each new cell is put at the mean place of the cells that it connects to,
+   registers weighted four times, and the new cells are legalized with every
+   other cell held.
+#. Setup and hold are repaired on placement estimates, aiming 70 ps above
+   zero, since the routes added that much in the first trial. The new nets,
+   and nets that lost a load, are routed incrementally. The registers' clock
+   and scan wires are not taken up.
+#. Three rounds on the tile's own extraction size the north input chains
+   into their windows again, as the tile's timing ECO does, and repair setup
+   with 5 ps in hand and hold with 3 ps, with the chains and their R0
+   registers held. The fill goes back in.
+
+No cell is placed again globally and the clock tree is not rebuilt. The top
+keeps its database, reads the ECO'd tile's views and GDS, and tunes its tile
+windows again (``flow/top/eco_function.tcl``).
+
+Size of the ECO
+~~~~~~~~~~~~~~~
+
+The ECO configurations hold these figures as goals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, tile
+     - 1,402
+     - The 1,146 cone cells and at most one buffer on each of the 256 R2
+       operand outputs that the cones join, where repair parts the new loads
+       from the X logic
+   * - ``cells_removed``, tile
+     - 200
+     - The 169 gates of the old Y, carry select and write cones, with about
+       20% for a different synthesis of the cones
+   * - ``cells_moved``, tile
+     - 200
+     - The repairs resize about 250 cells and, at 73% utilization, about half
+       of them or their neighbours must shift to fit
+   * - Each, top
+     - 20
+     - The window tuning changes at most the balance buffers of the eight
+       tiles' clock pins, two cells a tile
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial that the stage now repeats gave, on the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off tile
+     - ECO'd tile
+   * - Worst setup at SS
+     - +5.5 ps
+     - +5.0 ps
+   * - Worst hold at SS and FF
+     - +3.5 ps
+     - +3.5 ps
+   * - Worst setup into ``y_q`` at SS
+     - +296.6 ps
+     - +24.4 ps
+   * - Cells added, removed, moved
+     - None
+     - 1,373, 169, 131
+   * - SLVT share
+     - 3.1%
+     - 4.5%
+
+At the top, the ECO'd tile's registers come about 1.3 ps later at SS and
+1.6 ps later at FF against the top's. Before the windows were tuned again
+the top's worst setup was +0.7 ps. Tile 0's balance buffer went from BUFx2 to
+BUFx4 and back, and the top ends as signed off, at +1.6 ps setup and +2.1
+ps hold on the flow's extraction (+1.6 and +2.9 in release 1.2). Sign-off's
+figures stand in the README. The trials that led to this stage are in the
+run record Functional ECO of the tile.
+
 Derivation of sizes and margins
 -------------------------------
 

@@ -83,3 +83,9 @@ release_1_2_tile,9ad9ffd,hvx_tile,release,3.0,0,5.2,,0,7230,,signoff run --relea
 release_1_2_top,9ad9ffd,bolson_hvx,release,3.2,0,2.9,,0,,78,signoff run --release: SIGNOFF PASS 30 checks
 signoff_run_05_tile,898be81,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout on a newly started machine: SIGNOFF PASS 28 checks; figures as 9ad9ffd; not recorded
 signoff_run_05_top,898be81,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff from a clean checkout on a newly started machine: SIGNOFF PASS 30 checks; flat timing +1.20 ps and +1.69 ps; layouts unchanged; not recorded
+eco_tile_trial_01,d059c06,hvx_tile,eco,-268.8,,,,,,,functional ECO trial: carry select adder; registers' clock nets routed again; stopped
+eco_tile_trial_03,d059c06,hvx_tile,eco,-36.6,,3.3,,0,,,prefix adder; repair stopped after sizing a few cells
+eco_tile_trial_05,d059c06,hvx_tile,eco,-0.2,-0.2,3.5,,0,,,full adder barred in the cones; cones rebuilt by repair
+eco_tile_trial_08,d059c06,hvx_tile,eco,-0.5,-0.5,3.3,,0,,,north chains held; act_r0[193] lost 9.6 ps to a sized register and the reference
+eco_tile_trial_11,d059c06,hvx_tile,eco,5.0,0,3.5,,0,,,north chains tuned again each round; as committed in fef7b9a; 1373 added 169 removed 131 moved
+eco_top_trial_11,d059c06,bolson_hvx,eco,1.6,0,2.1,,0,,78,window tuning on the ECO'd views: tile 0 buffer BUFx2 to BUFx4 and back; layout as signed off
