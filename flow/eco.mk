@@ -172,14 +172,17 @@ $(ECO_TOP_VIEWS)/$(TOP)_FF.lib $(ECO_TOP_VIEWS)/$(TOP)_FF.spef &: $(ECO_TOP_STAM
 	$(call eco_top_view_run,FF)
 
 # Package of each level: GDS, views and the SDC of each mode and corner
+# The hand-off SDC runs in a make of its own, which builds nothing, so that
+# the top's SDC reads the ECO'd tile's views.
 .PHONY: eco-handoff
-eco-handoff: TOP_VIEWS := $(ECO_TILE_VIEWS)
 eco-handoff: $(ECO_TILE_GDS) $(ECO_TILE_VIEW_FILES) $(ECO_TOP_GDS) $(ECO_TOP_VIEW_FILES)
 	mkdir -p $(ECO_HANDOFF)/$(TILE) $(ECO_HANDOFF)/$(TOP)
 	cp $(ECO_TILE_GDS) $(ECO_TILE_VIEW_FILES) $(ECO_HANDOFF)/$(TILE)/
 	cp $(ECO_TOP_GDS) $(ECO_TOP_VIEW_FILES) $(ECO_HANDOFF)/$(TOP)/
-	@$(call handoff_sdc_run,$(TILE),$(ECO_TILE_FINAL),$(ECO_HANDOFF)/sdc/$(TILE))
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_LEVEL=$(TILE) HANDOFF_SDC_DB=$(ECO_TILE_FINAL) \
+	  HANDOFF_SDC_OUT=$(ECO_HANDOFF)/sdc/$(TILE)
 	cp $(ECO_HANDOFF)/sdc/$(TILE)/$(TILE)_*_*.sdc $(ECO_HANDOFF)/$(TILE)/
-	@$(call handoff_sdc_run,$(TOP),$(ECO_TOP_FINAL),$(ECO_HANDOFF)/sdc/$(TOP))
+	$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_LEVEL=$(TOP) HANDOFF_SDC_DB=$(ECO_TOP_FINAL) \
+	  HANDOFF_SDC_OUT=$(ECO_HANDOFF)/sdc/$(TOP) TOP_VIEWS=$(ECO_TILE_VIEWS)
 	cp $(ECO_HANDOFF)/sdc/$(TOP)/$(TOP)_*_*.sdc $(ECO_HANDOFF)/$(TOP)/
 	@ls -l $(ECO_HANDOFF)/$(TILE) $(ECO_HANDOFF)/$(TOP)

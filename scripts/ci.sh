@@ -72,7 +72,10 @@ after "eco sources" "eco cases" sh -c 'cd build/eco/src && python3 model/gen_cas
 flow() {
   step "tile flow" make --no-print-directory tile-final THREADS="$THREADS"
   after "tile flow" "tile flow check" make --no-print-directory tile-flow-check THREADS="$THREADS"
-  ( after "tile flow" "eco tile flow" make --no-print-directory eco-tile-final THREADS="$THREADS"
+  # The tile's final database is taken as it stands, so that this make never
+  # looks at the tile's stages while the other one reads them.
+  ( after "tile flow" "eco tile flow" make --no-print-directory eco-tile-final THREADS="$THREADS" \
+      -o build/hvx_tile/final/hvx_tile.odb -o build/hvx_tile/final/hvx_tile.def
     after "eco tile flow" "eco tile equivalence" make --no-print-directory eco-tile-equiv
     for name in "eco tile flow" "eco tile equivalence"; do
       echo "${ok[$name]:-0} $name"
