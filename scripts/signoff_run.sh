@@ -9,7 +9,7 @@ selected=${SIGNOFF_STEPS:-}
 selected_all=$selected
 dry=${SIGNOFF_DRY:-0}
 # Only the ECO's runs record: the frozen design's figures stand recorded from
-# its release. The ECO's tile run ends long before its top run, so the two
+# its release. The ECO's tile run ends well before its top run, so the two
 # never write runs/signoff.csv at once.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
@@ -98,26 +98,35 @@ step eco-top-gds "eco-top-final eco-tile-gds" "${build[@]}" eco-top-gds
 
 # Sign-off of each level, the frozen design and its ECO
 # Hash the layouts first, so that the last step can show that nothing rebuilt them.
-# The four runs go side by side on their share of the cores, each in its own step.
+# The runs go in three lanes side by side, each run on its share of the cores:
+# each top alone, and the two tiles one after the other. With all four at once
+# the machine's 47 GB ran out and one top run was killed.
 [ "$dry" = 1 ] || layouts > "$logs/layouts.sha"
-signoff_steps() {
-  step tile-signoff "tile-final tile-gds" \
-    signoff run signoff/hvx_tile.toml --out build/signoff/hvx_tile -j "$jobs"
-  step top-signoff "tile-views tile-gds top-final top-gds" \
-    signoff run signoff/bolson_hvx.toml --out build/signoff/bolson_hvx -j "$jobs"
-  step eco-tile-signoff "eco-tile-final eco-tile-gds" \
-    signoff run signoff/hvx_tile_eco.toml --out build/signoff/hvx_tile-eco -j "$jobs" "${record[@]}"
-  step eco-top-signoff "eco-tile-views eco-tile-gds eco-top-final eco-top-gds" \
-    signoff run signoff/bolson_hvx_eco.toml --out build/signoff/bolson_hvx-eco -j "$jobs" "${record[@]}"
+signoff_step() {
+  case $1 in
+    tile-signoff) step tile-signoff "tile-final tile-gds" \
+      signoff run signoff/hvx_tile.toml --out build/signoff/hvx_tile -j "$jobs" ;;
+    top-signoff) step top-signoff "tile-views tile-gds top-final top-gds" \
+      signoff run signoff/bolson_hvx.toml --out build/signoff/bolson_hvx -j "$jobs" ;;
+    eco-tile-signoff) step eco-tile-signoff "eco-tile-final eco-tile-gds" \
+      signoff run signoff/hvx_tile_eco.toml --out build/signoff/hvx_tile-eco -j "$jobs" "${record[@]}" ;;
+    eco-top-signoff) step eco-top-signoff "eco-tile-views eco-tile-gds eco-top-final eco-top-gds" \
+      signoff run signoff/bolson_hvx_eco.toml --out build/signoff/bolson_hvx-eco -j "$jobs" "${record[@]}" ;;
+  esac
 }
+signoff_names="tile-signoff top-signoff eco-tile-signoff eco-top-signoff"
 if [ "$parallel" = 1 ] && [ "$dry" != 1 ]; then
-  for name in tile-signoff top-signoff eco-tile-signoff eco-top-signoff; do
-    [ -n "$selected_all" ] && [[ " $selected_all " != *" $name "* ]] && continue
-    ( SIGNOFF_STEPS=$name; selected=$name; count=0; failed=(); signoff_steps; \
-      echo "${result[$name]:-SKIP}" > "$logs/$name.result" ) > "$logs/$name.line" &
+  for lane in "top-signoff" "eco-top-signoff" "tile-signoff eco-tile-signoff"; do
+    (
+      for name in $lane; do
+        [ -n "$selected_all" ] && [[ " $selected_all " != *" $name "* ]] && continue
+        ( selected=$name; count=0; failed=(); signoff_step "$name"; \
+          echo "${result[$name]:-SKIP}" > "$logs/$name.result" ) > "$logs/$name.line"
+      done
+    ) &
   done
   wait
-  for name in tile-signoff top-signoff eco-tile-signoff eco-top-signoff; do
+  for name in $signoff_names; do
     [ -n "$selected_all" ] && [[ " $selected_all " != *" $name "* ]] && continue
     cat "$logs/$name.line"
     outcome=$(cat "$logs/$name.result" 2>/dev/null)
@@ -127,7 +136,9 @@ if [ "$parallel" = 1 ] && [ "$dry" != 1 ]; then
     [ "${result[$name]}" = FAIL ] && failed+=("$name")
   done
 else
-  signoff_steps
+  for name in $signoff_names; do
+    signoff_step "$name"
+  done
 fi
 
 # Project checks of the frozen design
