@@ -9,7 +9,7 @@ selected=${SIGNOFF_STEPS:-}
 selected_all=$selected
 dry=${SIGNOFF_DRY:-0}
 # Only the ECO's runs record: the frozen design's figures stand recorded from
-# its release. The ECO's tile run ends well before its top run, so the two
+# its release. The ECO's tile run ends before its top run starts, so the two
 # never write runs/signoff.csv at once.
 record=()
 [ "${SIGNOFF_RECORD:-0}" = 1 ] && record=(--record)
@@ -98,9 +98,10 @@ step eco-top-gds "eco-top-final eco-tile-gds" "${build[@]}" eco-top-gds
 
 # Sign-off of each level, the frozen design and its ECO
 # Hash the layouts first, so that the last step can show that nothing rebuilt them.
-# The runs go in three lanes side by side, each run on its share of the cores:
-# each top alone, and the two tiles one after the other. With all four at once
-# the machine's 47 GB ran out and one top run was killed.
+# The runs go in two lanes side by side, each run on its share of the cores:
+# the frozen tile then its top, and the ECO'd tile then its top. A top's run
+# takes its tiles' power and judged GDS from the tile's finished run, and with
+# all four at once the machine's 47 GB ran out and one top run was killed.
 [ "$dry" = 1 ] || layouts > "$logs/layouts.sha"
 signoff_step() {
   case $1 in
@@ -116,7 +117,7 @@ signoff_step() {
 }
 signoff_names="tile-signoff top-signoff eco-tile-signoff eco-top-signoff"
 if [ "$parallel" = 1 ] && [ "$dry" != 1 ]; then
-  for lane in "top-signoff" "eco-top-signoff" "tile-signoff eco-tile-signoff"; do
+  for lane in "tile-signoff top-signoff" "eco-tile-signoff eco-top-signoff"; do
     (
       for name in $lane; do
         [ -n "$selected_all" ] && [[ " $selected_all " != *" $name "* ]] && continue
