@@ -186,3 +186,10 @@ eco-handoff: $(ECO_TILE_GDS) $(ECO_TILE_VIEW_FILES) $(ECO_TOP_GDS) $(ECO_TOP_VIE
 	  HANDOFF_SDC_OUT=$(ECO_HANDOFF)/sdc/$(TOP) TOP_VIEWS=$(ECO_TILE_VIEWS)
 	cp $(ECO_HANDOFF)/sdc/$(TOP)/$(TOP)_*_*.sdc $(ECO_HANDOFF)/$(TOP)/
 	@ls -l $(ECO_HANDOFF)/$(TILE) $(ECO_HANDOFF)/$(TOP)
+
+# Picture of the worst new path into Y on the ECO'd tile
+.PHONY: eco-pictures
+eco-pictures:
+	$(layout_picture) path --def $(ECO_TILE_FINAL:.odb=.def) --lef $(PICTURE_CELL_LEFS) \
+	  --report $(ECO_TILE)/10_function/reports/y_paths.rpt --first \
+	  --list $(PICTURES_OUT)/$(TILE)_eco_path.txt --width 640 --out $(PICTURES_DIR)/$(TILE)_eco_path.png
