@@ -551,13 +551,50 @@ against the tile's timing without derates, their clock-to-output arcs agreed
 within 1.2 ps, and their setup and hold requirements were 7 to 15 ps tighter
 (run record Routed tile views at the top).
 
+Release 1.3
+-----------
+
+Release 1.3 adds ADD1C (opcode 26) to every slot, as a functional ECO on the
+layouts of release 1.2 (specification, Functional ECO). For the chip this
+changes the function and the tile's contents, and nothing of the block's
+outline, pins, clocks or budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3 against 1.2
+   * - Outline, pins and pin orders of both levels
+     - Unchanged, checked by ``make eco-check-views`` (LEF outline and 1,606
+       pins as frozen) and ``make eco-pin-order-check``
+   * - Port budgets, modes, resets, scan chains
+     - Unchanged. The chains keep their flops and order, and shift on the
+       ECO'd netlists (``make eco-scan-sim``, 10 chains a tile and 13 at the
+       top)
+   * - The top's layout
+     - As signed off: the window tuning on the new views ends with every
+       balance buffer as before
+   * - Tile contents
+     - 1,373 cells added, 169 removed and 131 moved in each tile
+   * - Hand-off package
+     - ``make eco-handoff``, in ``build/handoff/eco/``, with the SDC of each
+       mode and corner in plain commands
+
+The ECO'd tile's registers come about 1.3 ps later at SS and 1.6 ps later at
+FF against the top's than in release 1.2, so the windows of the north inputs
+move by that much. The reference pins of the hand-off SDC are listed at the
+top of each file; on the ECO'd tile they are other registers than on the
+release 1.2 tile. Sign-off's figures of both ECO'd levels stand in the
+README with the run that gave them.
+
 Open items
 ----------
 
 In the full sign-off run from a clean checkout of commit 9ad9ffd, both the
 tile and the top give SIGNOFF PASS, the project's own checks all pass, and
-the tables above quote that run. What stays open is margin, and what the
-views leave out:
+the tables above quote that run. Release 1.3 keeps these items, with the
+changes that its section above gives. What stays open is margin, and what
+the views leave out:
 
 .. list-table::
    :header-rows: 1
