@@ -89,3 +89,9 @@ eco_tile_trial_05,d059c06,hvx_tile,eco,-0.2,-0.2,3.5,,0,,,full adder barred in t
 eco_tile_trial_08,d059c06,hvx_tile,eco,-0.5,-0.5,3.3,,0,,,north chains held; act_r0[193] lost 9.6 ps to a sized register and the reference
 eco_tile_trial_11,d059c06,hvx_tile,eco,5.0,0,3.5,,0,,,north chains tuned again each round; as committed in fef7b9a; 1373 added 169 removed 131 moved
 eco_top_trial_11,d059c06,bolson_hvx,eco,1.6,0,2.1,,0,,78,window tuning on the ECO'd views: tile 0 buffer BUFx2 to BUFx4 and back; layout as signed off
+signoff_run_06_tile_eco,db434c1,hvx_tile,signoff,3.5,0,5.0,,0,7363,75,make signoff from a clean checkout: hvx_tile-eco SIGNOFF PASS 28 checks; recorded; 1373 added 169 removed 131 moved
+signoff_run_06_tile,db434c1,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout: release 1.2 tile SIGNOFF PASS 28 checks; layouts as 9ad9ffd
+signoff_run_06_top_eco,db434c1,bolson_hvx,signoff,,,,,,,78,make signoff: bolson_hvx-eco run killed when four runs ran out of memory; no verdict
+signoff_run_06_top,db434c1,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff: SIGNOFF FAIL on levels and record only; run beside its tile's run it took the tiles at 0 mW
+signoff_run_06_top_eco_again,db434c1,bolson_hvx,signoff,4.2,0,2.1,,0,,78,run again on the same build: bolson_hvx-eco SIGNOFF PASS 30 checks; recorded; 532.9 mW; flat timing +2.1 and +2.1 ps
+release_1_3_tile,db434c1,hvx_tile,release,3.5,0,5.0,,0,7363,75,signoff run --release hvx_tile-eco: SIGNOFF PASS 29 checks

@@ -14,6 +14,21 @@ bolson_hvx,synth_cells,5817
 bolson_hvx,timed_endpoints,27029
 bolson_hvx,vector_rate_gps,1.47059
 bolson_hvx,wire_length_um,157618
+bolson_hvx-eco,bench_vectors_per_cycle,1
+bolson_hvx-eco,cell_area_um2,2109.22
+bolson_hvx-eco,core_area_um2,108821
+bolson_hvx-eco,die_area_um2,109042
+bolson_hvx-eco,excepted_endpoints,30
+bolson_hvx-eco,exceptions,15
+bolson_hvx-eco,hold_slack_ns,0.002102
+bolson_hvx-eco,max_delays_ns,15.68
+bolson_hvx-eco,period_ns,0.68
+bolson_hvx-eco,power_mw,532.942
+bolson_hvx-eco,setup_slack_ns,0.004171
+bolson_hvx-eco,synth_cells,5817
+bolson_hvx-eco,timed_endpoints,27029
+bolson_hvx-eco,vector_rate_gps,1.47059
+bolson_hvx-eco,wire_length_um,157618
 hvx_tile,bench_vectors_per_cycle,1
 hvx_tile,cell_area_um2,7230.32
 hvx_tile,core_area_um2,9926.4
@@ -29,3 +44,18 @@ hvx_tile,synth_cells,38708
 hvx_tile,timed_endpoints,32042
 hvx_tile,vector_rate_gps,1.47059
 hvx_tile,wire_length_um,362755
+hvx_tile-eco,bench_vectors_per_cycle,1
+hvx_tile-eco,cell_area_um2,7362.78
+hvx_tile-eco,core_area_um2,9926.4
+hvx_tile-eco,die_area_um2,10353.6
+hvx_tile-eco,excepted_endpoints,1968
+hvx_tile-eco,exceptions,6
+hvx_tile-eco,hold_slack_ns,0.005031
+hvx_tile-eco,max_delays_ns,15
+hvx_tile-eco,period_ns,0.68
+hvx_tile-eco,power_mw,64.8482
+hvx_tile-eco,setup_slack_ns,0.003549
+hvx_tile-eco,synth_cells,39679
+hvx_tile-eco,timed_endpoints,32042
+hvx_tile-eco,vector_rate_gps,1.47059
+hvx_tile-eco,wire_length_um,377992

@@ -16,54 +16,82 @@ ASAP7 for 1.47 GHz as eight hardened tiles (`hvx_tile`) and a top
 
 ## Status
 
-Both levels are signed off at the specification's targets. The last `make
-signoff` run, from a clean checkout of commit 9ad9ffd, built both levels to
-GDS and ran both whole sign-off runs and the project's checks, with
-`signoff/pending` empty (run record Tile windows):
+Release 1.3 adds ADD1C (opcode 26, two 16-bit one's complement sums for the
+incremental update of the IPv4 header checksum) to every slot of every tile,
+as a functional ECO on the signed-off layouts of release 1.2. The frozen RTL
+and flow still build release 1.2; the ECO is a patch in `eco/` and a scripted
+stage on the routed tile (specification, Functional ECO). The last `make
+signoff` run, from a clean checkout of commit db434c1, built release 1.2
+from scratch, with the same layouts as its release, applied the ECO and ran
+the four whole sign-off runs side by side and the project's checks. Two of
+the sign-off runs did not stand in that run: the frozen top's ran before its
+tile's run had ended, and the ECO'd top's was killed when the four runs ran
+the machine out of memory. Both were run again on the same build (run record
+Release 1.3):
 
-- `hvx_tile` gives SIGNOFF PASS (27 checks).
-- `bolson_hvx` gives SIGNOFF PASS (29 checks).
+- `hvx_tile` and `hvx_tile-eco` give SIGNOFF PASS (28 checks each) in the
+  run; `bolson_hvx`'s second run had not ended at this commit, and `bolson_hvx-eco`
+  SIGNOFF PASS (30 checks, recorded) in the runs again.
 - Scan shift, four-state reset, flat timing, port-register skew, SLVT share,
-  IR per rail, floorplan checks and equivalence pass.
+  floorplan checks and equivalence pass on both releases, and the ECO'd
+  tile's views and pin orders match its layout; IR per rail, from sign-off's routed drop of both ECO'd levels, passes (VDD 2.30% at 1.25 times the virus power against 3%).
 
-A second `make signoff` run, from a fresh clone of commit 898be81 on a newly
-started machine, passed all 18 steps with the same figures (run record Full
-sign-off run on a newly started machine). The commits after 9ad9ffd change
-documents and records only. The RTL is
-frozen at commit f9679ad (specification, RTL freeze).
+In each tile the ECO added 1,373 cells, removed 169 and moved 131; the
+clock tree, pins, outline and every other cell stayed, as sign-off's frozen
+check shows. The top keeps its release 1.2 layout with the ECO'd tile.
+`signoff run --release` gives SIGNOFF PASS for `hvx_tile-eco` (29 checks, lock and record included) on that build; the release run of `bolson_hvx-eco` is open, as below.
 
-| Target (specification) | Limit | Measured | Source |
+| Target (specification) | Limit | Release 1.3 (ECO'd) | Release 1.2 (frozen base) |
 |---|---|---|---|
-| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +3.0 ps; top +3.2 ps (tile 7's north inputs); flat timing +1.2 ps | `make signoff`, 9ad9ffd |
-| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +5.2 ps; top +2.9 ps; flat timing +1.7 ps | same |
-| Shift mode, 10 ns, both clocks | >= 0 | met at both levels | same |
-| Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs | same, testbenches `test=workload` |
-| Latency, tile input to output register | at most 6 cycles | 6 | same, every bench run |
-| Tile size at SLOTS = 4 | about 40,000 cells | 38,708 synthesized | same |
-| Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | same; runs/synthesis.rst |
-| Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | 87.75 x 117.99 um (10,354 um2); 820.85 x 132.84 um (109,042 um2) | same |
-| Channels between tiles | at most 12 um | 10.1 um | runs/top_place_01.rst |
-| SLVT share | at most 32% of cells | tile 3.1%, top 17.8% | `make signoff`, 9ad9ffd |
-| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.39% at 63.4 mW; top VDD 1.41%, VSS 0.61% at 521.6 mW | same |
-| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.25%, VSS 1.22% (sum of worst points) | same, read by `scripts/ir_virus.py` |
-| IR hot spots (specification, Power grid) | none | none (hottest: top VDD over tile 3, 78% of its share) | same |
-| Router DRC, DRC deck, LVS | clean | clean at both levels | same |
-| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.1% and 98.4% | same |
-| Clock insertion at SS and FF, mean at the top's registers | | 400 and 280 ps (SLVT clock cells) | same |
-| Scan shift through every chain | | tile 10 chains, top 13 chains pass on the routed netlists | same |
+| Core clock setup, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | tile +3.5 ps; top +4.2 ps (tile 7's north inputs); flat timing +2.1 ps | tile +3.0 ps; top +3.2 ps; flat timing +1.2 ps |
+| Hold, 8 ps uncertainty, at SS and FF | >= 0 | tile +5.0 ps; top +2.1 ps; flat timing +2.1 ps (flags of tile 1 at FF) | tile +5.2 ps; top +2.9 ps; flat timing +1.7 ps |
+| Shift mode, 10 ns, both clocks | >= 0 | met at both levels | met at both levels |
+| Throughput | 1 vector per cycle | 1.0 (1.47 G vectors/s), both virus runs, ADD1C in the mix | 1.0 |
+| Latency, tile input to output register | at most 6 cycles | 6 | 6 |
+| Tile size at SLOTS = 4 | about 40,000 cells | 39,679 synthesized (ECO netlist), 49,870 placed | 38,708 synthesized |
+| ECO size, tile (specification, Functional ECO) | added 1,402, removed 200, moved 200 | 1,373, 169, 131 | |
+| Top's own logic | planned 6,000 (corrected from 20,000) | 5,817 synthesized | 5,817 |
+| Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | unchanged | 87.75 x 117.99 um; 820.85 x 132.84 um |
+| SLVT share | at most 32% of cells | tile 4.5%, top 17.8% | tile 3.1%, top 17.8% |
+| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.39% at 64.8 mW; top VDD 1.44%, VSS 0.61% at 532.9 mW | tile 0.39% at 63.4 mW; top VDD 1.41%, VSS 0.61% at 521.6 mW |
+| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.30%, VSS 1.23% (`make ir-rails`) | VDD 2.25%, VSS 1.22% |
+| Router DRC, DRC deck, LVS | clean | clean at both levels | clean |
+| Coverage, lines and branches | 90% | tile 100% and 100%; top 99.2% and 98.4% | tile 100% and 100%; top 99.1% and 98.4% |
+| Mutants caught, all and control | 85% and 70% | tile 100% and 90%; top 96.7% and 90% | |
+| Scan shift through every chain | | tile 10, top 13 chains pass on the ECO'd netlists | the same on release 1.2 |
 
-The sign-off figures of that run are recorded in `runs/signoff.csv`.
+Figures of release 1.3 are from the `make signoff` run of db434c1; those of
+release 1.2 from the `make signoff` run of 9ad9ffd, which the run of db434c1
+repeats with the same layouts. The sign-off figures of both releases are recorded in `runs/signoff.csv`.
 
 ![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
 
 Open items and weaknesses, with the run records that give their cause:
 
-- The margins are thin. At the top, sign-off passes the north inputs with
-  3.2 ps of setup and tile 7's with 2.9 ps of hold, and flat timing passes
-  them with 1.2 ps of setup and tile 1's flags with 1.7 ps of hold at FF.
-  The top's ECO ends by placing each tile's registers in the window that its
-  own pins leave (run record Tile windows); tile 7's window is the narrowest,
-  since its registers come 15 ps late at FF against the top's.
+- The release run of `bolson_hvx-eco` (`signoff run --release`) has not been
+  made: its figures were recorded only at the end of its second run, too
+  late for a release run before this work had to stop. Its whole run passes
+  with the release's own limits; only the release bars (lock and record)
+  stand unjudged on it.
+- The make signoff run of db434c1 did not pass as one run. Its four sign-off
+  runs went side by side: the frozen top's run took its tiles' power and
+  judged GDS before the tile's run had ended (levels and record failed, all
+  else passed), and the four runs together ran the machine out of memory, so
+  the ECO'd top's run was killed. Both top runs were run again on the same
+  build once the tiles' runs had ended, and `make signoff` now runs each
+  tile and then its top in two lanes (run record Release 1.3). The changed
+  script has not been run as a whole.
+- The margins are thin. The ECO'd tile keeps +3.5 ps of setup on its north
+  inputs, and at the top the ECO'd tile's registers come about 1.3 ps later
+  at SS and 1.6 ps later at FF against the top's, which took tile 7's hold
+  window from +2.9 to +2.1 ps on the flow's extraction. The ECO holds the
+  north input chains and their registers during its repairs and sizes the
+  chains again in each round, because an earlier trial lost 9.6 ps on one of
+  them (run record Functional ECO of the tile).
+- The ECO's frozen tables list every removed and moved cell by name and are
+  generated from the ECO stage's own list (`make eco-tile-frozen`,
+  `make eco-top-frozen`); a later ECO run that changes other cells fails
+  sign-off's frozen check until the table is written again and reviewed.
 - The tile's views are about 2 ps optimistic on the setup of its `act_in`
   pins and pessimistic on their hold and on the setup of `flag_out`: they
   show the 60 um trunk from the tile's south clock pin to its root as a
@@ -76,15 +104,19 @@ Open items and weaknesses, with the run records that give their cause:
   (run record SLVT clock cells and north chains). The edge at the clock pins
   of tiles 0 and 1 is about 71 ps at SS behind small drivers; the tile's root
   buffer re-drives it.
-- Five mutants survive sign-off (tile 105 and 106, top 6, 107 and 109). Each
-  makes a clock gate load on more cycles, which no port shows. The benches'
-  clock gate checks, built with `HVX_WHITE_BOX` (`make whitebox`), kill all
-  five, but sign-off runs its benches at the ports on flattened netlists and
-  cannot count them.
-- Release 1.2 (run record Release 1.2): `signoff run --release` passes for
+- Mutants that survive sign-off make a clock gate load on more cycles, which
+  no port shows: tile 105 and 106 in both releases, and top 6, 107 and 109 in
+  release 1.2 top 7, 107 and 109 in release 1.3. The benches' clock gate checks, built with
+  `HVX_WHITE_BOX` (`make whitebox`), kill them, but sign-off runs its benches
+  at the ports on flattened netlists and cannot count them.
+- The top bench holds the 12 runs that sign-off allows, so the top's ADD1C
+  and IPv4 case runs after the parity case in one run (`test=parity,add1c`).
+- Release 1.2 (run record Release 1.2): `signoff run --release` passed for
   both levels on the clean-checkout build of commit 9ad9ffd, and `make
-  handoff` built the package from that build. Release 1.1 (commit 89827bd)
-  passed sign-off with flat timing 0.8 ps short on one north input.
+  handoff` built the package. Its layouts are byte-identical in the run of
+  db434c1.
+
+![Worst new path into Y on the ECO'd tile, from the R2 operand register to the R3 result register](runs/pictures/hvx_tile_eco_path.png)
 
 ![Top clock trees, in two halves](runs/pictures/bolson_hvx_clock.png)
 
@@ -100,19 +132,21 @@ everything that names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (23 steps, 31 minutes on 15 cores from a fresh clone at commit 23c716d with an empty HOME on a newly started machine, all passed; the flow runs on four threads, as `make signoff`): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts |
-| `make signoff` | Both levels from a clean checkout to GDS, both whole sign-off runs, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence, with a line each and a verdict (`SIGNOFF_RECORD=1` records the sign-off figures) |
-| `make handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode, of both levels in `build/handoff/` |
+| `make ci` | The test command (30 steps; its last whole run from a fresh clone was of commit 23c716d, 23 steps in 31 minutes, and the seven ECO steps added since were each run on their own, not yet in a whole CI run; the flow runs on four threads): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the timing ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts; and of the functional ECO, the patched sources, model and cases, the lock, design and bench checks of both ECO configurations, and the tile's ECO stage with its equivalence to the patched RTL. The ECO's coverage, mutants, top stage and sign-off runs are left to `make signoff` |
+| `make signoff` | Both levels from a clean checkout to GDS, the functional ECO on them, the four whole sign-off runs side by side (`hvx_tile`, `bolson_hvx`, `hvx_tile-eco`, `bolson_hvx-eco`), then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence of the frozen levels, and the same with view checks and pin orders on the ECO'd levels, with a line each and a verdict (`SIGNOFF_RECORD=1` records the ECO runs' figures) |
+| `make handoff`, `make eco-handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode and corner in plain commands, of both levels of release 1.2 in `build/handoff/`, and of release 1.3 in `build/handoff/eco/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
 | `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps (passes at every level and corner on the layouts of 9ad9ffd) |
 | `make ir-virus`, `make pictures` | Sign-off's IR at the virus load with rail maps and hot spots; the unit, clock tree and worst-path pictures in `runs/pictures/` |
 | `make tile-final`, `make top-final` | The flow of one level through clock tree, routing and ECO; `tile-gds`, `top-gds` merge the GDS, `tile-views` writes the tile's hand-off views |
 | `make tile-flow-check`, `make top-flow-check` | Constraints, supply pins, wires, router report and slack of a level's last stage, against `signoff/pending` |
 | `make equiv`, `make scan-sim`, `make vt-share` | Equivalence to the RTL, scan shift simulation and SLVT share |
-| `make flat-timing`, `make port-skew`, `make ir-report` | Flat timing of the routed hierarchy with its trees, clock arrival at the port registers, and static drop per rail |
+| `make flat-timing`, `make port-skew`, `make ir-rails` | Flat timing of the routed hierarchy with its trees, clock arrival at the port registers, and sign-off's drop per rail of both levels with their sum at 1.25 times the virus power (`make ir-report` gives the placed estimate) |
 | `make xcheck`, `make whitebox` | Four-state reset simulation, and the benches' clock gate checks |
 | `make tile-place`, `make top-place`, `make place` | Synthesis, floorplan, power grid, scan and placement |
-| `signoff run signoff/hvx_tile.toml` | Sign-off of the tile (then of `bolson_hvx`) |
+| `make eco`, `make eco-tile-final`, `make eco-top-final` | The functional ECO: patched sources in `build/eco/src`, its synthesis, the tile's ECO stage on the signed-off tile, views and GDS, and the top with the ECO'd tile; `eco-tile-frozen`, `eco-top-frozen` write the frozen tables of the ECO configurations |
+| `make eco-equiv`, `eco-scan-sim`, `eco-xcheck`, `eco-flat-timing`, `eco-port-skew`, `eco-vt-share`, `eco-check-floorplan`, `eco-check-views`, `eco-pin-order-check` | The project's checks on the ECO'd levels, against the patched RTL |
+| `signoff run signoff/hvx_tile.toml` | Sign-off of the tile (then of `bolson_hvx`, and of the ECO's `hvx_tile_eco` and `bolson_hvx_eco`) |
 
 `make help` lists the stages. Build results go to `build/`, which is not
 committed.
