@@ -28,13 +28,14 @@ whole sign-off runs side by side on four cores each.
    * - ``bolson_hvx-eco``, run again on the same build
      - SIGNOFF PASS, 30 checks, recorded, in 73 minutes
    * - ``bolson_hvx``, run again on the same build after its tile's run
-     - Not ended when this record was written
+     - SIGNOFF PASS, 30 checks, figures as recorded for release 1.2 (521.6 mW)
    * - Project checks of both releases
      - Every check passes on both releases (scan shift, four-state reset,
        flat timing, port skew, SLVT share, floorplan checks, equivalence, and
        on the ECO'd levels view checks and pin orders), and the layouts were
        unchanged at the end; IR per rail could not run until the tops' runs
-       were made again, and passes on the ECO'd levels then
+       were made again, and then passes on both releases (VDD 2.25% and
+       2.30% of 3%)
 
 The four runs together took the machine's 47 GB down to 1.3 GB free, and
 the ECO'd top's run ended without a verdict at that time: each top's run

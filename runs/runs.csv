@@ -95,3 +95,4 @@ signoff_run_06_top_eco,db434c1,bolson_hvx,signoff,,,,,,,78,make signoff: bolson_
 signoff_run_06_top,db434c1,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff: SIGNOFF FAIL on levels and record only; run beside its tile's run it took the tiles at 0 mW
 signoff_run_06_top_eco_again,db434c1,bolson_hvx,signoff,4.2,0,2.1,,0,,78,run again on the same build: bolson_hvx-eco SIGNOFF PASS 30 checks; recorded; 532.9 mW; flat timing +2.1 and +2.1 ps
 release_1_3_tile,db434c1,hvx_tile,release,3.5,0,5.0,,0,7363,75,signoff run --release hvx_tile-eco: SIGNOFF PASS 29 checks
+signoff_run_06_top_again,db434c1,bolson_hvx,signoff,3.2,0,2.9,,0,,78,run again on the same build after its tile's run: SIGNOFF PASS 30 checks; 521.6 mW as recorded

@@ -30,11 +30,12 @@ the machine out of memory. Both were run again on the same build (run record
 Release 1.3):
 
 - `hvx_tile` and `hvx_tile-eco` give SIGNOFF PASS (28 checks each) in the
-  run; `bolson_hvx`'s second run had not ended at this commit, and `bolson_hvx-eco`
-  SIGNOFF PASS (30 checks, recorded) in the runs again.
+  run; `bolson_hvx` and `bolson_hvx-eco` give SIGNOFF PASS (30 checks
+  each, the ECO's recorded) in the runs again.
 - Scan shift, four-state reset, flat timing, port-register skew, SLVT share,
   floorplan checks and equivalence pass on both releases, and the ECO'd
-  tile's views and pin orders match its layout; IR per rail, from sign-off's routed drop of both ECO'd levels, passes (VDD 2.30% at 1.25 times the virus power against 3%).
+  tile's views and pin orders match its layout; IR per rail, from sign-off's routed drop of both ECO'd levels, passes for both
+  releases (VDD 2.25% and 2.30% at 1.25 times the virus power against 3%).
 
 In each tile the ECO added 1,373 cells, removed 169 and moved 131; the
 clock tree, pins, outline and every other cell stayed, as sign-off's frozen
@@ -72,7 +73,7 @@ Open items and weaknesses, with the run records that give their cause:
   made: its figures were recorded only at the end of its second run, too
   late for a release run before this work had to stop. Its whole run passes
   with the release's own limits; only the release bars (lock and record)
-  stand unjudged on it.
+  stand unjudged on it. The frozen top, run again after its tile's run, gives SIGNOFF PASS with its release 1.2 figures.
 - The make signoff run of db434c1 did not pass as one run. Its four sign-off
   runs went side by side: the frozen top's run took its tiles' power and
   judged GDS before the tile's run had ended (levels and record failed, all
