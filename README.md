@@ -61,8 +61,9 @@ check shows. The top keeps its release 1.2 layout with the ECO'd tile.
 | Mutants caught, all and control | 85% and 70% | tile 100% and 90%; top 96.7% and 90% | |
 | Scan shift through every chain | | tile 10, top 13 chains pass on the ECO'd netlists | the same on release 1.2 |
 
-Figures of release 1.3 are from the `make signoff` run of db434c1; those of
-release 1.2 from the `make signoff` run of 9ad9ffd, which the run of db434c1
+Figures of release 1.3 are from the `make signoff` run of db434c1, those of
+the ECO'd top from its second sign-off run on that run's build, and the
+IR sum from `make ir-rails` on it; those of release 1.2 from the `make signoff` run of 9ad9ffd, which the run of db434c1
 repeats with the same layouts. The sign-off figures of both releases are recorded in `runs/signoff.csv`.
 
 ![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
