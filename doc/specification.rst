@@ -581,7 +581,13 @@ The stage
    with 5 ps in hand and hold with 3 ps, with the chains and their R0
    registers held. The fill goes back in.
 
-No cell is placed again globally and the clock tree is not rebuilt. The top
+No cell is placed again globally and the clock tree is not rebuilt. The
+stage lists the cells that it added, removed and moved
+(``10_function/cells.txt``), from which the frozen table is generated; it
+leaves out fill, which it takes out and puts back, and taps, which are
+physical cells that sign-off's placement check does not compare. The
+legalization moved 11 taps along their rows, which the stage's log counts;
+the tile's DRC in sign-off passes with them. The top
 keeps its database, reads the ECO'd tile's views and GDS, and tunes its tile
 windows again (``flow/top/eco_function.tcl``).
 

@@ -35,8 +35,10 @@ def main():
         words = line.split()
         if len(words) != 2 or words[0] not in (*KINDS, "added"):
             raise SystemExit(f"eco_frozen: {args.cells} line {number} is not 'KIND NAME': {line!r}")
-        # Taps are physical cells alone, which sign-off leaves out of the placement
-        if words[0] in groups and not words[1].startswith("TAP_"):
+        # The stage leaves taps out of its listing, as sign-off's placement check does
+        if words[1].startswith("TAP_"):
+            raise SystemExit(f"eco_frozen: {args.cells} line {number} lists a tap, which the stage leaves out: {line!r}")
+        if words[0] in groups:
             groups[words[0]].append(words[1])
     for kind, names in groups.items():
         log(f"{len(names)} cells {kind}")

@@ -13,15 +13,24 @@ proc eco_block {} {
   return [ord::get_db_block]
 }
 
+# A register or latch master of the kit
+proc eco_is_register {master} {
+  return [regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]
+}
+
+# A register's name without the synthesis suffix, as the patch names it
+proc eco_register_key {name} {
+  return [regsub {\$_[A-Z0-9_]+_$} $name ""]
+}
+
 # Index the registers by their name without the synthesis suffix
 proc eco_index_registers {} {
   set ::eco_registers [dict create]
   foreach inst [[eco_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(DFF|SDF|ASYNC|DHL|DLL)} $master]} {
+    if {![eco_is_register [[$inst getMaster] getName]]} {
       continue
     }
-    dict set ::eco_registers [regsub {\$_[A-Z0-9_]+_$} [$inst getName] ""] $inst
+    dict set ::eco_registers [eco_register_key [$inst getName]] $inst
   }
   puts "eco: [dict size $::eco_registers] registers indexed"
 }
@@ -127,7 +136,7 @@ proc eco_sweep {} {
     }
     if {$driver ne ""} {
       set master [[$driver getMaster] getName]
-      if {[regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG|TIE)} $master] || [$driver isDoNotTouch]} {
+      if {[eco_is_register $master] || [regexp {^(ICG|TIE)} $master] || [$driver isDoNotTouch]} {
         continue
       }
       foreach iterm [$driver getITerms] {
@@ -178,7 +187,7 @@ proc eco_seed_places {rounds} {
             continue
           }
           # Registers weigh more, so that a cone stays near the registers it joins
-          set weight [expr {[dict exists $::eco_registers [regsub {\$_[A-Z0-9_]+_$} $name ""]] ? 4 : 1}]
+          set weight [expr {[dict exists $::eco_registers [eco_register_key $name]] ? 4 : 1}]
           lassign [$neighbour getLocation] x y
           set sum_x [expr {$sum_x + $weight * $x}]
           set sum_y [expr {$sum_y + $weight * $y}]

@@ -26,6 +26,19 @@ if {[llength $eco_function_opt_config]} {
   set_opt_config {*}$eco_function_opt_config
 }
 
+# End an incremental route, route in detail, and fill
+# The nets to route were unrouted before; a violation that the router leaves stops the stage.
+proc route_and_fill {reports tag} {
+  global_route -end_incremental -congestion_report_file $reports/congestion_$tag.rpt
+  detailed_route -output_drc $reports/drc_$tag.rpt -verbose 1
+  if {[file size $reports/drc_$tag.rpt] > 0} {
+    error "the router left violations, listed in $reports/drc_$tag.rpt"
+  }
+  filler_placement $::filler_cells
+  global_connect
+  check_placement -verbose
+}
+
 # Time the signed-off wires
 time_routes $reports/start.spef
 report_worst_slack -max -digits 1
@@ -85,14 +98,7 @@ puts "eco: [llength $changed] cells placed after the repair"
 set ::north_touched $unloaded
 set nets [unroute_nets $changed]
 puts "eco: $nets nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_patch.rpt
-detailed_route -output_drc $reports/drc_patch.rpt -verbose 1
-if {[file size $reports/drc_patch.rpt] > 0} {
-  error "the router left violations, listed in $reports/drc_patch.rpt"
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+route_and_fill $reports patch
 
 # Repair timing on the new routes, as the tile's timing ECO does
 for {set round 1} {$round <= $eco_route_rounds} {incr round} {
@@ -129,14 +135,7 @@ for {set round 1} {$round <= $eco_route_rounds} {incr round} {
   puts "eco: [llength $round_changed] cells new or resized"
   set nets [unroute_nets $round_changed]
   puts "eco: $nets nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/congestion_round$round.rpt
-  detailed_route -output_drc $reports/drc_round$round.rpt -verbose 1
-  if {[file size $reports/drc_round$round.rpt] > 0} {
-    error "the router left violations, listed in $reports/drc_round$round.rpt"
-  }
-  filler_placement $filler_cells
-  global_connect
-  check_placement -verbose
+  route_and_fill $reports round$round
 }
 
 unset_dont_touch $held_cells
@@ -150,14 +149,22 @@ set now [dict create]
 foreach inst [$block getInsts] {
   dict set now [$inst getName] [$inst getLocation]
 }
+# Taps are left out as well: they are physical cells alone, which sign-off's
+# placement check does not compare, and the log counts those that moved.
 set channel [open $stage_out/cells.txt w]
+set taps_moved 0
 dict for {name place} $places {
   if {![dict exists $now $name]} {
     puts $channel "removed $name"
   } elseif {[dict get $now $name] ne $place} {
-    puts $channel "moved $name"
+    if {[string match TAP_* $name]} {
+      incr taps_moved
+    } else {
+      puts $channel "moved $name"
+    }
   }
 }
+puts "eco: $taps_moved taps moved, not listed"
 dict for {name place} $now {
   if {![dict exists $places $name] && ![string match FILLER_* $name]} {
     puts $channel "added $name"
