@@ -38,6 +38,33 @@ TILE_ECO_DB := $(TILE_OUT)/9_eco/$(TILE).odb
 TILE_FINAL := $(TILE_OUT)/final/$(TILE).odb
 TILE_GDS := $(TILE_OUT)/final/$(TILE).gds
 
+# GDS and views of a routed tile, for the signed-off tile and its ECO alike:
+# database, GDS, views folder, stamps folder and logs folder.
+# The GDS has the kit's cells as instances under the routed DEF, merged by
+# KLayout. The views for the top are written one session a corner; the slow
+# one writes the abstract and the netlist too.
+PYTHON_EXE ?= python3
+tile_view_run = mkdir -p $(3) $(4) && \
+  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(2) FLOW_OUT=$(3) FLOW_SDC=$(TILE_SDC) VIEW_CORNER=$(1) \
+  THREADS=$(TILE_ROUTE_THREADS) $(PNR_CMD) -exit flow/common/views.tcl > $(4)/views_$(1).log 2>&1 || \
+  { tail -n 20 $(4)/views_$(1).log; exit 1; }
+define tile_outputs
+$(4)/gds.sha: $(1) FORCE
+	$$(call write_stamp,flow/tile/gds.py $(1:.odb=.def))
+$(2): $(4)/gds.sha
+	mkdir -p $(5)
+	GDS_DEF=$(1:.odb=.def) GDS_OUT=$$@ $$(PYTHON_EXE) flow/tile/gds.py > $(5)/gds.log 2>&1 || \
+	  { tail -n 20 $(5)/gds.log; rm -f $$@; exit 1; }
+$(4)/views.sha: $(1) FORCE
+	$$(call write_stamp,flow/common/views.tcl $$(TILE_COMMON) $$(TILE_SDC_FILES) $$<)
+$(3)/$(TILE)_SS.lib $(3)/$(TILE)_SS.spef $(3)/$(TILE).lef $(3)/$(TILE).v &: $(4)/views.sha
+	$$(call tile_view_run,SS,$(1),$(3),$(5))
+$(3)/$(TILE)_TT.lib $(3)/$(TILE)_TT.spef &: $(4)/views.sha
+	$$(call tile_view_run,TT,$(1),$(3),$(5))
+$(3)/$(TILE)_FF.lib $(3)/$(TILE)_FF.spef &: $(4)/views.sha
+	$$(call tile_view_run,FF,$(1),$(3),$(5))
+endef
+
 # Top, whose rules come with its own settings
 -include flow/top.mk
 -include flow/signoff.mk
@@ -161,33 +188,11 @@ $(TILE_FINAL) $(TILE_FINAL:.odb=.def) &: $(TILE_FINAL_FROM)
 	cp $(TILE_FINAL_FROM) $(TILE_FINAL)
 	cp $(TILE_FINAL_FROM:.odb=.def) $(TILE_FINAL:.odb=.def)
 
-# GDS: the kit's cells as instances under the routed DEF, merged by KLayout
-PYTHON_EXE ?= python3
-$(TILE_STAMPS)/gds.sha: $(TILE_FINAL) FORCE
-	$(call write_stamp,flow/tile/gds.py $(TILE_FINAL:.odb=.def))
-$(TILE_GDS): $(TILE_STAMPS)/gds.sha
-	mkdir -p $(TILE_LOGS)
-	GDS_DEF=$(TILE_FINAL:.odb=.def) GDS_OUT=$@ $(PYTHON_EXE) flow/tile/gds.py > $(TILE_LOGS)/gds.log 2>&1 || \
-	  { tail -n 20 $(TILE_LOGS)/gds.log; rm -f $@; exit 1; }
-
-# Views for the top, one session a corner; the slow one writes the abstract
-# and the netlist too
+# GDS and views for the top
 TILE_HANDOFF := $(TILE_OUT)/views
 TILE_HANDOFF_FILES := $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).v \
   $(foreach corner,SS TT FF,$(TILE_HANDOFF)/$(TILE)_$(corner).lib $(TILE_HANDOFF)/$(TILE)_$(corner).spef)
-tile_view_run = mkdir -p $(TILE_HANDOFF) $(TILE_LOGS) && \
-  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(TILE_FINAL) FLOW_OUT=$(TILE_HANDOFF) FLOW_SDC=$(TILE_SDC) VIEW_CORNER=$(1) \
-  THREADS=$(TILE_ROUTE_THREADS) $(PNR_CMD) -exit flow/common/views.tcl > $(TILE_LOGS)/views_$(1).log 2>&1 || \
-  { tail -n 20 $(TILE_LOGS)/views_$(1).log; exit 1; }
-$(TILE_STAMPS)/views.sha: $(TILE_FINAL) FORCE
-	$(call write_stamp,flow/common/views.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
-$(TILE_HANDOFF)/$(TILE)_SS.lib $(TILE_HANDOFF)/$(TILE)_SS.spef $(TILE_HANDOFF)/$(TILE).lef $(TILE_HANDOFF)/$(TILE).v &: \
-  $(TILE_STAMPS)/views.sha
-	$(call tile_view_run,SS)
-$(TILE_HANDOFF)/$(TILE)_TT.lib $(TILE_HANDOFF)/$(TILE)_TT.spef &: $(TILE_STAMPS)/views.sha
-	$(call tile_view_run,TT)
-$(TILE_HANDOFF)/$(TILE)_FF.lib $(TILE_HANDOFF)/$(TILE)_FF.spef &: $(TILE_STAMPS)/views.sha
-	$(call tile_view_run,FF)
+$(eval $(call tile_outputs,$(TILE_FINAL),$(TILE_GDS),$(TILE_HANDOFF),$(TILE_STAMPS),$(TILE_LOGS)))
 
 # Picture of the routed tile
 $(TILE_STAMPS)/route_picture.sha: $(TILE_FINAL) FORCE

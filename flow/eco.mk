@@ -38,9 +38,14 @@ CELL_LEFS := $(foreach vt,L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$
 # trial's worst new path, where the cones have none of the placement that the
 # rest of the tile had.
 ECO_SYNTH_DONT_USE := FAx1_ASAP7_75t_*
+# The stamp holds the barred cells' names, not this file, so that an edit
+# elsewhere here does not synthesize again; the netlist is removed first, since
+# the synthesis make judges it by dates alone.
 $(ECO_TILE_STAMPS)/synth.sha: $(ECO_SRC)/applied FORCE
-	$(call write_stamp,$(wildcard $(ECO_SRC)/rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl flow/eco.mk)
+	@mkdir -p $(@D) && echo 'SYNTH_DONT_USE=$(ECO_SYNTH_DONT_USE)' > $(@D)/synth_options.txt
+	$(call write_stamp,$(wildcard $(ECO_SRC)/rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl $(@D)/synth_options.txt)
 $(ECO_TILE_SYNTH): $(ECO_TILE_STAMPS)/synth.sha
+	rm -f $@
 	SYNTH_DONT_USE='$(ECO_SYNTH_DONT_USE)' $(MAKE) --no-print-directory -f tools/tools.mk synth LEVEL=$(TILE) \
 	  SYNTH_RTL=$(ECO_SRC)/rtl SYNTH_OUT=$(@D) TOOL_THREADS=$(THREADS)
 
@@ -68,27 +73,8 @@ $(ECO_TILE_FINAL) $(ECO_TILE_FINAL:.odb=.def) &: $(ECO_TILE_DB)
 	cp $(ECO_TILE_DB) $(ECO_TILE_FINAL)
 	cp $(ECO_TILE_DB:.odb=.def) $(ECO_TILE_FINAL:.odb=.def)
 
-# GDS and the views that the top reads, as for the signed-off tile
-$(ECO_TILE_STAMPS)/gds.sha: $(ECO_TILE_FINAL) FORCE
-	$(call write_stamp,flow/tile/gds.py $(ECO_TILE_FINAL:.odb=.def))
-$(ECO_TILE_GDS): $(ECO_TILE_STAMPS)/gds.sha
-	mkdir -p $(ECO_TILE_LOGS)
-	GDS_DEF=$(ECO_TILE_FINAL:.odb=.def) GDS_OUT=$@ $(PYTHON_EXE) flow/tile/gds.py > $(ECO_TILE_LOGS)/gds.log 2>&1 || \
-	  { tail -n 20 $(ECO_TILE_LOGS)/gds.log; rm -f $@; exit 1; }
-
-eco_tile_view_run = mkdir -p $(ECO_TILE_VIEWS) $(ECO_TILE_LOGS) && \
-  FLOW_CFG=$(TILE_CFG) FLOW_IN=$(ECO_TILE_FINAL) FLOW_OUT=$(ECO_TILE_VIEWS) FLOW_SDC=$(TILE_SDC) VIEW_CORNER=$(1) \
-  THREADS=$(TILE_ROUTE_THREADS) $(PNR_CMD) -exit flow/common/views.tcl > $(ECO_TILE_LOGS)/views_$(1).log 2>&1 || \
-  { tail -n 20 $(ECO_TILE_LOGS)/views_$(1).log; exit 1; }
-$(ECO_TILE_STAMPS)/views.sha: $(ECO_TILE_FINAL) FORCE
-	$(call write_stamp,flow/common/views.tcl $(TILE_COMMON) $(TILE_SDC_FILES) $<)
-$(ECO_TILE_VIEWS)/$(TILE)_SS.lib $(ECO_TILE_VIEWS)/$(TILE)_SS.spef $(ECO_TILE_VIEWS)/$(TILE).lef $(ECO_TILE_VIEWS)/$(TILE).v &: \
-  $(ECO_TILE_STAMPS)/views.sha
-	$(call eco_tile_view_run,SS)
-$(ECO_TILE_VIEWS)/$(TILE)_TT.lib $(ECO_TILE_VIEWS)/$(TILE)_TT.spef &: $(ECO_TILE_STAMPS)/views.sha
-	$(call eco_tile_view_run,TT)
-$(ECO_TILE_VIEWS)/$(TILE)_FF.lib $(ECO_TILE_VIEWS)/$(TILE)_FF.spef &: $(ECO_TILE_STAMPS)/views.sha
-	$(call eco_tile_view_run,FF)
+# GDS and the views that the top reads, by the signed-off tile's rules
+$(eval $(call tile_outputs,$(ECO_TILE_FINAL),$(ECO_TILE_GDS),$(ECO_TILE_VIEWS),$(ECO_TILE_STAMPS),$(ECO_TILE_LOGS)))
 
 # Frozen table of the tile's ECO configuration, from the cells that the stage
 # removed and moved; it is committed, and sign-off's frozen check fails when a
