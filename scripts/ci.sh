@@ -44,12 +44,18 @@ after() {
   fi
 }
 
+# Print a sign-off run's verdict lines from its log
+verdicts() {
+  local log="build/ci/${1// /_}.log"
+  [ -f "$log" ] && grep -h -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "$log" | sed 's/^/    /'
+}
+
 # Run a sign-off check and keep its verdict lines in the log
 signoff_step() {
   local name="$1"
   shift
   step "$name" signoff "$@"
-  grep -h -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' "build/ci/${name// /_}.log" | sed 's/^/    /'
+  verdicts "$name"
 }
 
 # Limits, model and reset checks
@@ -84,8 +90,17 @@ flow() {
   after "tile flow" "tile views" make --no-print-directory tile-views THREADS="$THREADS"
   after "tile views" "top flow" make --no-print-directory top-final THREADS="$THREADS"
   after "top flow" "top flow check" make --no-print-directory top-flow-check THREADS="$THREADS"
+  # Early sign-off and floorplan checks of the placements, while the benches run
+  after "tile flow" "tile early" signoff run signoff/hvx_tile.toml --early build/hvx_tile/5_place/hvx_tile.def \
+    -j 4 --out build/ci/tile_early
+  verdicts "tile early"
+  after "top flow" "top early" signoff run signoff/bolson_hvx.toml --early build/bolson_hvx/5_place/bolson_hvx.def \
+    -j 4 --out build/ci/top_early
+  verdicts "top early"
+  after "top flow" "floorplan check" make --no-print-directory check-floorplan
   wait "$eco_pid"
-  for name in "tile flow" "tile flow check" "tile views" "top flow" "top flow check"; do
+  for name in "tile flow" "tile flow check" "tile views" "top flow" "top flow check" "tile early" "top early" \
+    "floorplan check"; do
     echo "${ok[$name]:-0} $name"
   done > build/ci/flow.steps
   cat build/ci/eco_flow.steps >> build/ci/flow.steps 2>/dev/null
@@ -128,11 +143,6 @@ else
   failed_steps+=("flow")
   echo "ci: flow FAILED, it left no list of its steps"
 fi
-
-# Early sign-off and floorplan checks of the placements
-signoff_step "tile early" run signoff/hvx_tile.toml --early build/hvx_tile/5_place/hvx_tile.def -j 4 --out build/ci/tile_early
-signoff_step "top early" run signoff/bolson_hvx.toml --early build/bolson_hvx/5_place/bolson_hvx.def -j 4 --out build/ci/top_early
-step "floorplan check" make --no-print-directory check-floorplan
 
 # Routed netlists against the RTL, scan shift and SLVT share
 after "tile flow" "tile equivalence" make --no-print-directory tile-equiv
