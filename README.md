@@ -134,7 +134,7 @@ everything that names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (30 steps; its last whole run from a fresh clone was of commit 23c716d, 23 steps in 31 minutes, and the seven ECO steps added since were each run on their own, not yet in a whole CI run; the flow runs on four threads): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the timing ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts; and of the functional ECO, the patched sources, model and cases, the lock, design and bench checks of both ECO configurations, and the tile's ECO stage with its equivalence to the patched RTL. The ECO's coverage, mutants, top stage and sign-off runs are left to `make signoff` |
+| `make ci` | The test command (30 steps; its last whole run, `.ci/run` with an empty HOME on a fresh clone of commit 821d360, passed all 30 in 29 minutes beside a `make signoff` run; the flow runs on four threads): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the timing ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts; and of the functional ECO, the patched sources, model and cases, the lock, design and bench checks of both ECO configurations, and the tile's ECO stage with its equivalence to the patched RTL. The ECO's coverage, mutants, top stage and sign-off runs are left to `make signoff` |
 | `make signoff` | Both levels from a clean checkout to GDS, the functional ECO on them, the four whole sign-off runs side by side (`hvx_tile`, `bolson_hvx`, `hvx_tile-eco`, `bolson_hvx-eco`), then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence of the frozen levels, and the same with view checks and pin orders on the ECO'd levels, with a line each and a verdict (`SIGNOFF_RECORD=1` records the ECO runs' figures) |
 | `make handoff`, `make eco-handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode and corner in plain commands, of both levels of release 1.2 in `build/handoff/`, and of release 1.3 in `build/handoff/eco/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
