@@ -2,8 +2,90 @@ Release 1.3
 ===========
 
 Release 1.3 is release 1.2 with ADD1C taken in as a functional ECO
-(specification, Functional ECO). ``make signoff SIGNOFF_RECORD=1`` ran on a
-fresh clone of commit db434c1 with an empty build folder. It built release
+(specification, Functional ECO). ``make signoff SIGNOFF_RECORD=1`` ran
+twice, each time on a fresh clone with an empty build folder: on commit
+0121806, where all 33 steps passed as one run, and before that on commit
+db434c1, where two of the four sign-off runs had to be made again.
+
+Run of commit 0121806
+---------------------
+
+Commit 0121806 runs the sign-off runs in two lanes, each tile and then its
+top (``scripts/signoff_run.sh``), and holds the cleaned-up ECO scripts (one
+route-and-fill procedure in the tile's stage, the GDS and view rules shared
+by both tiles, taps left out of the stage's cell list). Beside it ran two
+whole CI runs (``.ci/run`` with an empty HOME on fresh clones).
+
+.. list-table:: Steps of the run
+   :header-rows: 1
+
+   * - Steps
+     - Outcome
+   * - Both levels of release 1.2 to GDS and views
+     - Pass, 15 minutes
+   * - The ECO: patched synthesis, the tile's stage, views, GDS, the top
+     - Pass, 11 minutes
+   * - ``hvx_tile``, then ``bolson_hvx``
+     - SIGNOFF PASS, 28 checks in 44 minutes; SIGNOFF PASS, 30 checks in
+       100 minutes, with the release 1.2 figures (setup +3.0 and +3.2 ps,
+       hold +5.2 and +2.9 ps, 63.4 and 521.6 mW)
+   * - ``hvx_tile-eco``, then ``bolson_hvx-eco``, recording
+     - SIGNOFF PASS, 28 checks in 48 minutes; SIGNOFF PASS, 30 checks in
+       103 minutes. The figures written to ``runs/signoff.csv`` equal the
+       ones recorded from the run of db434c1, so the file is unchanged
+   * - Project checks of both releases
+     - All pass: scan shift, four-state reset, flat timing (ECO'd: +2.14 ps
+       setup at SS on ``act_t7[132]``, +2.05 ps hold at FF on tile 1's
+       flags), port skew, SLVT share, IR per rail (VDD 2.25% and 2.30% of 3%),
+       floorplan checks, equivalence, the ECO'd tile's view checks and pin
+       orders
+   * - Layouts unchanged to the end
+     - Pass
+   * - The whole run
+     - ``signoff_run: PASS, all 33 steps in 3h06m``
+
+The DEFs of all four layouts are byte-identical to those of the run of
+db434c1, and their GDS files differ only in the dates of the library and
+structure headers (compared with those dates blanked). The ECO stage logs 11 taps moved by legalization, which its cell
+list leaves out (specification, Functional ECO).
+
+The CI run of 0121806 passed 30 of 30 steps in 2,258 s. The benches ended
+with the flow's lane at 1,724 s, and the early sign-off runs then ran alone;
+commit 821d360 runs them in the flow's lane, and its CI run passed 30 of 30
+steps in 1,753 s (29 minutes). Both ran beside the sign-off runs above.
+
+Release runs
+~~~~~~~~~~~~
+
+With the build of that run and ``runs/signoff.csv`` as committed,
+``signoff run --release`` ran on both ECO configurations side by side
+(``-j 6`` and ``-j 7``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Release verdict
+     - Time
+   * - ``hvx_tile-eco``
+     - SIGNOFF PASS, 29 checks (lock and record included), figures as
+       recorded (setup +3.5 ps, hold +5.0 ps, 64.8 mW)
+     - 30 minutes
+   * - ``bolson_hvx-eco``
+     - SIGNOFF PASS, 31 checks (lock, levels, goals and record included),
+       figures as recorded (setup +4.2 ps, hold +2.1 ps, 532.9 mW)
+     - 64 minutes
+
+Their last lines::
+
+    SIGNOFF PASS hvx_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bolson_hvx-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Run of commit db434c1
+---------------------
+
+``make signoff SIGNOFF_RECORD=1`` ran on a fresh clone of commit db434c1
+with an empty build folder. It built release
 1.2 from scratch, whose layouts came out byte-identical to those of release
 1.2 and of the ECO's trials, applied the ECO to them, and started the four
 whole sign-off runs side by side on four cores each.
@@ -41,11 +123,13 @@ The four runs together took the machine's 47 GB down to 1.3 GB free, and
 the ECO'd top's run ended without a verdict at that time: each top's run
 holds about 9.6 GB itself. Its steps that had run all passed. The run was
 started again on the same build with ``SIGNOFF_STEPS=eco-top-signoff``, and
-``make signoff`` now runs each top in a lane of its own and the two tiles
-in turn in a third (commit dd56bda).
+``make signoff`` then ran each top in a lane of its own and the two tiles
+in turn in a third (commit dd56bda), and since commit 6006d92 runs each tile
+and then its top in two lanes, so that a top's run never starts before its
+tile's has ended.
 
-Release runs
-------------
+Release runs of db434c1
+~~~~~~~~~~~~~~~~~~~~~~~
 
 With the ECO'd tile's figures in ``runs/signoff.csv``, ``signoff run
 signoff/hvx_tile_eco.toml --release`` ran on the same build. The top's
@@ -67,8 +151,8 @@ figures were recorded only at the end of its second run.
      - 64.8 mW, VDD 0.39%, VSS 0.37%
      - 1,373 added, 169 removed, 74 resized, 131 moved
    * - ``bolson_hvx-eco``
-     - Not made (its whole run passed with its figures recorded, too late
-       for a release run in this session)
+     - SIGNOFF PASS, 31 checks (lock, levels and record included), run in a
+       later session on this build
      - +4.2 ps (``act_t7[132]``)
      - +2.1 ps
      - 532.9 mW, VDD 1.44%, VSS 0.61%
@@ -99,8 +183,10 @@ each tile. Top coverage stays at 99.2% of lines and 98.4% of branches, and
 29 of 30 mutants and 18 of 20 control mutants are caught; the survivors (7,
 107 and 109) each make a clock gate load on more cycles, as in release 1.2.
 
-Not done
---------
+In a later session, ``signoff run signoff/bolson_hvx_eco.toml --release``
+ran on the same build of db434c1 (``-j 6``, 74 minutes) and gave SIGNOFF
+PASS with 31 checks, lock, levels, goals and record included, at the figures
+above::
 
-The release run of ``bolson_hvx-eco`` was not made, and ``make signoff``
-with the two lanes of commit 6006d92 has not been run as a whole.
+    SIGNOFF PASS bolson_hvx-eco: 31 passed; not applicable: antenna, rebuilt, faults
+

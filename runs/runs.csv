@@ -96,3 +96,10 @@ signoff_run_06_top,db434c1,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff: SIG
 signoff_run_06_top_eco_again,db434c1,bolson_hvx,signoff,4.2,0,2.1,,0,,78,run again on the same build: bolson_hvx-eco SIGNOFF PASS 30 checks; recorded; 532.9 mW; flat timing +2.1 and +2.1 ps
 release_1_3_tile,db434c1,hvx_tile,release,3.5,0,5.0,,0,7363,75,signoff run --release hvx_tile-eco: SIGNOFF PASS 29 checks
 signoff_run_06_top_again,db434c1,bolson_hvx,signoff,3.2,0,2.9,,0,,78,run again on the same build after its tile's run: SIGNOFF PASS 30 checks; 521.6 mW as recorded
+release_1_3_top,db434c1,bolson_hvx,release,4.2,0,2.1,,0,,78,signoff run --release bolson_hvx-eco on the build of db434c1: SIGNOFF PASS 31 checks
+signoff_run_07_tile,0121806,hvx_tile,signoff,3.0,0,5.2,,0,7230,,make signoff from a clean checkout (two lanes): release 1.2 tile SIGNOFF PASS 28 checks; layouts as 9ad9ffd
+signoff_run_07_top,0121806,bolson_hvx,signoff,3.2,0,2.9,,0,,78,make signoff from a clean checkout: release 1.2 top SIGNOFF PASS 30 checks; 521.6 mW
+signoff_run_07_tile_eco,0121806,hvx_tile,signoff,3.5,0,5.0,,0,7363,75,make signoff from a clean checkout: hvx_tile-eco SIGNOFF PASS 28 checks; recorded figures unchanged
+signoff_run_07_top_eco,0121806,bolson_hvx,signoff,4.2,0,2.1,,0,,78,make signoff from a clean checkout: bolson_hvx-eco SIGNOFF PASS 30 checks; recorded figures unchanged; all 33 steps passed in 3h06m
+release_1_3_tile_07,0121806,hvx_tile,release,3.5,0,5.0,,0,7363,75,signoff run --release hvx_tile-eco on the build of make signoff of 0121806: SIGNOFF PASS 29 checks
+release_1_3_top_07,0121806,bolson_hvx,release,4.2,0,2.1,,0,,78,signoff run --release bolson_hvx-eco on the build of make signoff of 0121806: SIGNOFF PASS 31 checks

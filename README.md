@@ -21,26 +21,26 @@ incremental update of the IPv4 header checksum) to every slot of every tile,
 as a functional ECO on the signed-off layouts of release 1.2. The frozen RTL
 and flow still build release 1.2; the ECO is a patch in `eco/` and a scripted
 stage on the routed tile (specification, Functional ECO). The last `make
-signoff` run, from a clean checkout of commit db434c1, built release 1.2
-from scratch, with the same layouts as its release, applied the ECO and ran
-the four whole sign-off runs side by side and the project's checks. Two of
-the sign-off runs did not stand in that run: the frozen top's ran before its
-tile's run had ended, and the ECO'd top's was killed when the four runs ran
-the machine out of memory. Both were run again on the same build (run record
-Release 1.3):
+signoff` run, from a clean checkout of commit 0121806, built release 1.2
+from scratch, with the same layouts as its release, applied the ECO, signed
+off each tile and then its top in two lanes, and ran the project's checks:
+all 33 steps passed as one run in 3 h 06 min (run record Release 1.3):
 
-- `hvx_tile` and `hvx_tile-eco` give SIGNOFF PASS (28 checks each) in the
-  run; `bolson_hvx` and `bolson_hvx-eco` give SIGNOFF PASS (30 checks
-  each, the ECO's recorded) in the runs again.
+- `hvx_tile` and `hvx_tile-eco` give SIGNOFF PASS (28 checks each), and
+  `bolson_hvx` and `bolson_hvx-eco` give SIGNOFF PASS (30 checks each); the
+  ECO's figures, recorded, equal those already in `runs/signoff.csv`.
 - Scan shift, four-state reset, flat timing, port-register skew, SLVT share,
   floorplan checks and equivalence pass on both releases, and the ECO'd
-  tile's views and pin orders match its layout; IR per rail, from sign-off's routed drop of both ECO'd levels, passes for both
-  releases (VDD 2.25% and 2.30% at 1.25 times the virus power against 3%).
+  tile's views and pin orders match its layout; IR per rail, from sign-off's
+  routed drop of both levels, passes for both releases (VDD 2.25% and 2.30%
+  at 1.25 times the virus power against 3%).
 
 In each tile the ECO added 1,373 cells, removed 169 and moved 131; the
 clock tree, pins, outline and every other cell stayed, as sign-off's frozen
 check shows. The top keeps its release 1.2 layout with the ECO'd tile.
-`signoff run --release` gives SIGNOFF PASS for `hvx_tile-eco` (29 checks, lock and record included) on that build; the release run of `bolson_hvx-eco` is open, as below.
+On that run's build, `signoff run --release` gives SIGNOFF PASS for
+`hvx_tile-eco` (29 checks) and `bolson_hvx-eco` (31 checks), lock, levels,
+goals and record included.
 
 | Target (specification) | Limit | Release 1.3 (ECO'd) | Release 1.2 (frozen base) |
 |---|---|---|---|
@@ -61,28 +61,15 @@ check shows. The top keeps its release 1.2 layout with the ECO'd tile.
 | Mutants caught, all and control | 85% and 70% | tile 100% and 90%; top 96.7% and 90% | |
 | Scan shift through every chain | | tile 10, top 13 chains pass on the ECO'd netlists | the same on release 1.2 |
 
-Figures of release 1.3 are from the `make signoff` run of db434c1, those of
-the ECO'd top from its second sign-off run on that run's build, and the
-IR sum from `make ir-rails` on it; those of release 1.2 from the `make signoff` run of 9ad9ffd, which the run of db434c1
-repeats with the same layouts. The sign-off figures of both releases are recorded in `runs/signoff.csv`.
+Figures of release 1.3 are from the `make signoff` run of 0121806, the IR
+sum from its `ir-rails` steps; the run of db434c1 gave the same figures.
+Those of release 1.2 are from the `make signoff` run of 9ad9ffd, which the
+runs of db434c1 and 0121806 repeat with the same layouts. The sign-off figures of both releases are recorded in `runs/signoff.csv`.
 
 ![Tile cells by unit: stage columns, clock gates (magenta) and north input registers (yellow)](runs/pictures/hvx_tile_units.png)
 
 Open items and weaknesses, with the run records that give their cause:
 
-- The release run of `bolson_hvx-eco` (`signoff run --release`) has not been
-  made: its figures were recorded only at the end of its second run, too
-  late for a release run before this work had to stop. Its whole run passes
-  with the release's own limits; only the release bars (lock and record)
-  stand unjudged on it. The frozen top, run again after its tile's run, gives SIGNOFF PASS with its release 1.2 figures.
-- The make signoff run of db434c1 did not pass as one run. Its four sign-off
-  runs went side by side: the frozen top's run took its tiles' power and
-  judged GDS before the tile's run had ended (levels and record failed, all
-  else passed), and the four runs together ran the machine out of memory, so
-  the ECO'd top's run was killed. Both top runs were run again on the same
-  build once the tiles' runs had ended, and `make signoff` now runs each
-  tile and then its top in two lanes (run record Release 1.3). The changed
-  script has not been run as a whole.
 - The margins are thin. The ECO'd tile keeps +3.5 ps of setup on its north
   inputs, and at the top the ECO'd tile's registers come about 1.3 ps later
   at SS and 1.6 ps later at FF against the top's, which took tile 7's hold
@@ -94,6 +81,10 @@ Open items and weaknesses, with the run records that give their cause:
   generated from the ECO stage's own list (`make eco-tile-frozen`,
   `make eco-top-frozen`); a later ECO run that changes other cells fails
   sign-off's frozen check until the table is written again and reviewed.
+- The top's ECO stage (`flow/top/eco_function.tcl`) repeats the window
+  tuning loop of the top's timing ECO (`flow/top/eco.tcl`) with small
+  changes, rather than sharing it: an edit of the frozen script would build
+  the release 1.2 top again, whose layout the ECO keeps.
 - The tile's views are about 2 ps optimistic on the setup of its `act_in`
   pins and pessimistic on their hold and on the setup of `flag_out`: they
   show the 60 um trunk from the tile's south clock pin to its root as a
@@ -108,7 +99,7 @@ Open items and weaknesses, with the run records that give their cause:
   buffer re-drives it.
 - Mutants that survive sign-off make a clock gate load on more cycles, which
   no port shows: tile 105 and 106 in both releases, and top 6, 107 and 109 in
-  release 1.2 top 7, 107 and 109 in release 1.3. The benches' clock gate checks, built with
+  release 1.2, and top 7, 107 and 109 in release 1.3. The benches' clock gate checks, built with
   `HVX_WHITE_BOX` (`make whitebox`), kill them, but sign-off runs its benches
   at the ports on flattened netlists and cannot count them.
 - The top bench holds the 12 runs that sign-off allows, so the top's ADD1C
@@ -135,7 +126,7 @@ everything that names those tools.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command (30 steps; its last whole run, `.ci/run` with an empty HOME on a fresh clone of commit 821d360, passed all 30 in 29 minutes beside a `make signoff` run; the flow runs on four threads): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the timing ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts; and of the functional ECO, the patched sources, model and cases, the lock, design and bench checks of both ECO configurations, and the tile's ECO stage with its equivalence to the patched RTL. The ECO's coverage, mutants, top stage and sign-off runs are left to `make signoff` |
-| `make signoff` | Both levels from a clean checkout to GDS, the functional ECO on them, the four whole sign-off runs side by side (`hvx_tile`, `bolson_hvx`, `hvx_tile-eco`, `bolson_hvx-eco`), then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence of the frozen levels, and the same with view checks and pin orders on the ECO'd levels, with a line each and a verdict (`SIGNOFF_RECORD=1` records the ECO runs' figures) |
+| `make signoff` | Both levels from a clean checkout to GDS, the functional ECO on them, the four whole sign-off runs in two lanes, each tile and then its top (`hvx_tile`, `bolson_hvx`; `hvx_tile-eco`, `bolson_hvx-eco`), about three hours on this machine, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence of the frozen levels, and the same with view checks and pin orders on the ECO'd levels, with a line each and a verdict (`SIGNOFF_RECORD=1` records the ECO runs' figures) |
 | `make handoff`, `make eco-handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode and corner in plain commands, of both levels of release 1.2 in `build/handoff/`, and of release 1.3 in `build/handoff/eco/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
 | `make check-views` | Each level's hand-off Liberty views against its routed timing per port group, and the tile's against the flat top, within 2 ps (passes at every level and corner on the layouts of 9ad9ffd) |
