@@ -57,12 +57,14 @@ xcheck-level:
 # The benches hold these behind HVX_WHITE_BOX, since sign-off runs them on flattened netlists.
 WHITEBOX_OUT ?= build/whitebox
 WHITEBOX_RUNS ?= +test=merge:hvx_tile +test=reset:hvx_tile +test=traffic+seed=1:bolson_hvx +test=hold_edge:bolson_hvx
+WHITEBOX_TILE_DESIGN ?= designs/hvx_tile.json
+WHITEBOX_TOP_DESIGN ?= design.json
 .PHONY: whitebox
 whitebox:
 	@mkdir -p $(WHITEBOX_OUT)
 	@for run in $(WHITEBOX_RUNS); do \
 	  level=$${run##*:}; args=$$(echo $${run%:*} | sed 's/+seed/ +seed/'); \
-	  design=$$( [ $$level = hvx_tile ] && echo designs/hvx_tile.json || echo design.json ); \
+	  design=$$( [ $$level = hvx_tile ] && echo $(WHITEBOX_TILE_DESIGN) || echo $(WHITEBOX_TOP_DESIGN) ); \
 	  python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + ["tests/models/ICGx1_ASAP7_75t_L.sv"] + d["bench"]["files"]))' $$design > $(WHITEBOX_OUT)/$$level.f; \
 	  log=$(WHITEBOX_OUT)/$$level$$(echo $$args | tr -c 'a-z0-9_\n' '_').log; \
 	  echo "whitebox: $$level $$args"; \
