@@ -57,6 +57,14 @@ eco-tile-xcheck:
 eco-top-xcheck:
 	@$(MAKE) $(ECO_MAKE_FLAGS) xcheck-level XCHECK_TOP=$(TOP) XCHECK_DESIGN=$(ECO_TOP_DESIGN) XCHECK_OUT=$(ECO_CHECKS)/xcheck
 
+# Clock gate checks of the benches on the patched RTL
+# The clock gates and their enables are as frozen; these checks catch the
+# surviving mutants of the ECO'd levels, whose extra loads no port shows.
+.PHONY: eco-whitebox
+eco-whitebox: $(ECO_SRC)/applied
+	@$(MAKE) $(ECO_MAKE_FLAGS) whitebox WHITEBOX_TILE_DESIGN=$(ECO_TILE_DESIGN) WHITEBOX_TOP_DESIGN=$(ECO_TOP_DESIGN) \
+	  WHITEBOX_OUT=$(ECO_CHECKS)/whitebox
+
 # Flat timing and port-register skew of the routed hierarchy
 eco-flat-timing:
 	@$(call eco_need,$(ECO_TILE_ROUTED) $(ECO_TOP_ROUTED))

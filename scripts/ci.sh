@@ -70,6 +70,7 @@ step "clock gate checks" make --no-print-directory whitebox
 step "eco sources" make --no-print-directory eco-src
 after "eco sources" "eco model" python3 -m pytest -q -p no:cacheprovider build/eco/src/model/
 after "eco sources" "eco cases" sh -c 'cd build/eco/src && python3 model/gen_cases.py --check'
+after "eco sources" "eco clock gate checks" make --no-print-directory eco-whitebox
 
 # Flow at full size through the ECO, with each level's flow check
 # It runs in the background, so its outcomes go through a file to be counted

@@ -99,9 +99,13 @@ Open items and weaknesses, with the run records that give their cause:
   buffer re-drives it.
 - Mutants that survive sign-off make a clock gate load on more cycles, which
   no port shows: tile 105 and 106 in both releases, and top 6, 107 and 109 in
-  release 1.2, and top 7, 107 and 109 in release 1.3. The benches' clock gate checks, built with
-  `HVX_WHITE_BOX` (`make whitebox`), kill them, but sign-off runs its benches
-  at the ports on flattened netlists and cannot count them.
+  release 1.2, and top 7, 107 and 109 in release 1.3. The benches' clock
+  gate checks, built with `HVX_WHITE_BOX` (`make whitebox`, and `make
+  eco-whitebox` on the patched sources, both in CI), kill them, but sign-off
+  runs its benches at the ports on flattened netlists and cannot count them.
+  On the patched sources each of the five mutations, applied to every
+  instance rather than to the one that sign-off drew, failed the checks (run
+  by hand on scratch copies; no script keeps those copies).
 - The top bench holds the 12 runs that sign-off allows, so the top's ADD1C
   and IPv4 case runs after the parity case in one run (`test=parity,add1c`).
 - Release 1.2 (run record Release 1.2): `signoff run --release` passed for
@@ -125,7 +129,7 @@ everything that names those tools.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (30 steps; its last whole run, `.ci/run` with an empty HOME on a fresh clone of commit 821d360, passed all 30 in 29 minutes beside a `make signoff` run; the flow runs on four threads): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the timing ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts; and of the functional ECO, the patched sources, model and cases, the lock, design and bench checks of both ECO configurations, and the tile's ECO stage with its equivalence to the patched RTL. The ECO's coverage, mutants, top stage and sign-off runs are left to `make signoff` |
+| `make ci` | The test command (31 steps; its last whole run, `.ci/run` with an empty HOME on a fresh clone, is named in the run record Release 1.3; the flow runs on four threads): limits, model tests, four-state reset checks, clock gate checks, both testbenches with coverage and mutants, the flow through routing and the timing ECO at both levels with a flow check of each, early sign-off, floorplan checks, equivalence, scan shift, SLVT share and pin orders on the routed layouts; and of the functional ECO, the patched sources, model, cases and clock gate checks, the lock, design and bench checks of both ECO configurations, and the tile's ECO stage with its equivalence to the patched RTL. The ECO's coverage, mutants, top stage and sign-off runs are left to `make signoff` |
 | `make signoff` | Both levels from a clean checkout to GDS, the functional ECO on them, the four whole sign-off runs in two lanes, each tile and then its top (`hvx_tile`, `bolson_hvx`; `hvx_tile-eco`, `bolson_hvx-eco`), about three hours on this machine, then scan shift, four-state reset, flat timing, port skew, SLVT share, IR per rail, floorplan checks and equivalence of the frozen levels, and the same with view checks and pin orders on the ECO'd levels, with a line each and a verdict (`SIGNOFF_RECORD=1` records the ECO runs' figures) |
 | `make handoff`, `make eco-handoff` | GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the SDC of each mode and corner in plain commands, of both levels of release 1.2 in `build/handoff/`, and of release 1.3 in `build/handoff/eco/` |
 | `make pin-order`, `make pin-order-check` | The pin order of every edge of both levels in `doc/pins/`, written from and compared with the routed layouts |
