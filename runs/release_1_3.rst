@@ -53,6 +53,9 @@ The CI run of 0121806 passed 30 of 30 steps in 2,258 s. The benches ended
 with the flow's lane at 1,724 s, and the early sign-off runs then ran alone;
 commit 821d360 runs them in the flow's lane, and its CI run passed 30 of 30
 steps in 1,753 s (29 minutes). Both ran beside the sign-off runs above.
+The CI run of 3a1230d, which adds the clock gate checks on the patched
+sources, passed 31 of 31 steps in 1,652 s (28 minutes), beside the
+hand-off build.
 
 Release runs
 ~~~~~~~~~~~~
@@ -80,6 +83,11 @@ Their last lines::
 
     SIGNOFF PASS hvx_tile-eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS bolson_hvx-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make eco-handoff`` then built the package of both ECO'd levels on the same
+build, in ``build/handoff/eco/`` (GDS, LEF, netlist, Liberty and SPEF at SS,
+TT and FF, and the SDC of each mode and corner); each of its 12 SDC files
+times as the project's constraints within 0.1 ps.
 
 Run of commit db434c1
 ---------------------
