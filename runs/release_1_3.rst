@@ -57,6 +57,35 @@ The CI run of 3a1230d, which adds the clock gate checks on the patched
 sources, passed 31 of 31 steps in 1,652 s (28 minutes), beside the
 hand-off build.
 
+Clock gate checks against the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's surviving mutants of the ECO'd levels (tile 105 and 106, top 7,
+107 and 109) were applied by hand, each to every instance of its line, to
+scratch copies of the patched sources, and ``make whitebox`` ran on each copy
+with the ECO's design files (commit 39bf517). Each run failed; the first
+mismatch of each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutation (survivors)
+     - First mismatch
+   * - ``hvx_clock_gate.sv``: SE on ``~test_enable`` (top 7)
+     - ``BENCH FAIL clk cycle 4 field R1 delay gate test enable expected 0 actual 1``
+   * - ``hvx_xbar.sv``: ``load = valid`` (top 107)
+     - ``BENCH FAIL clk cycle 4283 field slot 0 R2 gate enable (R1 valid 1, slot enable 0) expected 0 actual 1``
+   * - ``hvx_xbar.sv``: ``load = slot_en`` (top 109)
+     - ``BENCH FAIL clk cycle 87 field slot 0 R2 gate enable (R1 valid 0, slot enable 1) expected 0 actual 1``
+   * - ``hvx_result.sv``: ``load = 1'b1`` (tile 105)
+     - ``BENCH FAIL clk cycle 4 field slot 0 R4 gate enable (R3 valid 0, slot enable x) expected 0 actual 1``
+   * - ``hvx_slot_decode.sv``: ``load = valid`` (tile 106)
+     - ``BENCH FAIL clk cycle 4282 field slot 0 R1 gate enable (R0 valid 1, slot enable 0) expected 0 actual 1``
+
+A mutation on every instance is wider than sign-off's, which changes one
+instance; that the checks read every gate of every tile is what makes them
+see the single one too, and that narrower case was not run.
+
 Release runs
 ~~~~~~~~~~~~
 

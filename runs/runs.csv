@@ -103,3 +103,4 @@ signoff_run_07_tile_eco,0121806,hvx_tile,signoff,3.5,0,5.0,,0,7363,75,make signo
 signoff_run_07_top_eco,0121806,bolson_hvx,signoff,4.2,0,2.1,,0,,78,make signoff from a clean checkout: bolson_hvx-eco SIGNOFF PASS 30 checks; recorded figures unchanged; all 33 steps passed in 3h06m
 release_1_3_tile_07,0121806,hvx_tile,release,3.5,0,5.0,,0,7363,75,signoff run --release hvx_tile-eco on the build of make signoff of 0121806: SIGNOFF PASS 29 checks
 release_1_3_top_07,0121806,bolson_hvx,release,4.2,0,2.1,,0,,78,signoff run --release bolson_hvx-eco on the build of make signoff of 0121806: SIGNOFF PASS 31 checks
+eco_whitebox_mutants,39bf517,both,bench,,,,,,,,make whitebox on scratch copies with each of the five sign-off survivor mutations applied to every instance: each fails its clock gate checks

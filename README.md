@@ -105,7 +105,8 @@ Open items and weaknesses, with the run records that give their cause:
   runs its benches at the ports on flattened netlists and cannot count them.
   On the patched sources each of the five mutations, applied to every
   instance rather than to the one that sign-off drew, failed the checks (run
-  by hand on scratch copies; no script keeps those copies).
+  by hand on scratch copies; no script keeps those copies; run record
+  Release 1.3).
 - The top bench holds the 12 runs that sign-off allows, so the top's ADD1C
   and IPv4 case runs after the parity case in one run (`test=parity,add1c`).
 - Release 1.2 (run record Release 1.2): `signoff run --release` passed for
