@@ -37,3 +37,9 @@ mode. The views pass the project's view check at every level and corner on
 these layouts. The project's flat timing misses one north input by 0.8 ps
 (signoff/pending), which the integration notes state with a margin for the
 chip's paths to the ``act_t*`` pins.
+
+.. figure:: pictures/hvx_tile_units.png
+
+   Tile cells by unit, with the stage columns, the clock gates (magenta) and
+   the north input registers (yellow), drawn from the layout of the ``make
+   signoff`` run of 89827bd. Release 1.2 keeps this tile byte for byte.

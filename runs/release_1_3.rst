@@ -55,7 +55,8 @@ commit 821d360 runs them in the flow's lane, and its CI run passed 30 of 30
 steps in 1,753 s (29 minutes). Both ran beside the sign-off runs above.
 The CI run of 3a1230d, which adds the clock gate checks on the patched
 sources, passed 31 of 31 steps in 1,652 s (28 minutes), beside the
-hand-off build.
+hand-off build. It is the last whole run of ``make ci`` at this release,
+``.ci/run`` with an empty HOME on a fresh clone and the flow on four threads.
 
 Clock gate checks against the survivors
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -227,3 +228,61 @@ above::
 
     SIGNOFF PASS bolson_hvx-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+State at release
+----------------
+
+The release's figures are those of the run of 0121806, the IR sum from its
+``ir-rails`` steps, and the run of db434c1 gave the same figures. In each
+tile the ECO added 1,373 cells, removed 169 and moved 131. The clock tree,
+pins, outline and every other cell stayed, as sign-off's frozen check shows,
+and the top keeps its release 1.2 layout with the ECO'd tile in place.
+
+.. figure:: pictures/hvx_tile_eco_path.png
+
+   Worst new path into Y on the ECO'd tile, from the R2 operand register to
+   the R3 result register, drawn by ``make eco-pictures`` at commit d8f3ebe
+
+Open at release
+---------------
+
+* The margins are thin. The ECO'd tile keeps +3.5 ps of setup on its north
+  inputs in the run of 0121806. In the top's ECO stage the ECO'd tile's
+  registers come about 1.3 ps later at SS and 1.6 ps later at FF against the
+  top's, which took tile 7's hold window from +2.9 to +2.1 ps on the flow's
+  extraction (specification, Functional ECO). The ECO holds the north input
+  chains and their registers during its repairs and sizes the chains again
+  in each round, because an earlier trial lost 9.6 ps on one of them (run
+  record Functional ECO of the tile).
+* The ECO's frozen tables list every removed and moved cell by name and are
+  generated from the ECO stage's own list (``make eco-tile-frozen``,
+  ``make eco-top-frozen``). A later ECO run that changes other cells fails
+  sign-off's frozen check until the table is written again and reviewed.
+* The top's ECO stage (``flow/top/eco_function.tcl``) repeats the window
+  tuning loop of the top's timing ECO (``flow/top/eco.tcl``) with small
+  changes, rather than sharing it. An edit of the frozen script would build
+  the release 1.2 top again, whose layout the ECO keeps.
+* The tile's views are about 2 ps optimistic on the setup of its ``act_in``
+  pins and pessimistic on their hold and on the setup of ``flag_out``,
+  because they show the 60 um trunk from the tile's south clock pin to its
+  root as a lumped 10.85 fF pin load (run record Clock pin buffers). Flat
+  timing, which sees the trunk's resistance, passes, and the integration
+  notes give the difference.
+* The aims of about 320 ps of insertion and 4 ps of tile offset are not met.
+  In the run of 9ad9ffd (run record Tile windows) the tiles' registers sit
+  4 ps early to 6 ps late at SS and 13 ps early to 15 ps late at FF against
+  the top's, since a tile's branch is wire-heavy (run record SLVT clock
+  cells and north chains). The edge at the clock pins of tiles 0 and 1 is
+  about 71 ps at SS in that run, behind small drivers, and the tile's root
+  buffer re-drives it.
+* Mutants that survive sign-off make a clock gate load on more cycles, which
+  no port shows. They are tile 105 and 106 in both releases, top 6, 107 and
+  109 in release 1.2, and top 7, 107 and 109 in release 1.3. The benches'
+  clock gate checks, built with ``HVX_WHITE_BOX`` (``make whitebox``, and
+  ``make eco-whitebox`` on the patched sources, both in CI), kill them, but
+  sign-off runs its benches at the ports on flattened netlists and cannot
+  count them. On the patched sources each of the five mutations, applied to
+  every instance rather than to the one that sign-off drew, failed the
+  checks. Those runs were made by hand on scratch copies, and no script keeps
+  the copies (Clock gate checks against the survivors, above).
+* The top bench holds the 12 runs that sign-off allows, so the top's ADD1C
+  and IPv4 case runs after the parity case in one run (``test=parity,add1c``).
