@@ -105,7 +105,7 @@ ECO_TOP_GDS := $(ECO_TOP)/final/$(TOP).gds
 ECO_TILE_VIEW_INPUTS := $(ECO_TILE_VIEWS)/$(TILE).lef $(foreach corner,SS TT FF,$(ECO_TILE_VIEWS)/$(TILE)_$(corner).lib)
 
 $(ECO_TOP_STAMPS)/function.sha: $(TOP_FINAL) $(ECO_TILE_VIEW_INPUTS) FORCE
-	$(call write_stamp,flow/top/eco_function.tcl flow/top/clock_balance.tcl flow/common/eco.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(ECO_TILE_VIEW_INPUTS) $(TOP_FINAL))
+	$(call write_stamp,flow/top/eco_function.tcl flow/top/window_tune.tcl flow/top/clock_balance.tcl flow/common/eco.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(ECO_TILE_VIEW_INPUTS) $(TOP_FINAL))
 $(ECO_TOP_DB) $(ECO_TOP_DB:.odb=.def) $(ECO_TOP_DB:.odb=.v) $(ECO_TOP_DB:.odb=.spef) &: $(ECO_TOP_STAMPS)/function.sha
 	mkdir -p $(@D) $(ECO_TOP_LOGS)
 	FLOW_CFG=$(TOP_CFG) FLOW_IN=$(TOP_FINAL) FLOW_OUT=$(@D) FLOW_SDC=$(TOP_SDC) TILE_VIEWS=$(ECO_TILE_VIEWS) \
