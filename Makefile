@@ -73,6 +73,9 @@ endef
 -include flow/pictures.mk
 -include flow/eco.mk
 -include flow/eco_checks.mk
+-include flow/metal_src.mk
+-include flow/spare.mk
+-include flow/metal.mk
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they

@@ -1,0 +1,163 @@
+# Spare cell steps
+
+# Sites of the spare clusters
+# A grid of the given pitch covers the box {x0 y0 x1 y1}, each site at the middle of its
+# cell. With offset 1 the sites stand at the corners between those middles instead, so
+# that a second grid doubles the density inside the box. Returns {x y} pairs in um.
+proc spare_grid {box pitch_x pitch_y {offset 0}} {
+  lassign $box x0 y0 x1 y1
+  set columns [expr {max(1, round(($x1 - $x0) / $pitch_x))}]
+  set rows [expr {max(1, round(($y1 - $y0) / $pitch_y))}]
+  set step_x [expr {($x1 - $x0) / $columns}]
+  set step_y [expr {($y1 - $y0) / $rows}]
+  set sites {}
+  if {$offset} {
+    for {set row 1} {$row < $rows} {incr row} {
+      for {set column 1} {$column < $columns} {incr column} {
+        lappend sites [list [expr {$x0 + $column * $step_x}] [expr {$y0 + $row * $step_y}]]
+      }
+    }
+  } else {
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        lappend sites [list [expr {$x0 + ($column + 0.5) * $step_x}] [expr {$y0 + ($row + 0.5) * $step_y}]]
+      }
+    }
+  }
+  return $sites
+}
+
+# Box of the middle 80% of a unit's cells, in um, from the placed cells that match a pattern,
+# or from its registers alone
+proc unit_box {pattern {registers 0}} {
+  set xs {}
+  set ys {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [$inst getName]] ||
+        ($registers && ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]])} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    lappend ys [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $xs] < 10} {
+    error "spare: only [llength $xs] cells match $pattern"
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set low [expr {int(0.1 * ([llength $xs] - 1))}]
+  set high [expr {int(0.9 * ([llength $xs] - 1))}]
+  return [list [lindex $xs $low] [lindex $ys $low] [lindex $xs $high] [lindex $ys $high]]
+}
+
+# Create one cluster: its tie cell, its gates and, where asked, a scan flop
+# Every input, the flop's clock, scan enable and scan input among them, joins the
+# cluster's tie-low net, and every output stays open. Returns the new cells.
+proc spare_cluster {index x y with_flop} {
+  set block [ord::get_db_block]
+  set prefix [format "spare_%03d" $index]
+  set net [odb::dbNet_create $block ${prefix}_low]
+  set cells {}
+  set members [list tie $::spare_tie 1]
+  foreach {kind master count} $::spare_gates {
+    lappend members $kind $master $count
+  }
+  if {$with_flop} {
+    lappend members flop $::spare_flop 1
+  }
+  foreach {kind master_name count} $members {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "spare: no master $master_name"
+    }
+    for {set n 0} {$n < $count} {incr n} {
+      set name [expr {$kind eq "tie" ? "${prefix}_tie" : "${prefix}_$kind$n"}]
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation [dbu $x] [dbu $y]
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {$kind eq "tie" && [$mterm getIoType] eq "OUTPUT"} {
+          $iterm connect $net
+        } elseif {$kind ne "tie" && [$mterm getIoType] eq "INPUT"} {
+          $iterm connect $net
+        }
+      }
+      lappend cells $inst
+    }
+  }
+  $net setDoNotTouch 1
+  return $cells
+}
+
+# Legalize the spares into free sites, every other cell held
+# Returns the cells, other than spares, that moved, which must be none.
+proc place_spares {spares} {
+  set block [ord::get_db_block]
+  set held [dict create]
+  set new [dict create]
+  foreach inst $spares {
+    dict set new [$inst getName] 1
+  }
+  foreach inst [$block getInsts] {
+    if {[dict exists $new [$inst getName]]} {
+      continue
+    }
+    dict set held [$inst getName] [list [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  set moved {}
+  dict for {name state} $held {
+    set inst [$block findInst $name]
+    lassign $state location orient status
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      lappend moved $name
+    }
+    $inst setPlacementStatus $status
+  }
+  foreach inst $spares {
+    $inst setDoNotTouch 1
+  }
+  return $moved
+}
+
+# Farthest register from its nearest cluster, as {distance register}, in um of x plus y
+# The clusters' places are the mean places of their cells.
+proc spare_reach {clusters pattern} {
+  set centres {}
+  foreach cells $clusters {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + [um $x]}]
+      set sum_y [expr {$sum_y + [um $y]}]
+    }
+    lappend centres [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+  }
+  set worst {0.0 none}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [string match spare_* $name] ||
+        ![string match $pattern $name]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [um $x]
+    set y [um $y]
+    set nearest 1e9
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+    }
+    if {$nearest > [lindex $worst 0]} {
+      set worst [list $nearest $name]
+    }
+  }
+  return $worst
+}
