@@ -65,6 +65,23 @@ eco-whitebox: $(ECO_SRC)/applied
 	@$(MAKE) $(ECO_MAKE_FLAGS) whitebox WHITEBOX_TILE_DESIGN=$(ECO_TILE_DESIGN) WHITEBOX_TOP_DESIGN=$(ECO_TOP_DESIGN) \
 	  WHITEBOX_OUT=$(ECO_CHECKS)/whitebox
 
+# Clock gate mutants against those checks
+# Each mutation of the list runs on its own copy of the sources, after an unmutated copy passes.
+# Release 1.4's sources are made in a sub-make, because their rules are read after this file.
+WHITEBOX_MUTATIONS ?= tests/whitebox_mutations.txt
+WHITEBOX_MUTANT_CPUS ?= $(TOOL_THREADS)
+METAL_TILE_DESIGN ?= designs/$(TILE)_metal.json
+METAL_TOP_DESIGN ?= designs/$(TOP)_metal.json
+METAL_CHECKS ?= build/metal/checks
+whitebox_mutants = MAKE="$(MAKE)" python3 scripts/whitebox_mutants.py --mutations $(WHITEBOX_MUTATIONS) \
+  --cpus $(WHITEBOX_MUTANT_CPUS) --tile-design $(1) --top-design $(2) --out $(3)
+.PHONY: eco-whitebox-mutants metal-whitebox-mutants
+eco-whitebox-mutants: $(ECO_SRC)/applied
+	$(call eco_logged,$(call whitebox_mutants,$(ECO_TILE_DESIGN),$(ECO_TOP_DESIGN),$(ECO_CHECKS)/whitebox_mutants),$(ECO_CHECKS)/whitebox_mutants/whitebox_mutants.log)
+metal-whitebox-mutants:
+	@$(MAKE) --no-print-directory $(METAL_SRC)/applied
+	$(call eco_logged,$(call whitebox_mutants,$(METAL_TILE_DESIGN),$(METAL_TOP_DESIGN),$(METAL_CHECKS)/whitebox_mutants),$(METAL_CHECKS)/whitebox_mutants/whitebox_mutants.log)
+
 # Flat timing and port-register skew of the routed hierarchy
 eco-flat-timing:
 	@$(call eco_need,$(ECO_TILE_ROUTED) $(ECO_TOP_ROUTED))
