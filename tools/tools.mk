@@ -49,7 +49,7 @@ xcheck-level:
 	@mkdir -p $(XCHECK_OUT)
 	@python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["files"] + ["tests/models/ICGx1_ASAP7_75t_L.sv"]))' $(XCHECK_DESIGN) > $(XCHECK_OUT)/$(XCHECK_TOP).f
 	@echo "xcheck: $(XCHECK_TOP) in four states"
-	@$(SIM_CMD) sim -f $(XCHECK_OUT)/$(XCHECK_TOP).f tests/xcheck/$(XCHECK_TOP)_xcheck_tb.sv --top $(XCHECK_TOP)_xcheck_tb > $(XCHECK_OUT)/$(XCHECK_TOP).log 2>&1 || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
+	@$(SIM_CMD) sim --threads $(TOOL_THREADS) -f $(XCHECK_OUT)/$(XCHECK_TOP).f tests/xcheck/$(XCHECK_TOP)_xcheck_tb.sv --top $(XCHECK_TOP)_xcheck_tb > $(XCHECK_OUT)/$(XCHECK_TOP).log 2>&1 || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
 	@grep -q '^XCHECK PASS' $(XCHECK_OUT)/$(XCHECK_TOP).log || { tail -n 20 $(XCHECK_OUT)/$(XCHECK_TOP).log; exit 1; }
 	@tail -n 2 $(XCHECK_OUT)/$(XCHECK_TOP).log
 
@@ -68,7 +68,7 @@ whitebox:
 	  python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print("\n".join(d["files"] + ["tests/models/ICGx1_ASAP7_75t_L.sv"] + d["bench"]["files"]))' $$design > $(WHITEBOX_OUT)/$$level.f; \
 	  log=$(WHITEBOX_OUT)/$$level$$(echo $$args | tr -c 'a-z0-9_\n' '_').log; \
 	  echo "whitebox: $$level $$args"; \
-	  $(SIM_CMD) sim -f $(WHITEBOX_OUT)/$$level.f +define+HVX_WHITE_BOX --top $${level}_tb $$args > $$log 2>&1; status=$$?; \
+	  $(SIM_CMD) sim --threads $(TOOL_THREADS) -f $(WHITEBOX_OUT)/$$level.f +define+HVX_WHITE_BOX --top $${level}_tb $$args > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q '^BENCH PASS' $$log; then tail -n 20 $$log; exit 1; fi; \
 	done
 	@echo "whitebox: PASS"
