@@ -76,6 +76,7 @@ endef
 -include flow/metal_src.mk
 -include flow/spare.mk
 -include flow/metal.mk
+-include flow/release_checks.mk
 
 # Stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they
@@ -290,8 +291,9 @@ help:
 	@echo "checks on routed levels: flat-timing (FLAT_CLOCKS=propagated, FLAT_MIN_SLACK=0), port-skew (SKEW_LIMIT=20), ir-report"
 	@echo "  results in build/flat and build/port_skew; IR_TILE_LIMIT and IR_TOP_LIMIT tighten the IR shares"
 	@echo "check-views: hand-off views against routed and flat timing (VIEWS_BUILD=build, VIEWS_TOLERANCE=2), in build/check_views"
-	@echo "signoff: both levels to GDS, both sign-off runs and every check above (SIGNOFF_RECORD=1, SIGNOFF_JOBS=8,"
-	@echo "  SIGNOFF_STEPS, SIGNOFF_DRY=1), a line per step and a verdict; logs in build/signoff_run"
+	@echo "eco, spare, metal: releases 1.3 and 1.4 on the layouts before them; checks with the prefix eco-, spare- or metal-"
+	@echo "signoff: every release to GDS, the eight sign-off runs and every check above (SIGNOFF_RECORD=1, SIGNOFF_JOBS=4,"
+	@echo "  SIGNOFF_MEMORY_GB=43, SIGNOFF_STEPS, SIGNOFF_DRY=1), a line per step and a verdict; logs in build/signoff_run"
 	@echo "handoff: GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF, and the func and shift SDCs of both levels,"
 	@echo "  in build/handoff/LEVEL; pin-order writes the edges' pin orders in doc/pins, pin-order-check compares them"
 	@echo "ir-virus: sign-off's power and IR of both levels at the virus load, maps and hot spots in build/ir_virus"

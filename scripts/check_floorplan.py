@@ -264,7 +264,20 @@ def scan_sinks(net):
     return found
 
 
-flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDF")]
+# Spare flops stand outside the chains, with every input on a tie-low cell
+def tied_low(inst, pin):
+    net = inst.findITerm(pin).getNet()
+    drivers = [i for i in net.getITerms() if i.isOutputSignal()] if net else []
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("TIELO")
+
+
+scan_flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDF")]
+spares = [i for i in scan_flops if i.getName().startswith("spare_")]
+flops = [i for i in scan_flops if not i.getName().startswith("spare_")]
+if spares:
+    loose = [i.getName() for i in spares if not all(tied_low(i, pin) for pin in ("D", "SI", "SE", "CLK"))]
+    verdict(not loose, f"{len(spares)} spare flops outside the chains, D, SI, SE and clock tied low"
+            + (f" but {', '.join(loose[:5])}" if loose else ""))
 chained = defaultdict(int)
 lengths = []
 for chain, clock in enumerate(CHAIN_CLOCKS):

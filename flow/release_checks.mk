@@ -1,0 +1,23 @@
+# Checks of the spare and metal-only layouts
+
+# Each check is release 1.3's, run on another layout folder with that release's
+# design files. The spare layouts hold release 1.3's function, and the metal
+# layouts release 1.4's patched sources.
+RELEASE_CHECKS := scan-sim xcheck flat-timing port-skew vt-share check-floorplan equiv check-views pin-order-check
+
+SPARE_CHECK_FLAGS := ECO_LAYOUTS=build/spare ECO_CHECKS=build/spare/checks \
+  ECO_TILE_DESIGN=designs/$(TILE)_eco.json ECO_TOP_DESIGN=designs/$(TOP)_eco.json
+METAL_CHECK_FLAGS := ECO_LAYOUTS=build/metal ECO_CHECKS=build/metal/checks \
+  ECO_TILE_DESIGN=designs/$(TILE)_metal.json ECO_TOP_DESIGN=designs/$(TOP)_metal.json
+
+.PHONY: $(addprefix spare-,$(RELEASE_CHECKS)) $(addprefix metal-,$(RELEASE_CHECKS)) spare-ir-rails metal-ir-rails
+$(addprefix spare-,$(RELEASE_CHECKS)): spare-%:
+	@$(MAKE) --no-print-directory eco-$* $(SPARE_CHECK_FLAGS)
+$(addprefix metal-,$(RELEASE_CHECKS)): metal-%: $(METAL_SRC)/applied
+	@$(MAKE) --no-print-directory eco-$* $(METAL_CHECK_FLAGS)
+
+# IR per rail from each level's sign-off run
+spare-ir-rails:
+	@$(MAKE) --no-print-directory ir-rails IR_TILE_SIGNOFF=build/signoff/$(TILE)-spare IR_TOP_SIGNOFF=build/signoff/$(TOP)-spare
+metal-ir-rails:
+	@$(MAKE) --no-print-directory ir-rails IR_TILE_SIGNOFF=build/signoff/$(TILE)-metal IR_TOP_SIGNOFF=build/signoff/$(TOP)-metal
