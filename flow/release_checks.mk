@@ -3,7 +3,8 @@
 # Each check is release 1.3's, run on another layout folder with that release's
 # design files. The spare layouts hold release 1.3's function, and the metal
 # layouts release 1.4's patched sources.
-RELEASE_CHECKS := scan-sim xcheck flat-timing port-skew vt-share check-floorplan equiv check-views pin-order-check
+RELEASE_CHECKS := scan-sim xcheck flat-timing port-skew vt-share check-floorplan equiv tile-equiv check-views \
+  pin-order-check whitebox
 
 SPARE_CHECK_FLAGS := ECO_LAYOUTS=build/spare ECO_CHECKS=build/spare/checks \
   ECO_TILE_DESIGN=designs/$(TILE)_eco.json ECO_TOP_DESIGN=designs/$(TOP)_eco.json

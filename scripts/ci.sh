@@ -71,6 +71,14 @@ step "eco sources" make --no-print-directory eco-src
 after "eco sources" "eco model" python3 -m pytest -q -p no:cacheprovider build/eco/src/model/
 after "eco sources" "eco cases" sh -c 'cd build/eco/src && python3 model/gen_cases.py --check'
 after "eco sources" "eco clock gate checks" make --no-print-directory eco-whitebox
+after "eco sources" "eco clock gate mutants" make --no-print-directory eco-whitebox-mutants
+
+# Release 1.4 sources, model and cases
+after "eco sources" "metal sources" make --no-print-directory metal-src
+after "metal sources" "metal model" python3 -m pytest -q -p no:cacheprovider build/metal/src/model/
+after "metal sources" "metal cases" sh -c 'cd build/metal/src && python3 model/gen_cases.py --check'
+after "metal sources" "metal clock gate checks" make --no-print-directory metal-whitebox
+after "metal sources" "metal clock gate mutants" make --no-print-directory metal-whitebox-mutants
 
 # Flow at full size through the ECO, with each level's flow check
 # It runs in the background, so its outcomes go through a file to be counted
@@ -84,7 +92,12 @@ flow() {
   ( after "tile flow" "eco tile flow" make --no-print-directory eco-tile-final THREADS="$THREADS" \
       -o build/hvx_tile/final/hvx_tile.odb -o build/hvx_tile/final/hvx_tile.def
     after "eco tile flow" "eco tile equivalence" make --no-print-directory eco-tile-equiv
-    for name in "eco tile flow" "eco tile equivalence"; do
+    after "eco tile flow" "spare tile flow" make --no-print-directory spare-tile-final THREADS="$THREADS" \
+      -o build/hvx_tile/final/hvx_tile.odb -o build/hvx_tile/final/hvx_tile.def
+    after "spare tile flow" "metal tile flow" make --no-print-directory metal-tile-final THREADS="$THREADS" \
+      -o build/hvx_tile/final/hvx_tile.odb -o build/hvx_tile/final/hvx_tile.def
+    after "metal tile flow" "metal tile equivalence" make --no-print-directory metal-tile-equiv
+    for name in "eco tile flow" "eco tile equivalence" "spare tile flow" "metal tile flow" "metal tile equivalence"; do
       echo "${ok[$name]:-0} $name"
     done > build/ci/eco_flow.steps ) &
   local eco_pid=$!
@@ -112,11 +125,16 @@ flow &
 flow_pid=$!
 
 # Testbenches as sign-off runs them, beside the flow
-# The frozen design's runs take coverage and mutants as well; the ECO's runs
-# take its lock, design and bench checks, and make signoff runs the rest.
+# The frozen design's runs take coverage and mutants as well; the runs of
+# releases 1.3 and 1.4 take their lock, design and bench checks, and make
+# signoff runs the rest.
 signoff_step "tile bench" run signoff/hvx_tile.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/tile_bench
 after "eco sources" "eco tile bench" signoff run signoff/hvx_tile_eco.toml --only lock,design,bench -j 4 --out build/ci/eco_tile_bench
 after "eco sources" "eco top bench" signoff run signoff/bolson_hvx_eco.toml --only lock,design,bench -j 4 --out build/ci/eco_top_bench
+after "metal sources" "metal tile bench" signoff run signoff/hvx_tile_metal.toml --only lock,design,bench -j 4 \
+  --out build/ci/metal_tile_bench
+after "metal sources" "metal top bench" signoff run signoff/bolson_hvx_metal.toml --only lock,design,bench -j 4 \
+  --out build/ci/metal_top_bench
 signoff_step "top bench" run signoff/bolson_hvx.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top_bench
 
 # Count the flow's steps once it ends
@@ -132,7 +150,7 @@ if [ -f build/ci/flow.steps ]; then
       failed_steps+=("$name")
     fi
   done < build/ci/flow.steps
-  for name in "eco tile flow" "eco tile equivalence"; do
+  for name in "eco tile flow" "eco tile equivalence" "spare tile flow" "metal tile flow" "metal tile equivalence"; do
     if ! grep -q " $name\$" build/ci/flow.steps; then
       failed=$((failed + 1))
       failed_steps+=("$name")

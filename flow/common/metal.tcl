@@ -131,8 +131,14 @@ proc metal_check_cells {before} {
   puts "metal: all [dict size $now] cells kept their masters and places"
 }
 
-# Report the paths through the used spares, setup at SS and hold at FF, and print the worst
+# Report the paths through the used spares, setup at SS and hold at FF, and print the worst,
+# and the routed length of every net that an edit touched
 proc metal_report_spares {reports} {
+  foreach name [lsort [dict keys $::metal_touched]] {
+    set wire [[dict get $::metal_touched $name] getWire]
+    set length [expr {$wire eq "NULL" ? 0.0 : [um [$wire getLength]]}]
+    puts [format "metal: net %s routed %.1f um" $name $length]
+  }
   foreach name $::metal_used {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==output"] {
       report_checks -through $pin -path_delay max -scenes SS -format full -fields {cap slew} -digits 1 \

@@ -16,8 +16,12 @@ lassign [split $signal_layers -] bottom top
 
 # Time the tile windows on the new views
 # A metal-only change cannot size the balance buffers, so the windows are only
-# reported here, and sign-off judges them.
+# reported here, and sign-off judges them. The constraints are read again on
+# the extracted wires, so that the port budgets count from the register nearest
+# the mean, as in sign-off.
 time_routes $stage_out/routes.spef $repair_corners
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_windows start
 
 # Rewire the spares
