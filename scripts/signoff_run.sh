@@ -30,12 +30,12 @@ add() {
 build() {
   add "$1" build "$2" make --no-print-directory "$1"
 }
-# Only release 1.4's runs record, since the earlier releases' figures stand
-# recorded, and its tile run ends before its top run starts, so that no two
-# runs write runs/signoff.csv at once.
+# Only release 1.4's runs, spare and metal, record, since the earlier releases'
+# figures stand recorded. Each writes runs/signoff.csv as it ends, so two of
+# them would only clash if they ended together.
 signoff_of() {
   local name=$1 level=$2 config=$3 out=$4 wants=$5 flags=
-  [ "$record" = 1 ] && [[ $out == *-metal ]] && flags=--record
+  [ "$record" = 1 ] && [[ $out == *-spare || $out == *-metal ]] && flags=--record
   add "$name" "$level" "$wants" signoff run "$config" --out "build/signoff/$out" -j "$jobs" $flags
 }
 check() {
@@ -137,7 +137,7 @@ compare_layouts() {
 
 mkdir -p "$logs"
 echo "signoff_run: logs in $logs, sign-off on $jobs cores a run, within $memory GB and $cores cores" \
-  "$( [ "$record" = 1 ] && echo ', release 1.4 recording into runs/signoff.csv')"
+  "$( [ "$record" = 1 ] && echo ", release 1.4's runs recording into runs/signoff.csv")"
 if [ "$dry" = 1 ]; then
   count=0
   for name in "${order[@]}"; do
