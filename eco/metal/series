@@ -1,0 +1,3 @@
+eco/metal/rtl.patch
+eco/metal/model.patch
+eco/metal/bench.patch
