@@ -655,6 +655,266 @@ ps hold on the flow's extraction (+1.6 and +2.9 in release 1.2). Sign-off's
 figures stand in the README. The trials that led to this stage are in the
 run record Functional ECO of the tile.
 
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.4 puts spare cells into both levels of release 1.3 before tapeout,
+and then takes its first change after tapeout with those spares and wiring
+alone. The release 1.2 and 1.3 flows stay as they are. The spare stage
+(``flow/tile/spare.tcl``, ``flow/top/spare.tcl``) starts from the release 1.3
+databases, and the metal-only stage (``flow/tile/metal.tcl``,
+``flow/top/metal.tcl``) from the spare databases. Each level has a sign-off
+configuration of its own at each step: ``hvx_tile-spare``,
+``bolson_hvx-spare``, ``hvx_tile-metal`` and ``bolson_hvx-metal``.
+
+Count and mix
+~~~~~~~~~~~~~
+
+A spare cluster holds one tie cell and ten gates, and every other cluster of
+a level's base grid also holds one scan flop. All are LVT, the flavour of the
+flops, in the smallest sizes that repair may use.
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area, um2
+   * - ``INVx2``
+     - 2
+     - 0.117
+   * - ``BUFx2``
+     - 1
+     - 0.073
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 0.350
+   * - ``AOI21x1``
+     - 1
+     - 0.117
+   * - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - 0.321
+   * - ``TIELOx1``
+     - 1
+     - 0.044
+   * - ``SDFHx1``, every other base cluster
+     - 1
+     - 0.365
+
+The expected fix is of the kind that this release takes: one control bit of
+each slot, or one bit of a top unit, gets a new function of signals that are
+already near it. Such a fix needs two to four gates for each changed
+register, and one register for each slot of a tile, so about 16 gates in a
+tile's columns and four in a top unit. A cluster covers one register's fix
+twice over, or two registers' at once. A fix that adds state uses the flop.
+
+The count per level follows from the grid that keeps a cluster near every
+register, and from the free sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+     - Free sites before
+   * - ``hvx_tile``
+     - 48 base and 27 in the columns, 24 with a flop
+     - 849
+     - 85.3 um2, 0.9% of the core
+     - 2,513 um2, 25.3% of the core (74.7% utilization as routed)
+   * - ``bolson_hvx``
+     - 75 base and 20 near the units, 38 with a flop
+     - 1,083
+     - 110.8 um2
+     - 20,115 um2 outside the tiles
+
+The tile's spares take 3.4% of its free sites, and the core goes from 74.2%
+to 75.0% of cell area. These counts, with their tie cells, are the
+``cells_added`` goals of the spare configurations.
+
+Placement
+~~~~~~~~~
+
+The clusters stand on a regular grid over each level. Every cell of a cluster
+is created at its grid site, and the legalizer puts it into the nearest free
+sites with every other cell locked, so no cell of release 1.3 moves. The fill
+is taken out first and put back after the tie nets are routed.
+
+* In the tile the base grid covers the core at 14.3 by 14.5 um (6 by 8
+  sites). Where the corners between those sites fall inside the slot decode,
+  ALU, merge or write control column, they hold a cluster too, which doubles
+  the density there. The columns are the boxes of the middle 80% of each
+  unit's cells, found by query.
+* At the top the bays hold two columns of sites 12 um apart and rows
+  14.7 um apart, with a third column between them for the ingress and egress
+  registers. The south strip holds one row of sites 20 um apart, and the
+  ring master's and drain control's registers each have two more clusters
+  5 um either side of their middle.
+
+Every register must have a cluster within 18 um (x plus y) of it. A grid
+leaves half its pitch in x and in y, 14.4 um in the tile, and the
+legalization moves a cluster's mean place by up to about 3 um. The stage
+measures the farthest register and fails above the limit: 17.1 um in the tile
+(``u_in/hv_r0[575]``, in the north-west corner) and 12.0 um at the top.
+
+Ties, holds and treatment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a cluster, the flop's D, SI, SE and clock pins among them, is
+on the cluster's tie-low net, and every output is open. With its clock held
+low, a spare flop joins no clock tree and loads none, and it never switches.
+The spare cells and their tie nets are dont_touch, so no repair removes or
+resizes them. The spare databases keep the ports, pins, pin order, outline,
+clock tree and the place of every release 1.3 cell, and add no other cell.
+The clock tree check counts the spare flops as new registers, so the
+configurations list ``spare_*_flop0`` as its only exception.
+
+* Scan: a spare flop is a scan flop outside every chain. The chains and
+  their order stay as stitched, and the scan shift simulation reads them
+  from the same stitch reports. A spare flop that a later fix uses must be
+  stitched into a chain by that fix, or listed as unscanned.
+* Equivalence: the spares drive nothing, so they are outside every cone
+  that equivalence compares. The spare layouts are proved equal to release
+  1.3's RTL, and sign-off compares them with release 1.3's netlists.
+* SLVT share: the spares are LVT, so the share falls slightly.
+* Power: the spares never switch, so they add leakage only, which sign-off's
+  power check includes at the virus workload.
+
+Change of release 1.4
+~~~~~~~~~~~~~~~~~~~~~
+
+Two changes are taken as a metal-only ECO (Bolson-HVX interface, Predicate
+select and slot enable, and Egress):
+
+* A predicate select with bits 5:4 at 11 is "never": the slot does not act
+  for that vector, so it writes no byte and no predicate and squashes no
+  lower slot. Bits 5:4 at 10 stay "always".
+* The egress sets mirror (context bit 25, byte 68 bit 1) as well as drop in
+  every vector whose parity error bit (byte 68 bit 2) is set, and byte 68's
+  output parity follows the forced bits.
+
+The RTL, model and test changes are a patch set in ``eco/metal/``, which
+``make metal-src`` applies after release 1.3's patches.
+
+Cones and spares
+~~~~~~~~~~~~~~~~
+
+Every act of a slot follows its R1 predicate register, so only that register
+changes in each slot: it takes ``old & ~(psel[5] & psel[4])``, where old is
+its release 1.3 input. The action word registers hold their bits on QN, so a
+NOR of the two QN nets gives ``psel[5] & psel[4]``. At the top only the
+output register of the mirror bit and the parity register of byte 68
+change. The staged registers also hold their bits on QN, so the new mirror
+``m | e`` is a NAND of the two QN nets, and the parity flips by
+``e & ~m`` where the force sets a clear mirror bit.
+
+.. list-table:: Edits (``eco/metal/tile_edits.tcl``, ``eco/metal/top_edits.tcl``)
+   :header-rows: 1
+
+   * - Register
+     - New input
+     - Spares
+   * - ``g_slot[s].u_dec/pred``, each slot s
+     - ``NOR(INV(old), NOR(act_r0[79s+78].QN, act_r0[79s+77].QN))``
+     - ``nor0``, ``inv0`` and ``nor1`` of ``spare_043`` to ``spare_046``
+       for slots 0 to 3
+   * - ``u_egress/g_group[8].out_group[33]``
+     - ``NAND(staged_group[33].QN, staged_group[34].QN)``
+     - ``spare_090_nand0``
+   * - ``u_egress/g_group[8].parity_group[4]``
+     - ``XOR(old, NOR(staged_group[34].QN, old mirror))``
+     - ``spare_035_nor0``, ``spare_035_xor0``
+
+The stage joins the spares' inputs to the named nets, leaves their tie nets,
+moves each register's D pin to its new net, takes the wires off every net
+that changed and routes them again incrementally. The fill stays. It then
+checks that every cell kept its master, place and orientation, and fails
+otherwise. No cell is added, removed, moved or resized, so the layers below
+M1 are unchanged. The metal configurations keep the ports, pins, pin order,
+outline, clock tree, placement and base layers with no exception, hold the
+layers below M1 frozen, and have the goals 0 cells added, removed and moved.
+
+Timing of the edits
+~~~~~~~~~~~~~~~~~~~
+
+The stages' own timing, on the flow's extraction, before and after the edits
+(setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Setup before
+     - Setup after
+     - Hold before
+     - Hold after
+   * - ``g_slot[0].u_dec/pred``
+     - +227.5 ps
+     - +178.2 ps
+     - +28.5 ps
+     - +32.2 ps
+   * - ``g_slot[1].u_dec/pred``
+     - +205.6 ps
+     - +151.5 ps
+     - +18.0 ps
+     - +28.7 ps
+   * - ``g_slot[2].u_dec/pred``
+     - +196.1 ps
+     - +136.5 ps
+     - +19.0 ps
+     - +25.4 ps
+   * - ``g_slot[3].u_dec/pred``
+     - +138.1 ps
+     - +84.2 ps
+     - +37.4 ps
+     - +38.3 ps
+   * - ``out_group[33]`` of group 8
+     - +502.9 ps
+     - +469.0 ps
+     - +25.8 ps
+     - +31.0 ps
+   * - ``parity_group[4]`` of group 8
+     - +357.9 ps
+     - +296.6 ps
+     - not reported
+     - +46.6 ps
+
+The routed nets of the edits, each with its other loads, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Routed length
+   * - New predicate inputs (``metal_pred_*``)
+     - 10.8 to 14.9 um
+   * - Old predicate nets, now also to the spare inverter
+     - 9.9 to 14.4 um
+   * - Action word QN nets of bits 78 and 77, now also to the spare NOR
+     - 9.4 to 20.9 um
+   * - New mirror input (``metal_mirror``) and parity input (``metal_parity``)
+     - 11.5 and 6.2 um
+   * - Staged QN nets of bits 33 and 34
+     - 22.9 and 27.2 um
+
+The new paths add two gates and those wires to paths with over 130 ps to
+spare. Slot
+3 loses most, because its old predicate net now runs to its cluster, which
+adds 30 ps to the net's driver. The new hold paths from the action word and
+staged registers pass two gates, and are longer than the paths that they join.
+The worst setup and hold of the tile stay at +5.0 and +3.5 ps, and of the top
+at +1.6 and +2.0 ps, on paths that the edits do not touch. No repair runs
+after the edit, because repair would add or resize cells.
+
+The top reads the metal tile's views, whose port timing differs from the
+spare tile's by under 0.1 ps, since the tile's edits are inside it. The
+balance buffers are not sized again, as that would change cells. The window
+of each tile is reported at the start of the top's stage, and sign-off judges
+it.
+
 Derivation of sizes and margins
 -------------------------------
 
