@@ -296,9 +296,14 @@ good when byte i and ``hv_in_parity[i]`` together hold an even number of ones.
 If any byte is bad, the ingress sets drop (context bit 24) and parity error
 (context bit 26) before the vector enters tile 0. Other bits are not changed.
 
-The egress forces drop to 1 in every vector whose parity error bit is set, and
-then drives ``hv_out_parity[i]`` as the even parity of output byte i (the XOR
-of its eight bits).
+The egress forces drop and mirror (context bits 24 and 25) to 1 in every
+vector whose parity error bit is set, so that the mirror session receives each
+corrupted vector, and then drives ``hv_out_parity[i]`` as the even parity of
+output byte i (the XOR of its eight bits), so byte 68's parity covers the
+forced bits. A vector without a parity error leaves with the drop and mirror
+bits that the tiles wrote. The forced mirror exists from release 1.4, which
+adds it to the signed-off layout as a metal-only ECO. In release 1.3 the egress
+forces drop only.
 
 Stage schedule
 --------------
@@ -492,12 +497,21 @@ entered the tile, so a compare in one tile can only steer slots of later tiles.
 
    * - Predicate select
      - Predicate
-   * - bit 5 = 1
-     - Always true (bits 4:0 ignored)
+   * - bit 5 = 1, bit 4 = 0
+     - Always true (bits 3:0 ignored)
+   * - bit 5 = 1, bit 4 = 1
+     - Never true (bits 3:0 ignored)
    * - bit 5 = 0, bit 4 = 0
      - p[bits 3:0]
    * - bit 5 = 0, bit 4 = 1
      - not p[bits 3:0]
+
+A slot whose predicate is never true does not act for that vector: it writes
+no byte and no predicate bit and squashes no lower slot. So the match table can
+switch one slot off for one packet without a table entry of its own. "Never"
+exists from release 1.4, which adds it to the signed-off layout as a metal-only
+ECO. In release 1.3 bits 4:0 are ignored when bit 5 is 1, so bits 5:4 = 11 are
+always true.
 
 Writes
 ~~~~~~

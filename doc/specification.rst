@@ -165,9 +165,9 @@ its north port buffers in the north margin.
        drives tile 0 from a second register stage. Discards a vector that
        arrives while the pipe is drained.
    * - ``hvx_egress``
-     - Registers the vector from tile 7, forces drop on a parity error,
-       generates the parity of each byte and drives the output register at
-       the east edge
+     - Registers the vector from tile 7, forces drop (and from release
+       1.4 mirror) on a parity error, generates the parity of each byte and
+       drives the output register at the east edge
    * - ``hvx_ring_master``
      - Host request and response ports, frame issue and return, drain
        request. One request is outstanding at a time.
