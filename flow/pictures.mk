@@ -34,3 +34,27 @@ $(PICTURES_DIR)/$(TILE)_path.png: FORCE
 $(PICTURES_DIR)/$(TOP)_path.png: FORCE
 	$(layout_picture) path --def $(TOP_FINAL:.odb=.def) --lef $(PICTURE_TOP_LEFS) --report $(TOP_PATH_REPORT) \
 	  --list $(PICTURES_OUT)/$(TOP)_path.txt --width 880 --out $@
+
+# Spare cells and the metal-only edits of both levels
+# The edited registers are written to lists beside the path lists, in the
+# DEF's names without the backslashes.
+SPARE_PICTURE_FILES := $(addprefix $(PICTURES_DIR)/,$(TILE)_spares.png $(TOP)_spares.png)
+TILE_EDITED_REGISTERS = $(foreach slot,0 1 2 3,g_slot[$(slot)].u_dec/pred$$_DFF_P_)
+TOP_EDITED_REGISTERS = u_egress/g_group[8].out_group[33]$$_DFF_P_ u_egress/g_group[8].parity_group[4]$$_DFF_P_
+
+.PHONY: spare-pictures
+spare-pictures: $(SPARE_PICTURE_FILES)
+
+$(PICTURES_DIR)/$(TILE)_spares.png: FORCE
+	mkdir -p $(PICTURES_OUT)
+	printf '%s\n' $(foreach name,$(TILE_EDITED_REGISTERS),'$(name)') > $(PICTURES_OUT)/$(TILE)_edited.txt
+	$(layout_picture) spares --def $(METAL_TILE_FINAL:.odb=.def) --lef $(PICTURE_CELL_LEFS) \
+	  --used $(dir $(METAL_TILE_DB))used.txt --edited $(PICTURES_OUT)/$(TILE)_edited.txt --width 640 --out $@
+
+# The edits sit in the east bay, drawn close up under the map
+$(PICTURES_DIR)/$(TOP)_spares.png: FORCE
+	mkdir -p $(PICTURES_OUT)
+	printf '%s\n' $(foreach name,$(TOP_EDITED_REGISTERS),'$(name)') > $(PICTURES_OUT)/$(TOP)_edited.txt
+	$(layout_picture) spares --def $(METAL_TOP_FINAL:.odb=.def) --lef $(PICTURE_CELL_LEFS) $(METAL_TILE_VIEWS)/$(TILE).lef \
+	  --used $(dir $(METAL_TOP_DB))used.txt --edited $(PICTURES_OUT)/$(TOP)_edited.txt --width 880 \
+	  --window 790 0 821 133 --window 800 112 821 133 --out $@

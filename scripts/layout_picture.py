@@ -93,6 +93,7 @@ class Layout:
         self.ports = {}
         self.nets = {}
         self.where = {}
+        self.rows = []
 
 
 STATEMENT_END = re.compile(r";\s*$")
@@ -149,6 +150,9 @@ def read_def(path, with_nets=False):
                 layout.design = words[1]
             elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
                 units = float(words[3])
+            elif words[0] == "ROW" and len(words) >= 13 and words[7] == "DO":
+                x, y, count, step = float(words[4]), float(words[5]), int(words[8]), float(words[12])
+                layout.rows.append((x, y, x + count * step))
             elif words[0] == "DIEAREA":
                 numbers = [float(word) for word in re.findall(r"-?\d+", line)]
                 xs, ys = numbers[0::2], numbers[1::2]
@@ -189,6 +193,7 @@ def read_def(path, with_nets=False):
     layout.places = np.array(layout.places).reshape(-1, 2) / units
     layout.ports = {name: (x / units, y / units) for name, (x, y) in layout.ports.items()}
     layout.where = {name: number for number, name in enumerate(layout.names)}
+    layout.rows = [tuple(value / units for value in row) for row in layout.rows]
     return layout
 
 
@@ -986,9 +991,198 @@ def path_picture(args):
     write_png(args.out, image)
 
 
+# Spare cells
+
+SPARE_INK = (0, 190, 255)
+CLUSTER_INK = (25, 75, 100)
+USED_INK = (255, 150, 20)
+EDITED_INK = (255, 40, 200)
+LINK_INK = (255, 215, 150)
+BLOCK_INK = (95, 95, 110)
+SPARE = re.compile(r"^spare_(\d+)_(\w+)$")
+
+
+def read_names(path, layout, what):
+    """Instance names of a list, one a line, each of which must be a component of the layout."""
+    names = [plain(line.strip()) for line in need(path).read_text().splitlines() if line.strip()]
+    missing = [name for name in names if name not in layout.where]
+    if missing:
+        fail(f"{len(missing)} of the {what} in {path} not in {layout.path}: {', '.join(missing[:3])}")
+    say(f"{len(names)} {what} in {path}")
+    return names
+
+
+def outside_rows(layout, corners, cells):
+    """The cells that no row holds whole."""
+    spans = {}
+    for x0, y, x1 in layout.rows:
+        spans.setdefault(round(y, 3), []).append((x0, x1))
+    outside = []
+    for number in cells:
+        left, bottom, right, _ = corners[number]
+        if not any(x0 - 1e-3 <= left and right <= x1 + 1e-3 for x0, x1 in spans.get(round(bottom, 3), [])):
+            outside.append(number)
+    return outside
+
+
+def over_blocks(corners, cells, blocks):
+    """The cells that overlap a block."""
+    others = corners[blocks]
+    return [number for number in cells
+            if ((others[:, 0] < corners[number, 2]) & (others[:, 2] > corners[number, 0]) &
+                (others[:, 1] < corners[number, 3]) & (others[:, 3] > corners[number, 1])).any()]
+
+
+def wrap(words, width):
+    """Comma-separated words cut into lines of at most width pixels."""
+    lines = [""]
+    for word in words:
+        joined = f"{lines[-1]}, {word}" if lines[-1] else word
+        if lines[-1] and text_width(joined) > width:
+            lines[-1] += ","
+            lines.append(word)
+        else:
+            lines[-1] = joined
+    return lines
+
+
+def spares_picture(args):
+    macros = read_lefs(args.lef)
+    layout = read_def(args.def_file, with_nets=args.used is not None)
+    corners = outlines(layout, macros)
+    logic = logic_cells(layout, macros)
+    blocks = np.array([is_block(macros, master) for master in layout.masters])
+
+    # Group the spare cells by cluster
+    clusters, ties = {}, {}
+    for number, name in enumerate(layout.names):
+        found = SPARE.match(name)
+        if found:
+            clusters.setdefault(found.group(1), []).append(number)
+            ties[found.group(1)] = ties.get(found.group(1), 0) + (found.group(2) == "tie")
+    if not clusters:
+        fail(f"no spare cells in {layout.path}")
+    spare = np.zeros(len(layout.names), dtype=bool)
+    for cells in clusters.values():
+        spare[cells] = True
+    boxes = np.array([np.concatenate([corners[cells, :2].min(axis=0), corners[cells, 2:].max(axis=0)])
+                      for cells in clusters.values()])
+    sizes = [len(cells) for cells in clusters.values()]
+    say(f"{spare.sum()} spare cells in {len(clusters)} clusters of {min(sizes)} to {max(sizes)} cells")
+
+    # Check the clusters' ties, spread and places
+    untied = sorted(index for index, count in ties.items() if count != 1)
+    if untied:
+        say(f"{len(untied)} clusters without exactly one tie cell, first spare_{untied[0]}")
+    spread = boxes[:, 2:] - boxes[:, :2]
+    widest = int(np.argmax(spread.sum(axis=1)))
+    say(f"widest cluster spare_{list(clusters)[widest]}, {spread[widest, 0]:.1f} x {spread[widest, 1]:.1f} um")
+    spare_cells = np.flatnonzero(spare)
+    outside = outside_rows(layout, corners, spare_cells) if layout.rows else []
+    covered = over_blocks(corners, spare_cells, blocks) if blocks.any() else []
+    say(f"{len(outside)} spare cells off the rows, {len(covered)} over a block"
+        + (f", first {layout.names[(outside + covered)[0]]}" if outside or covered else ""))
+
+    # Read the used spares and the edited registers
+    used = read_names(args.used, layout, "used spares") if args.used else []
+    strangers = [name for name in used if not SPARE.match(name)]
+    if strangers:
+        fail(f"{strangers[0]} in {args.used} is no spare cell")
+    edited = read_names(args.edited, layout, "edited registers") if args.edited else []
+    used_cells = np.array([layout.where[name] for name in used], dtype=int)
+    edited_cells = np.array([layout.where[name] for name in edited], dtype=int)
+    used_clusters = sorted({SPARE.match(name).group(1) for name in used})
+    centres = (corners[:, :2] + corners[:, 2:]) / 2
+
+    # Join each used spare to the edited registers and used spares on its nets
+    marked = set(used) | set(edited)
+    links = []
+    for members in layout.nets.values():
+        shared = sorted({instance for instance, _ in members if instance in marked})
+        for name in shared:
+            links += [(name, other) for other in shared if other > name and (name in used or other in used)]
+    links = sorted(set(links))
+    for name in edited:
+        joined = [other for pair in links if name in pair for other in pair if other != name]
+        say(f"{name}: joined to {', '.join(joined) if joined else 'no used spare'}")
+    starts = np.array([centres[layout.where[a]] for a, _ in links]).reshape(-1, 2)
+    ends = np.array([centres[layout.where[b]] for _, b in links]).reshape(-1, 2)
+
+    # Draw a view of the layout, the clusters as boxes under their cells and numbered where used
+    def view(window, scale):
+        canvas = Canvas(layout.die, scale, window=window)
+        canvas.boxes(np.array([layout.die]), SPACE_INK)
+        canvas.boxes(corners[logic & ~blocks & ~spare], CELL_INK)
+
+        # Frame only the blocks that reach into a close-up, because a frame wholly off the canvas wraps round
+        if window == layout.die:
+            draw_blocks(canvas, layout, macros, corners, BLOCK_INK)
+        else:
+            reach = blocks & (corners[:, 0] < window[2]) & (corners[:, 2] > window[0]) & \
+                (corners[:, 1] < window[3]) & (corners[:, 3] > window[1])
+            for number in np.flatnonzero(reach):
+                canvas.frame(corners[number], BLOCK_INK)
+
+        canvas.frame(layout.die, DIE_EDGE)
+        canvas.boxes(boxes, CLUSTER_INK, least=4)
+        canvas.boxes(corners[spare], SPARE_INK, least=2)
+        canvas.lines(starts, ends, LINK_INK)
+        canvas.boxes(corners[used_cells], USED_INK, least=4, border=(0, 0, 0))
+        canvas.boxes(corners[edited_cells], EDITED_INK, least=6, border=(255, 255, 255))
+        if scale >= 3:
+            for index in used_clusters:
+                box = boxes[list(clusters).index(index)]
+                canvas.label(box[2] + 4 / scale, box[3] + 4 / scale, index, USED_INK)
+        return canvas
+
+    overview = view(layout.die, scale_for(layout.die, args.width, args.row_height))
+    closeups = []
+    for window in args.window or []:
+        scale = (args.close_height - 20) / (window[3] - window[1])
+        overview.frame(window, (255, 255, 255))
+        canvas = view(tuple(window), scale)
+        caption = f"x {window[0]:g} to {window[2]:g}"
+        if window[1] > layout.die[1] or window[3] < layout.die[3]:
+            caption += f", y {window[1]:g} to {window[3]:g}"
+        canvas.label(window[0], window[3], caption + " um", INK)
+        closeups.append(canvas.image)
+        say(f"close-up {window[2] - window[0]:g} x {window[3] - window[1]:g} um at {scale:.1f} px/um")
+
+    # Legend and notes
+    entries = [("box", CELL_INK, f"cells  {(logic & ~blocks & ~spare).sum()}", "fillers and taps left out"),
+               ("box", SPARE_INK, f"spare cells  {spare.sum()}", f"{len(clusters)} clusters, a tie cell in each"),
+               ("box", CLUSTER_INK, "cluster", "box around a cluster's cells"),
+               ("mark", USED_INK, f"used spares  {len(used)}",
+                f"in cluster{'s' if len(used_clusters) > 1 else ''} {', '.join(used_clusters)}" if used else "")]
+    if edited:
+        entries.append(("mark", EDITED_INK, f"edited registers  {len(edited)}", "named below"))
+    if links:
+        entries.append(("line", LINK_INK, f"connections  {len(links)}", "shared nets, centre to centre"))
+    tall = (layout.die[3] - layout.die[1]) > 0.8 * (layout.die[2] - layout.die[0])
+    if closeups:
+        row = side_by_side(closeups)
+        panel = legend(entries, max(230, overview.width - row.shape[1]), column_width=230)
+        body = stack([overview.image, side_by_side([row, panel])])
+        panel = np.empty((0, body.shape[1], 3), dtype=np.uint8)
+    else:
+        body = overview.image
+        panel = legend(entries, 230 if tall else body.shape[1])
+    width = body.shape[1] + (panel.shape[1] if tall and not closeups else 0)
+    notes = ["spare cells drawn at least 2 px wide, used spares 4 px and edited registers 6 px"]
+    if closeups:
+        notes.append("below the map, the white boxes drawn close up")
+    if edited:
+        notes += wrap([f"edited registers {edited[0]}"] + edited[1:], width - 20)
+    if args.used:
+        notes.append(f"used spares from {args.used}")
+    notes.append(source_note(layout))
+    image = compose(f"{layout.design} spare cells and metal edits", body, panel, notes, tall and not closeups)
+    write_png(args.out, image)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a placed or routed DEF into a PNG.")
-    parser.add_argument("mode", choices=("units", "clock", "path"))
+    parser.add_argument("mode", choices=("units", "clock", "path", "spares"))
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--lef", required=True, nargs="+", type=Path, help="cell and block LEFs")
     parser.add_argument("--out", required=True, type=Path)
@@ -1005,6 +1199,11 @@ def main():
     parser.add_argument("--report", type=Path, help="path: an OpenSTA report_checks text")
     parser.add_argument("--first", action="store_true", help="path: take the report's first path, not its worst")
     parser.add_argument("--list", type=Path, help="path: names of the path, one a line; written when --report is given")
+    parser.add_argument("--used", type=Path, help="spares: names of the used spare cells, one a line")
+    parser.add_argument("--edited", type=Path, help="spares: names of the edited registers, one a line")
+    parser.add_argument("--window", nargs=4, type=float, action="append", metavar=("X0", "Y0", "X1", "Y1"),
+                        help="spares: a box in um drawn close up under the map; may be given more than once")
+    parser.add_argument("--close-height", type=int, default=480, help="spares: close-up height in pixels")
     args = parser.parse_args()
 
     for lef in args.lef:
@@ -1012,10 +1211,10 @@ def main():
     need(args.def_file)
     if args.mode == "path" and not args.report and not args.list:
         fail("path needs --report or --list")
-    for extra in (args.rtl, args.report):
+    for extra in (args.rtl, args.report, args.used, args.edited):
         if extra:
             need(extra)
-    {"units": units_picture, "clock": clock_picture, "path": path_picture}[args.mode](args)
+    {"units": units_picture, "clock": clock_picture, "path": path_picture, "spares": spares_picture}[args.mode](args)
 
 
 if __name__ == "__main__":
