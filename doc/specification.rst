@@ -834,8 +834,11 @@ that changed and routes them again incrementally. The fill stays. It then
 checks that every cell kept its master, place and orientation, and fails
 otherwise. No cell is added, removed, moved or resized, so the layers below
 M1 are unchanged. The metal configurations keep the ports, pins, pin order,
-outline, clock tree, placement and base layers with no exception, hold the
-layers below M1 frozen, and have the goals 0 cells added, removed and moved.
+outline, clock tree, placement and base layers (the same cells in the same
+places, fill included) with no exception. Their frozen layers are those below
+M1 that sign-off reads from the layout, which is V0 alone, since the implant,
+well, gate and active layers come with the cells. Their goals are 0 cells
+added, removed and moved.
 
 Timing of the edits
 ~~~~~~~~~~~~~~~~~~~

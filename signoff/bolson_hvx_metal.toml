@@ -19,7 +19,7 @@ lib = { slow = "build/metal/hvx_tile/views/hvx_tile_SS.lib", typical = "build/me
 [frozen]
 start = "build/spare/bolson_hvx/final/bolson_hvx.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0"]
+layers = ["V0"]
 reason = "The metal-only ECO rewires spare gates of the spare top, which takes the metal tile; every cell keeps its master and place, and only metal and via layers from M1 up change."
 
 # Metal-only change (specification, Spare cells and the metal-only ECO)

@@ -12,7 +12,7 @@ gds = "build/metal/hvx_tile/final/hvx_tile.gds"
 [frozen]
 start = "build/spare/hvx_tile/final/hvx_tile.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-layers = ["LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active", "V0"]
+layers = ["V0"]
 reason = "The metal-only ECO rewires spare gates of the spare tile; every cell keeps its master and place, and only metal and via layers from M1 up change."
 
 # Metal-only change (specification, Spare cells and the metal-only ECO)
