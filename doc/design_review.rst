@@ -383,3 +383,90 @@ built, or is covered as the last column says.
        the compare outcome reads only the equality and less-than terms, so
        neither changes.
      - Tile bench ``test=add1c`` (opcode 58, and 26 with the predicate true)
+
+The plan of the spare cells and of the metal-only ECO of release 1.4
+(specification, Spare cells and the metal-only ECO) was reviewed from the
+requirements, the change request and the plan, with the spare and metal
+databases of its trial runs to work cases on. M1 to M5 are its findings, and
+M6 was found while the testbench was written from the change request. The
+wires were kept as routed, and the plan, the stages and the benches changed
+as the last two columns say.
+
+.. list-table:: Spare cell and metal-only ECO review
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The plan said that the tile's port timing moves by under 0.1 ps. The
+       new net ``metal_pred_1`` runs beside the hold chain of
+       ``act_in[134]`` with 0.32 fF of coupling, which makes that input's
+       path 1.75 ps slower at SS and moves its setup arc in the SS view by
+       1.78 ps. In flat timing it becomes the worst setup path of the
+       design, +2.10 ps against +2.14 ps before. The stage reported only
+       paths through the spares and could not see it.
+     - medium
+     - The path keeps its margin, so the wire stays. The plan gives the
+       figures, and the metal stages time every endpoint before and after
+       the edits and list each setup or hold slack that falls by more than
+       0.5 ps.
+     - ``make metal-flat-timing``, the metal stages' endpoint lists, and
+       the timing checks of ``hvx_tile-metal`` and ``bolson_hvx-metal``
+   * - M2
+     - The tile's spare and metal stages read the port budgets before the
+       wires were extracted, so they reported +5.0 ps of setup where
+       sign-off reads +2.4 ps (spare) and +3.1 ps (metal). Read after
+       extraction, the budgets' reference register changes with the edit,
+       which hid the loss of M1 by 0.9 ps.
+     - low
+     - Both tile stages read the constraints again after extraction, as the
+       top's stages do.
+     - The stages' logs against the timing checks of ``hvx_tile-spare`` and
+       ``hvx_tile-metal``
+   * - M3
+     - The reach limit of 18 um was derived from a legalization shift of
+       about 3 um, but clusters moved up to 4.7 um from their sites, which
+       would allow 19.1 um. The plan stated no reach for the spare flops,
+       which are up to 27.0 um from a register in the tile and 23.7 um at
+       the top.
+     - low
+     - The plan states the limit as one that the stage checks on the placed
+       clusters, not one that the grid guarantees, and gives the flops'
+       reach. The stage reports the largest shift and the flops' reach.
+     - The spare stages' reach check, which fails above 18 um
+   * - M4
+     - Sign-off's frozen placement item compares only cells with logic pins,
+       so a tap moved by the spare stage's legalization would pass. The
+       metal configurations did not bound the nets that the router takes
+       up; 18 existing tile nets changed where the edits touched 16.
+     - low
+     - The spare stage fails if any cell, taps included, moves. The metal
+       configurations bound ``nets_rerouted`` at 38 in the tile and 19 at
+       the top.
+     - The spare stages' own check, and the frozen check and goals of
+       ``hvx_tile-metal`` and ``bolson_hvx-metal``
+   * - M5
+     - The plan said that the action word and staged registers hold their
+       bits on QN, that the old predicate nets also feed the spare
+       inverter, that slot 3 loses most setup, and that the spares are the
+       smallest sizes. QN carries the complement, the old nets feed the
+       inverter alone, slot 2 loses most (59.6 ps), and ``INVx1`` is
+       smaller than the ``INVx2`` used.
+     - low
+     - The text is corrected. The NOR and NAND are right because QN is the
+       complement.
+     - Equivalence of both metal layouts with release 1.4's RTL
+       (``make metal-equiv``, sign-off's equiv and rtl checks)
+   * - M6
+     - The virus workload drew predicate selects with bits 5:4 at 11, which
+       release 1.4 makes "never", so it would no longer drive every slot.
+     - medium
+     - The workload draws bits 5:4 at 10 only, and the benches check that
+       every slot acts on every workload vector. Bit 4 no longer toggles,
+       which lowers the tile's virus power by 0.02%.
+     - ``+test=workload`` of both benches, and sign-off's power check of
+       ``hvx_tile-metal``

@@ -672,7 +672,9 @@ Count and mix
 
 A spare cluster holds one tie cell and ten gates, and every other cluster of
 a level's base grid also holds one scan flop. All are LVT, the flavour of the
-flops, in the smallest sizes that repair may use.
+flops, in small sizes that repair may use. The inverters are ``INVx2``
+rather than ``INVx1``, so that they can drive the few um of new wire that a
+fix brings.
 
 .. list-table:: Cluster
    :header-rows: 1
@@ -724,15 +726,15 @@ register, and from the free sites:
      - 48 base and 27 in the columns, 24 with a flop
      - 849
      - 85.3 um2, 0.9% of the core
-     - 2,513 um2, 25.3% of the core (74.7% utilization as routed)
+     - 2,513 um2, 25.3% of the core
    * - ``bolson_hvx``
      - 75 base and 20 near the units, 38 with a flop
      - 1,083
      - 110.8 um2
      - 20,115 um2 outside the tiles
 
-The tile's spares take 3.4% of its free sites, and the core goes from 74.2%
-to 75.0% of cell area. These counts, with their tie cells, are the
+The tile's spares take 3.4% of its free sites. Its cells other than taps go
+from 74.2% to 75.0% of the core (74.7% to 75.5% with the taps). These counts, with their tie cells, are the
 ``cells_added`` goals of the spare configurations.
 
 Placement
@@ -755,10 +757,17 @@ is taken out first and put back after the tie nets are routed.
   5 um either side of their middle.
 
 Every register must have a cluster within 18 um (x plus y) of it. A grid
-leaves half its pitch in x and in y, 14.4 um in the tile, and the
-legalization moves a cluster's mean place by up to about 3 um. The stage
-measures the farthest register and fails above the limit: 17.1 um in the tile
-(``u_in/hv_r0[575]``, in the north-west corner) and 12.0 um at the top.
+leaves half its pitch in x and in y, 14.4 um in the tile, and legalization
+moves a cluster's mean place from its site, by up to 4.7 um in the tile,
+which the stage reports. The sum would allow 19.1 um, so the limit is not a
+bound that the grid guarantees but one that the stage checks on the placed
+clusters. It measures the farthest register and fails above the limit: 17.1
+um in the tile (``u_in/hv_r0[575]``, in the north-west corner) and 12.0 um at
+the top. A spare flop is farther, since only every other base cluster holds
+one: up to 27.0 um in the tile (``u_merge/hv_out_data[73]``) and 23.7 um at
+the top (``u_ring_master/data[23]``). Two of the four clusters beside the
+ring master and the drain control fall within 1.5 um of base clusters, so
+those units have three clusters near them rather than four.
 
 Ties, holds and treatment
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -770,7 +779,9 @@ The spare cells and their tie nets are dont_touch, so no repair removes or
 resizes them. The spare databases keep the ports, pins, pin order, outline,
 clock tree and the place of every release 1.3 cell, and add no other cell.
 The clock tree check counts the spare flops as new registers, so the
-configurations list ``spare_*_flop0`` as its only exception.
+configurations list ``spare_*_flop0`` as its only exception. Sign-off's
+placement item compares only cells with logic pins, so the taps rest on the
+stage's own check, which fails if any cell, taps included, has moved.
 
 * Scan: a spare flop is a scan flop outside every chain. The chains and
   their order stay as stitched, and the scan shift simulation reads them
@@ -804,11 +815,11 @@ Cones and spares
 
 Every act of a slot follows its R1 predicate register, so only that register
 changes in each slot: it takes ``old & ~(psel[5] & psel[4])``, where old is
-its release 1.3 input. The action word registers hold their bits on QN, so a
-NOR of the two QN nets gives ``psel[5] & psel[4]``. At the top only the
+its release 1.3 input. The action word registers drive the complement of
+their bits on QN, so a NOR of the two QN nets gives ``psel[5] & psel[4]``. At the top only the
 output register of the mirror bit and the parity register of byte 68
-change. The staged registers also hold their bits on QN, so the new mirror
-``m | e`` is a NAND of the two QN nets, and the parity flips by
+change. The staged registers also drive the complement on QN, so the new
+mirror ``m | e`` is a NAND of the two QN nets, and the parity flips by
 ``e & ~m`` where the force sets a clear mirror bit.
 
 .. list-table:: Edits (``eco/metal/tile_edits.tcl``, ``eco/metal/top_edits.tcl``)
@@ -833,7 +844,10 @@ moves each register's D pin to its new net, takes the wires off every net
 that changed and routes them again incrementally. The fill stays. It then
 checks that every cell kept its master, place and orientation, and fails
 otherwise. No cell is added, removed, moved or resized, so the layers below
-M1 are unchanged. The metal configurations keep the ports, pins, pin order,
+M1 are unchanged. The goals also bound ``nets_rerouted``: 38 in the tile (the
+12 new nets, the 16 nets that the edits join or leave, and up to 10 nets that
+the router may move beside them) and 19 at the top (3 new, 6 joined or left,
+and 10). The metal configurations keep the ports, pins, pin order,
 outline, clock tree, placement and base layers (the same cells in the same
 places, fill included) with no exception. Their frozen layers are those below
 M1 that sign-off reads from the layout, which is V0 alone, since the implant,
@@ -894,7 +908,7 @@ The routed nets of the edits, each with its other loads, are:
      - Routed length
    * - New predicate inputs (``metal_pred_*``)
      - 10.8 to 14.9 um
-   * - Old predicate nets, now also to the spare inverter
+   * - Old predicate nets, now to the spare inverter alone
      - 9.9 to 14.4 um
    * - Action word QN nets of bits 78 and 77, now also to the spare NOR
      - 9.4 to 20.9 um
@@ -904,19 +918,30 @@ The routed nets of the edits, each with its other loads, are:
      - 22.9 and 27.2 um
 
 The new paths add two gates and those wires to paths with over 130 ps to
-spare. Slot
-3 loses most, because its old predicate net now runs to its cluster, which
-adds 30 ps to the net's driver. The new hold paths from the action word and
-staged registers pass two gates, and are longer than the paths that they join.
-The worst setup and hold of the tile stay at +5.0 and +3.5 ps, and of the top
-at +1.6 and +2.0 ps, on paths that the edits do not touch. No repair runs
-after the edit, because repair would add or resize cells.
+spare. Slot 2 loses most (59.6 ps), and slot 3 keeps the least (+84.2 ps),
+because its old predicate net now runs 14.4 um to its cluster, which adds
+30 ps to the net's driver. The new hold paths from the action word and staged
+registers pass two gates and are longer than the paths that they join. On
+the SI pins that the action word QN nets also drive, shift-mode hold at FF
+improves (``act_r0[76]`` from +15.9 to +22.6 ps). No repair runs after the
+edit, because repair would add or resize cells.
 
-The top reads the metal tile's views, whose port timing differs from the
-spare tile's by under 0.1 ps, since the tile's edits are inside it. The
-balance buffers are not sized again, as that would change cells. The window
-of each tile is reported at the start of the top's stage, and sign-off judges
-it.
+The rerouted nets also couple to neighbours that no edit touches. In the
+tile, ``metal_pred_1`` runs beside the hold chain of ``act_in[134]`` with
+0.32 fF of coupling, and that input's path to ``u_in/act_r0[133]`` is 1.75 ps
+slower at SS. The SS view's setup arc of ``act_in[134]`` moves by 1.78 ps and
+that of ``act_in[160]`` by 1.12 ps; in all 26 arcs move by 0.1 ps or more.
+In flat timing the worst setup at SS moves from +2.14 ps (``act_t7[132]``) to
++2.10 ps (``act_t7[134] -> u_tile7/u_in/act_r0[133]``), and the worst hold at
+FF from +2.05 to +2.06 ps. The path keeps its margin, so the wire stays as
+routed. The stages time the layout before and after the edits on the
+extracted wires, with the constraints read again after extraction as
+sign-off reads them, and list every endpoint whose setup or hold slack falls
+by more than 0.5 ps.
+
+The top reads the metal tile's views. The balance buffers are not sized
+again, since that would change cells. The window of each tile is reported at
+the start of the top's stage, and sign-off judges it.
 
 Derivation of sizes and margins
 -------------------------------

@@ -13,7 +13,7 @@ METAL_TILE_VIEW_FILES := $(METAL_TILE_VIEWS)/$(TILE).lef $(METAL_TILE_VIEWS)/$(T
 
 # Rewire the tile's spares and route the touched nets
 $(METAL_TILE_STAMPS)/metal.sha: $(SPARE_TILE_FINAL) FORCE
-	$(call write_stamp,flow/tile/metal.tcl flow/common/metal.tcl eco/metal/tile_edits.tcl flow/common/eco.tcl \
+	$(call write_stamp,flow/tile/metal.tcl flow/common/metal.tcl flow/metal.cfg.tcl eco/metal/tile_edits.tcl flow/common/eco.tcl \
 	  $(TILE_COMMON) $(TILE_SDC_FILES) $(SPARE_TILE_FINAL))
 $(METAL_TILE_DB) $(METAL_TILE_DB:.odb=.def) &: $(METAL_TILE_STAMPS)/metal.sha
 	mkdir -p $(@D) $(METAL_TILE_LOGS)
@@ -45,7 +45,7 @@ METAL_TOP_GDS := $(METAL_TOP)/final/$(TOP).gds
 METAL_TILE_VIEW_INPUTS := $(METAL_TILE_VIEWS)/$(TILE).lef $(foreach corner,SS TT FF,$(METAL_TILE_VIEWS)/$(TILE)_$(corner).lib)
 
 $(METAL_TOP_STAMPS)/metal.sha: $(SPARE_TOP_FINAL) $(METAL_TILE_VIEW_INPUTS) FORCE
-	$(call write_stamp,flow/top/metal.tcl flow/top/window_tune.tcl flow/top/clock_balance.tcl flow/common/metal.tcl \
+	$(call write_stamp,flow/top/metal.tcl flow/top/window_tune.tcl flow/top/clock_balance.tcl flow/common/metal.tcl flow/metal.cfg.tcl \
 	  eco/metal/top_edits.tcl flow/common/eco.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(METAL_TILE_VIEW_INPUTS) $(SPARE_TOP_FINAL))
 $(METAL_TOP_DB) $(METAL_TOP_DB:.odb=.def) $(METAL_TOP_DB:.odb=.v) $(METAL_TOP_DB:.odb=.spef) &: $(METAL_TOP_STAMPS)/metal.sha
 	mkdir -p $(@D) $(METAL_TOP_LOGS)

@@ -34,3 +34,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The 3 new nets and the 6 nets that the edits join or leave, with up to 10 neighbours that the router may move
+[[goal]]
+figure = "nets_rerouted"
+max = 19

@@ -27,3 +27,8 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# The 12 new nets and the 16 nets that the edits join or leave, 4 in each slot, with up to 10 neighbours that the router may move
+[[goal]]
+figure = "nets_rerouted"
+max = 38

@@ -157,3 +157,38 @@ proc metal_report_spares {reports} {
     puts [format "metal: worst %s slack through the spares %.1f ps" $kind $worst]
   }
 }
+
+# Setup and hold slack of every register input and output port, by name
+proc metal_endpoint_slacks {} {
+  set slacks [dict create]
+  foreach pin [concat [all_registers -data_pins] [all_outputs]] {
+    dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  return $slacks
+}
+
+# List the endpoints whose setup or hold slack fell by more than the given ps, worst first
+# Returns the count. An endpoint that is not timed before or after is left out.
+proc metal_compare_slacks {before after limit} {
+  set losses {}
+  dict for {name now} $after {
+    if {![dict exists $before $name]} {
+      continue
+    }
+    foreach kind {setup hold} old [dict get $before $name] new $now {
+      if {![string is double -strict $old] || ![string is double -strict $new] ||
+          abs($old) > 1e20 || abs($new) > 1e20} {
+        continue
+      }
+      if {$old - $new > $limit} {
+        lappend losses [list [expr {$old - $new}] $kind $name $old $new]
+      }
+    }
+  }
+  foreach loss [lrange [lsort -real -decreasing -index 0 $losses] 0 19] {
+    lassign $loss drop kind name old new
+    puts [format "metal: %s slack of %s fell %.2f ps, from %.1f to %.1f ps" $kind $name $drop $old $new]
+  }
+  puts "metal: [llength $losses] endpoint slacks fell by more than $limit ps"
+  return [llength $losses]
+}

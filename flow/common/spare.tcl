@@ -161,3 +161,21 @@ proc spare_reach {clusters pattern} {
   }
   return $worst
 }
+
+# Largest distance, in um of x plus y, from a cluster's mean place to the site it was created at
+proc spare_shift {clusters sites} {
+  set worst 0.0
+  foreach cells $clusters site $sites {
+    lassign $site x y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $cells {
+      lassign [$inst getLocation] cx cy
+      set sum_x [expr {$sum_x + [um $cx]}]
+      set sum_y [expr {$sum_y + [um $cy]}]
+    }
+    set count [llength $cells]
+    set worst [expr {max($worst, abs($sum_x / $count - $x) + abs($sum_y / $count - $y))}]
+  }
+  return $worst
+}

@@ -3,18 +3,23 @@
 source flow/common/setup.tcl
 source flow/common/eco.tcl
 source flow/common/metal.tcl
+source flow/metal.cfg.tcl
 
 # Open the spare tile at SS and FF
 open_corners $stage_in
 puts "metal: starting from $stage_in"
 set reports $stage_out/reports
 file mkdir $reports
+# Read the constraints again on the extracted wires, so that the port budgets
+# count from the register nearest the mean, as in sign-off.
 time_routes $reports/start.spef
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Note every cell, its master and its place
+# Note every cell, its master and its place, and every endpoint's slack
 set before [metal_cells]
+set slacks [metal_endpoint_slacks]
 
 # Rewire the spares
 global_route -start_incremental
@@ -38,7 +43,11 @@ close $channel
 
 # Report timing on the extracted wires
 time_routes $reports/final.spef
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 metal_report_spares $reports
+
+# List the endpoints that the new wires slowed, the edited registers among them
+metal_compare_slacks $slacks [metal_endpoint_slacks] $metal_slack_report
 report_design_area

@@ -11,6 +11,7 @@ puts "spare: starting from $stage_in"
 set reports $stage_out/reports
 file mkdir $reports
 time_routes $reports/start.spef
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -78,6 +79,10 @@ puts [format "spare: farthest register %s, %.1f um from a cluster" $register $re
 if {$reach > $spare_reach_limit} {
   error "spare: $register is $reach um from the nearest cluster, over $spare_reach_limit"
 }
+puts [format "spare: clusters lie up to %.1f um from their sites" [spare_shift $clusters [concat $base $dense]]]
+set flops [lmap inst $spares { expr {[string match *_flop* [$inst getName]] ? [list $inst] : [continue]} }]
+lassign [spare_reach $flops *] reach register
+puts [format "spare: farthest register %s, %.1f um from a spare flop" $register $reach]
 
 # Route the tie nets and fill the rows again
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
@@ -106,6 +111,7 @@ puts "spare: wrote $stage_out/spares.txt"
 
 # Report timing on the extracted wires
 time_routes $reports/final.spef
+read_sdc $::env(FLOW_SDC)
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded \

@@ -4,6 +4,7 @@ source flow/common/setup.tcl
 source flow/top/clock_balance.tcl
 source flow/common/eco.tcl
 source flow/common/metal.tcl
+source flow/metal.cfg.tcl
 source flow/top/window_tune.tcl
 
 # Open the spare top at SS and FF with the metal tile's views
@@ -26,6 +27,7 @@ report_windows start
 
 # Rewire the spares
 set before [metal_cells]
+set slacks [metal_endpoint_slacks]
 global_route -start_incremental
 source $::env(METAL_EDITS)
 puts "metal: [llength $::metal_used] spares used, [metal_unroute] nets to route again"
@@ -53,8 +55,13 @@ close $channel
 # Report timing on the extracted wires
 time_routes $stage_out/$design.spef $repair_corners
 puts "metal: wrote $stage_out/$design.spef"
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_windows after
 metal_report_spares $reports
+
+# List the endpoints that the new wires slowed, the edited registers among them
+metal_compare_slacks $slacks [metal_endpoint_slacks] $metal_slack_report
 report_checks -path_delay max -scenes SS -group_path_count 20 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
 foreach corner $repair_corners {

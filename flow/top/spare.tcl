@@ -89,6 +89,10 @@ puts [format "spare: farthest register %s, %.1f um from a cluster" $register $re
 if {$reach > $spare_reach_limit} {
   error "spare: $register is $reach um from the nearest cluster, over $spare_reach_limit"
 }
+puts [format "spare: clusters lie up to %.1f um from their sites" [spare_shift $clusters [concat $base $dense]]]
+set flops [lmap inst $spares { expr {[string match *_flop* [$inst getName]] ? [list $inst] : [continue]} }]
+lassign [spare_reach $flops *] reach register
+puts [format "spare: farthest register %s, %.1f um from a spare flop" $register $reach]
 
 # Route the tie nets
 global_route -end_incremental -congestion_report_file $reports/congestion_spare.rpt
