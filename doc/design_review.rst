@@ -429,9 +429,9 @@ as the last two columns say.
        ``hvx_tile-metal``
    * - M3
      - The reach limit of 18 um was derived from a legalization shift of
-       about 3 um, but clusters moved up to 4.7 um from their sites, which
-       would allow 19.1 um. The plan stated no reach for the spare flops,
-       which are up to 27.0 um from a register in the tile and 23.7 um at
+       about 3 um, but clusters moved up to 4.6 um from their sites, which
+       would allow 19.0 um. The plan stated no reach for the spare flops,
+       which are up to 29.3 um from a register in the tile and 23.8 um at
        the top.
      - low
      - The plan states the limit as one that the stage checks on the placed

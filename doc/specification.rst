@@ -758,13 +758,13 @@ is taken out first and put back after the tie nets are routed.
 
 Every register must have a cluster within 18 um (x plus y) of it. A grid
 leaves half its pitch in x and in y, 14.4 um in the tile, and legalization
-moves a cluster's mean place from its site, by up to 4.7 um in the tile,
-which the stage reports. The sum would allow 19.1 um, so the limit is not a
+moves a cluster's mean place from its site, by up to 4.6 um in the tile,
+which the stage reports. The sum would allow 19.0 um, so the limit is not a
 bound that the grid guarantees but one that the stage checks on the placed
 clusters. It measures the farthest register and fails above the limit: 17.1
 um in the tile (``u_in/hv_r0[575]``, in the north-west corner) and 12.0 um at
 the top. A spare flop is farther, since only every other base cluster holds
-one: up to 27.0 um in the tile (``u_merge/hv_out_data[73]``) and 23.7 um at
+one: up to 29.3 um in the tile (``u_merge/hv_out_data[504]``) and 23.8 um at
 the top (``u_ring_master/data[23]``). Two of the four clusters beside the
 ring master and the drain control fall within 1.5 um of base clusters, so
 those units have three clusters near them rather than four.
