@@ -585,7 +585,7 @@ FF against the top's than in release 1.2, so the windows of the north inputs
 move by that much. The reference pins of the hand-off SDC are listed at the
 top of each file; on the ECO'd tile they are other registers than on the
 release 1.2 tile. Sign-off's figures of both ECO'd levels stand in the
-README with the run that gave them.
+run record Release 1.3 with the run that gave them.
 
 Open items
 ----------

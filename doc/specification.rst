@@ -510,8 +510,9 @@ reason.
    * - Die
      - 820.85 x 132.84 um, eight tiles in a row with 10.1 um channels
 
-The figures of the first full pass stand in the README's status table, with
-the runs that gave them.
+The figures of each release stand in its run record (Release 1.0 to
+Release 1.4), with the runs that gave them, and those of the current release
+in the README.
 
 Functional ECO: ADD1C
 ---------------------
@@ -652,7 +653,7 @@ At the top, the ECO'd tile's registers come about 1.3 ps later at SS and
 the top's worst setup was +0.7 ps. Tile 0's balance buffer went from BUFx2 to
 BUFx4 and back, and the top ends as signed off, at +1.6 ps setup and +2.1
 ps hold on the flow's extraction (+1.6 and +2.9 in release 1.2). Sign-off's
-figures stand in the README. The trials that led to this stage are in the
+figures stand in the run record Release 1.3. The trials that led to this stage are in the
 run record Functional ECO of the tile.
 
 Spare cells and the metal-only ECO

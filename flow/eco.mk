@@ -138,40 +138,7 @@ eco: eco-tile-gds eco-tile-views eco-top-gds
 # Hand-off of the ECO'd levels
 # The same package as make handoff gives for release 1.2, from the ECO'd
 # databases, in build/handoff/eco. The top's views read the ECO'd tile.
-ECO_HANDOFF := $(HANDOFF)/eco
-ECO_TOP_VIEWS := $(ECO_HANDOFF)/views/$(TOP)
-ECO_TOP_VIEW_FILES := $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(ECO_TOP_VIEWS)/$(TOP)_$(corner).lib $(ECO_TOP_VIEWS)/$(TOP)_$(corner).spef)
-
-eco_top_view_run = mkdir -p $(ECO_TOP_VIEWS) $(ECO_TOP_LOGS) && \
-  FLOW_CFG=$(TOP_CFG) FLOW_IN=$(ECO_TOP_FINAL) FLOW_OUT=$(ECO_TOP_VIEWS) FLOW_SDC=$(TOP_SDC) TILE_VIEWS=$(ECO_TILE_VIEWS) \
-  VIEW_CORNER=$(1) THREADS=$(THREADS) $(PNR_CMD) -exit flow/common/views.tcl > $(ECO_TOP_LOGS)/views_$(1).log 2>&1 || \
-  { tail -n 20 $(ECO_TOP_LOGS)/views_$(1).log; exit 1; }
-$(ECO_TOP_STAMPS)/views.sha: $(ECO_TOP_FINAL) $(ECO_TILE_VIEW_INPUTS) FORCE
-	$(call write_stamp,flow/common/views.tcl $(TOP_COMMON) $(TOP_SDC_FILES) $(ECO_TILE_VIEW_INPUTS) $<)
-$(ECO_TOP_VIEWS)/$(TOP)_SS.lib $(ECO_TOP_VIEWS)/$(TOP)_SS.spef $(ECO_TOP_VIEWS)/$(TOP).lef $(ECO_TOP_VIEWS)/$(TOP).v &: \
-  $(ECO_TOP_STAMPS)/views.sha
-	$(call eco_top_view_run,SS)
-$(ECO_TOP_VIEWS)/$(TOP)_TT.lib $(ECO_TOP_VIEWS)/$(TOP)_TT.spef &: $(ECO_TOP_STAMPS)/views.sha
-	$(call eco_top_view_run,TT)
-$(ECO_TOP_VIEWS)/$(TOP)_FF.lib $(ECO_TOP_VIEWS)/$(TOP)_FF.spef &: $(ECO_TOP_STAMPS)/views.sha
-	$(call eco_top_view_run,FF)
-
-# Package of each level: GDS, views and the SDC of each mode and corner
-# The hand-off SDC runs in a make of its own, which builds nothing, so that
-# the top's SDC reads the ECO'd tile's views.
-.PHONY: eco-handoff
-eco-handoff: $(ECO_TILE_GDS) $(ECO_TILE_VIEW_FILES) $(ECO_TOP_GDS) $(ECO_TOP_VIEW_FILES)
-	mkdir -p $(ECO_HANDOFF)/$(TILE) $(ECO_HANDOFF)/$(TOP)
-	cp $(ECO_TILE_GDS) $(ECO_TILE_VIEW_FILES) $(ECO_HANDOFF)/$(TILE)/
-	cp $(ECO_TOP_GDS) $(ECO_TOP_VIEW_FILES) $(ECO_HANDOFF)/$(TOP)/
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_LEVEL=$(TILE) HANDOFF_SDC_DB=$(ECO_TILE_FINAL) \
-	  HANDOFF_SDC_OUT=$(ECO_HANDOFF)/sdc/$(TILE)
-	cp $(ECO_HANDOFF)/sdc/$(TILE)/$(TILE)_*_*.sdc $(ECO_HANDOFF)/$(TILE)/
-	$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_LEVEL=$(TOP) HANDOFF_SDC_DB=$(ECO_TOP_FINAL) \
-	  HANDOFF_SDC_OUT=$(ECO_HANDOFF)/sdc/$(TOP) TOP_VIEWS=$(ECO_TILE_VIEWS)
-	cp $(ECO_HANDOFF)/sdc/$(TOP)/$(TOP)_*_*.sdc $(ECO_HANDOFF)/$(TOP)/
-	@ls -l $(ECO_HANDOFF)/$(TILE) $(ECO_HANDOFF)/$(TOP)
+$(eval $(call release_handoff,ECO,eco,eco-handoff))
 
 # Picture of the worst new path into Y on the ECO'd tile
 .PHONY: eco-pictures

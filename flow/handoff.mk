@@ -102,3 +102,42 @@ pin-order:
 	python3 scripts/pin_order.py --out $(PIN_ORDER_OUT) $(PIN_ORDER_DEFS)
 pin-order-check:
 	python3 scripts/pin_order.py --check --out $(PIN_ORDER_OUT) $(PIN_ORDER_DEFS)
+
+# Hand-off of a release built on the signed-off levels: the variable prefix of its
+# layouts, its folder under the hand-off and the target's name
+# It is the same package as make handoff gives for release 1.2, from that release's
+# databases; the top's views read that release's tile. The hand-off SDC runs in a make of its
+# own, which builds nothing, so that the top's SDC reads that tile's views too.
+release_top_view_run = mkdir -p $($(2)_TOP_VIEWS) $($(2)_TOP_LOGS) && \
+  FLOW_CFG=$(TOP_CFG) FLOW_IN=$($(2)_TOP_FINAL) FLOW_OUT=$($(2)_TOP_VIEWS) FLOW_SDC=$(TOP_SDC) \
+  TILE_VIEWS=$($(2)_TILE_VIEWS) VIEW_CORNER=$(1) THREADS=$(THREADS) $(PNR_CMD) -exit flow/common/views.tcl \
+  > $($(2)_TOP_LOGS)/views_$(1).log 2>&1 || { tail -n 20 $($(2)_TOP_LOGS)/views_$(1).log; exit 1; }
+define release_handoff
+$(1)_HANDOFF := $$(HANDOFF)/$(2)
+$(1)_TOP_VIEWS := $$($(1)_HANDOFF)/views/$$(TOP)
+$(1)_TOP_VIEW_FILES := $$($(1)_TOP_VIEWS)/$$(TOP).lef $$($(1)_TOP_VIEWS)/$$(TOP).v \
+  $$(foreach corner,$$(HANDOFF_CORNERS),$$($(1)_TOP_VIEWS)/$$(TOP)_$$(corner).lib $$($(1)_TOP_VIEWS)/$$(TOP)_$$(corner).spef)
+
+$$($(1)_TOP_STAMPS)/views.sha: $$($(1)_TOP_FINAL) $$($(1)_TILE_VIEW_INPUTS) FORCE
+	$$(call write_stamp,flow/common/views.tcl $$(TOP_COMMON) $$(TOP_SDC_FILES) $$($(1)_TILE_VIEW_INPUTS) $$<)
+$$($(1)_TOP_VIEWS)/$$(TOP)_SS.lib $$($(1)_TOP_VIEWS)/$$(TOP)_SS.spef $$($(1)_TOP_VIEWS)/$$(TOP).lef \
+  $$($(1)_TOP_VIEWS)/$$(TOP).v &: $$($(1)_TOP_STAMPS)/views.sha
+	$$(call release_top_view_run,SS,$(1))
+$$($(1)_TOP_VIEWS)/$$(TOP)_TT.lib $$($(1)_TOP_VIEWS)/$$(TOP)_TT.spef &: $$($(1)_TOP_STAMPS)/views.sha
+	$$(call release_top_view_run,TT,$(1))
+$$($(1)_TOP_VIEWS)/$$(TOP)_FF.lib $$($(1)_TOP_VIEWS)/$$(TOP)_FF.spef &: $$($(1)_TOP_STAMPS)/views.sha
+	$$(call release_top_view_run,FF,$(1))
+
+.PHONY: $(3)
+$(3): $$($(1)_TILE_GDS) $$($(1)_TILE_VIEW_FILES) $$($(1)_TOP_GDS) $$($(1)_TOP_VIEW_FILES)
+	mkdir -p $$($(1)_HANDOFF)/$$(TILE) $$($(1)_HANDOFF)/$$(TOP)
+	cp $$($(1)_TILE_GDS) $$($(1)_TILE_VIEW_FILES) $$($(1)_HANDOFF)/$$(TILE)/
+	cp $$($(1)_TOP_GDS) $$($(1)_TOP_VIEW_FILES) $$($(1)_HANDOFF)/$$(TOP)/
+	$$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_LEVEL=$$(TILE) HANDOFF_SDC_DB=$$($(1)_TILE_FINAL) \
+	  HANDOFF_SDC_OUT=$$($(1)_HANDOFF)/sdc/$$(TILE)
+	cp $$($(1)_HANDOFF)/sdc/$$(TILE)/$$(TILE)_*_*.sdc $$($(1)_HANDOFF)/$$(TILE)/
+	$$(MAKE) --no-print-directory handoff-sdc HANDOFF_SDC_LEVEL=$$(TOP) HANDOFF_SDC_DB=$$($(1)_TOP_FINAL) \
+	  HANDOFF_SDC_OUT=$$($(1)_HANDOFF)/sdc/$$(TOP) TOP_VIEWS=$$($(1)_TILE_VIEWS)
+	cp $$($(1)_HANDOFF)/sdc/$$(TOP)/$$(TOP)_*_*.sdc $$($(1)_HANDOFF)/$$(TOP)/
+	@ls -l $$($(1)_HANDOFF)/$$(TILE) $$($(1)_HANDOFF)/$$(TOP)
+endef

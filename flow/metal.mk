@@ -68,3 +68,6 @@ $(METAL_TOP_GDS): $(METAL_TOP_STAMPS)/gds.sha
 metal-top-final: $(METAL_TOP_FINAL)
 metal-top-gds: $(METAL_TOP_GDS)
 metal: metal-tile-gds metal-tile-views metal-top-gds
+
+# Hand-off of release 1.4, in build/handoff/metal
+$(eval $(call release_handoff,METAL,metal,metal-handoff))
