@@ -587,6 +587,48 @@ top of each file; on the ECO'd tile they are other registers than on the
 release 1.2 tile. Sign-off's figures of both ECO'd levels stand in the
 run record Release 1.3 with the run that gave them.
 
+Release 1.4
+-----------
+
+Release 1.4 puts spare cells into both levels of release 1.3, and takes two
+changes as a metal-only ECO on them (specification, Spare cells and the
+metal-only ECO). For the chip it changes the function and the metal and via
+layers, and nothing of the block's outline, pins, clocks, budgets or layers
+below M1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 against 1.3
+   * - Predicate select 11
+     - "Never": the slot does not act for that vector. In release 1.3 it was
+       "always", so a match table that used selects 0x30 to 0x3F for
+       "always" must use 0x20 to 0x2F before it runs on release 1.4
+       (Bolson-HVX interface, Predicate select and slot enable)
+   * - Egress on a parity error
+     - Sets mirror (context bit 25) as well as drop, so the mirror session
+       receives each corrupted vector; byte 68's output parity covers both
+   * - Spare cells
+     - 849 in each tile and 1,083 at the top, in clusters of ten gates on a
+       tie cell, every input tied low, every output open, spare flops
+       clocked by nothing and outside the chains. Power adds their leakage
+       only
+   * - Outline, pins, pin orders, scan chains
+     - Unchanged, checked by ``make metal-check-views`` and
+       ``make metal-pin-order-check``; the chains shift on the metal
+       netlists (``make metal-scan-sim``)
+   * - Timing at the ports
+     - The tile's north input ``act_in[134]`` is 1.78 ps later at SS in the
+       tile's view, from coupling to a new wire; the other arcs move by
+       under 1.2 ps
+   * - Hand-off package
+     - ``make metal-handoff``, in ``build/handoff/metal/``
+
+A later fix takes the spares by name (``spare_NNN_KIND``) in an edit file
+like those in ``eco/metal/``, and the metal-only stage checks that no cell
+moves.
+
 Open items
 ----------
 
