@@ -64,6 +64,63 @@ with the spare tile's within 0.03 ps at ``flag_out[1]``. The stage now reads
 the constraints again after extraction, as the window tuning does, and gives
 +1.6 and +2.0 ps before and after the edits.
 
+Sign-off runs
+-------------
+
+Each configuration ran alone on the development build at four cores,
+recording its figures, the tiles first since a top's run takes its tile's
+power and judged GDS from the tile's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Setup, hold
+     - Power
+     - Frozen figures
+   * - ``hvx_tile-spare``
+     - SIGNOFF PASS, 28 checks, 46 minutes
+     - +2.4 ps, +5.2 ps
+     - 64.86 mW
+     - 849 added, none removed or moved, 210 nets rerouted
+   * - ``bolson_hvx-spare``
+     - SIGNOFF PASS, 30 checks, 115 minutes
+     - +4.2 ps, +2.1 ps
+     - 533.0 mW
+     - 1,083 added, none removed or moved, 102 nets rerouted
+   * - ``hvx_tile-metal``
+     - SIGNOFF PASS, 28 checks, 45 minutes
+     - +3.1 ps, +5.2 ps
+     - 64.84 mW
+     - none added, removed or moved, 30 nets rerouted (at most 38)
+   * - ``bolson_hvx-metal``
+     - SIGNOFF PASS, 30 checks, 107 minutes
+     - +4.1 ps, +2.0 ps
+     - 532.9 mW
+     - none added, removed or moved, 9 nets rerouted (at most 19)
+
+The first ``hvx_tile-metal`` run failed only its frozen check, which could
+not run on the layers that the configuration froze:
+
+::
+
+  ERROR frozen       8 of 18 items passed, 230 s
+          error layer/LVTN: the layers are V0, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad
+
+Sign-off reads routing and cut layers only, so the configurations now freeze
+V0, and the implant and device layers rest on ``base_layers``, which holds
+every cell and fill cell in its place. The first ``hvx_tile-spare`` run
+failed the clock tree item, which counts the 24 spare flops as added
+registers, and was stopped; the spare configurations list them under except.
+Two more runs were stopped early to add ``--record`` and the
+``nets_rerouted`` goals. The tiles' mutants leave the clock gate survivors
+105 and 106 and the tops' 7, 107 and 109, as in release 1.3, and the clock
+gate checks catch all five on release 1.4's sources
+(``make metal-whitebox-mutants``). IR per rail at 1.25 times the virus power
+is VDD 2.30% and VSS 1.23% of 3% for both releases' layouts
+(``make spare-ir-rails``, ``make metal-ir-rails``).
+
 Checks
 ------
 
@@ -156,3 +213,26 @@ releases 1.2 and 1.3 keep the race.
 
 The lock was copied again; it already held release 1.3's RTL patch, so
 nothing changed, and ``signoff run --only lock`` passed.
+
+Lanes of make signoff
+---------------------
+
+``make signoff`` now holds eight sign-off runs. The builds run in one lane,
+tiles first, and each sign-off run or check starts as soon as the steps it
+needs have passed and the machine has room: at most 43 GB, with a tile's run
+taken as 13 GB, a top's as 10 GB, a build as 6 GB and a check as 3 GB, and
+at most 16 cores on the machine's 15, since no run keeps all four of its
+cores busy. With the run times above (tile about 45 minutes, top about 100
+to 115) and about 45 minutes of builds, the tiles' runs start from the sixth
+minute, the last top starts when the last tile ends, and the whole run should
+end in about three and a half hours. The scheduler ran on a selection of
+checks (``SIGNOFF_STEPS``), and its dry listing shows the 70 steps, but
+``make signoff`` has not yet run as a whole.
+
+Not run
+-------
+
+* ``make signoff`` of all eight configurations from a clean checkout.
+* ``signoff run --release`` on the four release 1.4 configurations.
+* Sign-off's single-instance clock gate mutations against the benches' clock
+  gate checks.

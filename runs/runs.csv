@@ -104,3 +104,14 @@ signoff_run_07_top_eco,0121806,bolson_hvx,signoff,4.2,0,2.1,,0,,78,make signoff 
 release_1_3_tile_07,0121806,hvx_tile,release,3.5,0,5.0,,0,7363,75,signoff run --release hvx_tile-eco on the build of make signoff of 0121806: SIGNOFF PASS 29 checks
 release_1_3_top_07,0121806,bolson_hvx,release,4.2,0,2.1,,0,,78,signoff run --release bolson_hvx-eco on the build of make signoff of 0121806: SIGNOFF PASS 31 checks
 eco_whitebox_mutants,39bf517,both,bench,,,,,,,,make whitebox on scratch copies with each of the five sign-off survivor mutations applied to every instance: each fails its clock gate checks
+spare_tile_01,9c7551d,hvx_tile,spare,4.3,0,5.2,,0,7448,75,spare stage: 75 clusters and 849 cells in free sites with no cell moved; flow's extraction with the budgets read after it (revised stage of bb70a42 in a scratch run; same DEF)
+spare_top_01,9c7551d,bolson_hvx,spare,1.6,0,2.1,,0,2220,,spare stage: 95 clusters and 1083 cells with no cell moved; window tuning on the spare tile's views changed no cell
+metal_tile_01,f8d7f5c,hvx_tile,metal,4.3,0,5.2,,0,7448,75,metal-only stage: 12 spares rewired and 28 nets routed again with no cell changed; 42 endpoints lost over 0.5 ps (act_r0[133] 1.63 ps from coupling); revised stage of bb70a42 in a scratch run; same DEF
+metal_top_01,055d716,bolson_hvx,metal,1.6,0,2.0,,0,2220,,metal-only stage: 3 spares rewired and 9 nets routed again with no cell changed; 16 endpoints lost over 0.5 ps; revised stage of bb70a42 in a scratch run; same DEF
+signoff_spare_tile_01,9c7551d,hvx_tile,signoff,2.4,0,5.2,,0,7448,75,hvx_tile-spare SIGNOFF PASS 28 checks; 849 cells added and none removed or moved; recorded
+signoff_spare_top_01,9c7551d,bolson_hvx,signoff,4.2,0,2.1,,0,2220,,bolson_hvx-spare SIGNOFF PASS 30 checks; 1083 cells added and none removed or moved; 533.0 mW; recorded
+signoff_metal_tile_00,f8d7f5c,hvx_tile,signoff,3.1,0,5.2,,0,7448,75,hvx_tile-metal SIGNOFF FAIL: frozen could not run on the implant and device layers that the configuration listed; every other check passed
+signoff_metal_tile_01,bb70a42,hvx_tile,signoff,3.1,0,5.2,,0,7448,75,hvx_tile-metal SIGNOFF PASS 28 checks; no cell added removed or moved; 30 nets rerouted (at most 38); recorded
+ci_release_1_4_11,2b121b6,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 2456 s beside two sign-off runs
+ci_release_1_4_12,0cb4ec4,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 2226 s beside two sign-off runs
+signoff_metal_top_01,bb70a42,bolson_hvx,signoff,4.1,0,2.0,,0,2220,,bolson_hvx-metal SIGNOFF PASS 30 checks; no cell added removed or moved; 9 nets rerouted (at most 19); 532.9 mW; recorded

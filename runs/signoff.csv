@@ -29,6 +29,36 @@ bolson_hvx-eco,synth_cells,5817
 bolson_hvx-eco,timed_endpoints,27029
 bolson_hvx-eco,vector_rate_gps,1.47059
 bolson_hvx-eco,wire_length_um,157618
+bolson_hvx-metal,bench_vectors_per_cycle,1
+bolson_hvx-metal,cell_area_um2,2220.02
+bolson_hvx-metal,core_area_um2,108821
+bolson_hvx-metal,die_area_um2,109042
+bolson_hvx-metal,excepted_endpoints,30
+bolson_hvx-metal,exceptions,15
+bolson_hvx-metal,hold_slack_ns,0.002009
+bolson_hvx-metal,max_delays_ns,15.68
+bolson_hvx-metal,period_ns,0.68
+bolson_hvx-metal,power_mw,532.901
+bolson_hvx-metal,setup_slack_ns,0.004121
+bolson_hvx-metal,synth_cells,6309
+bolson_hvx-metal,timed_endpoints,27029
+bolson_hvx-metal,vector_rate_gps,1.47059
+bolson_hvx-metal,wire_length_um,158091
+bolson_hvx-spare,bench_vectors_per_cycle,1
+bolson_hvx-spare,cell_area_um2,2220.02
+bolson_hvx-spare,core_area_um2,108821
+bolson_hvx-spare,die_area_um2,109042
+bolson_hvx-spare,excepted_endpoints,30
+bolson_hvx-spare,exceptions,15
+bolson_hvx-spare,hold_slack_ns,0.002102
+bolson_hvx-spare,max_delays_ns,15.68
+bolson_hvx-spare,period_ns,0.68
+bolson_hvx-spare,power_mw,533.011
+bolson_hvx-spare,setup_slack_ns,0.004177
+bolson_hvx-spare,synth_cells,5817
+bolson_hvx-spare,timed_endpoints,27029
+bolson_hvx-spare,vector_rate_gps,1.47059
+bolson_hvx-spare,wire_length_um,158053
 hvx_tile,bench_vectors_per_cycle,1
 hvx_tile,cell_area_um2,7230.32
 hvx_tile,core_area_um2,9926.4
@@ -59,3 +89,33 @@ hvx_tile-eco,synth_cells,39679
 hvx_tile-eco,timed_endpoints,32042
 hvx_tile-eco,vector_rate_gps,1.47059
 hvx_tile-eco,wire_length_um,377992
+hvx_tile-metal,bench_vectors_per_cycle,1
+hvx_tile-metal,cell_area_um2,7448.08
+hvx_tile-metal,core_area_um2,9926.4
+hvx_tile-metal,die_area_um2,10353.6
+hvx_tile-metal,excepted_endpoints,1968
+hvx_tile-metal,exceptions,6
+hvx_tile-metal,hold_slack_ns,0.005171
+hvx_tile-metal,max_delays_ns,15
+hvx_tile-metal,period_ns,0.68
+hvx_tile-metal,power_mw,64.8439
+hvx_tile-metal,setup_slack_ns,0.003137
+hvx_tile-metal,synth_cells,39493
+hvx_tile-metal,timed_endpoints,32042
+hvx_tile-metal,vector_rate_gps,1.47059
+hvx_tile-metal,wire_length_um,378682
+hvx_tile-spare,bench_vectors_per_cycle,1
+hvx_tile-spare,cell_area_um2,7448.08
+hvx_tile-spare,core_area_um2,9926.4
+hvx_tile-spare,die_area_um2,10353.6
+hvx_tile-spare,excepted_endpoints,1968
+hvx_tile-spare,exceptions,6
+hvx_tile-spare,hold_slack_ns,0.005171
+hvx_tile-spare,max_delays_ns,15
+hvx_tile-spare,period_ns,0.68
+hvx_tile-spare,power_mw,64.8565
+hvx_tile-spare,setup_slack_ns,0.002439
+hvx_tile-spare,synth_cells,39679
+hvx_tile-spare,timed_endpoints,32042
+hvx_tile-spare,vector_rate_gps,1.47059
+hvx_tile-spare,wire_length_um,378510
