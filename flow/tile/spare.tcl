@@ -49,40 +49,7 @@ puts "spare: [llength $base] base sites and [llength $dense] column sites"
 # Create the clusters in free sites
 remove_fillers
 global_route -start_incremental
-set clusters {}
-set spares {}
-set index 0
-foreach site $base {
-  lassign $site x y
-  set flop [expr {$index % 2 == 0}]
-  set cells [spare_cluster $index $x $y $flop]
-  lappend clusters $cells
-  lappend spares {*}$cells
-  incr index
-}
-foreach site $dense {
-  lassign $site x y
-  set cells [spare_cluster $index $x $y 0]
-  lappend clusters $cells
-  lappend spares {*}$cells
-  incr index
-}
-set moved [place_spares $spares]
-puts "spare: [llength $clusters] clusters, [llength $spares] cells placed, [llength $moved] other cells moved"
-if {[llength $moved]} {
-  error "spare: legalization moved [join $moved {, }]"
-}
-
-# Check the reach from every register
-lassign [spare_reach $clusters *] reach register
-puts [format "spare: farthest register %s, %.1f um from a cluster" $register $reach]
-if {$reach > $spare_reach_limit} {
-  error "spare: $register is $reach um from the nearest cluster, over $spare_reach_limit"
-}
-puts [format "spare: clusters lie up to %.1f um from their sites" [spare_shift $clusters [concat $base $dense]]]
-set flops [lmap inst $spares { expr {[string match *_flop* [$inst getName]] ? [list $inst] : [continue]} }]
-lassign [spare_reach $flops *] reach register
-puts [format "spare: farthest register %s, %.1f um from a spare flop" $register $reach]
+lassign [spare_place_clusters $base $dense] clusters spares
 
 # Route the tie nets and fill the rows again
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
@@ -96,18 +63,7 @@ check_placement -verbose
 save_stage
 
 # List the spares and what the stage added
-set channel [open $stage_out/spares.txt w]
-foreach inst $spares {
-  lassign [$inst getLocation] x y
-  puts $channel [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
-}
-close $channel
-set channel [open $stage_out/cells.txt w]
-foreach inst $spares {
-  puts $channel "added [$inst getName]"
-}
-close $channel
-puts "spare: wrote $stage_out/spares.txt"
+spare_write_lists $spares
 
 # Report timing on the extracted wires
 time_routes $reports/final.spef

@@ -60,39 +60,7 @@ puts "spare: [llength $base] base sites and [llength $dense] sites near the unit
 # Create the clusters in free sites
 remove_fillers
 global_route -start_incremental
-set clusters {}
-set spares {}
-set index 0
-foreach site $base {
-  lassign $site x y
-  set cells [spare_cluster $index $x $y [expr {$index % 2 == 0}]]
-  lappend clusters $cells
-  lappend spares {*}$cells
-  incr index
-}
-foreach site $dense {
-  lassign $site x y
-  set cells [spare_cluster $index $x $y 0]
-  lappend clusters $cells
-  lappend spares {*}$cells
-  incr index
-}
-set moved [place_spares $spares]
-puts "spare: [llength $clusters] clusters, [llength $spares] cells placed, [llength $moved] other cells moved"
-if {[llength $moved]} {
-  error "spare: legalization moved [join $moved {, }]"
-}
-
-# Check the reach from every register of the top
-lassign [spare_reach $clusters *] reach register
-puts [format "spare: farthest register %s, %.1f um from a cluster" $register $reach]
-if {$reach > $spare_reach_limit} {
-  error "spare: $register is $reach um from the nearest cluster, over $spare_reach_limit"
-}
-puts [format "spare: clusters lie up to %.1f um from their sites" [spare_shift $clusters [concat $base $dense]]]
-set flops [lmap inst $spares { expr {[string match *_flop* [$inst getName]] ? [list $inst] : [continue]} }]
-lassign [spare_reach $flops *] reach register
-puts [format "spare: farthest register %s, %.1f um from a spare flop" $register $reach]
+lassign [spare_place_clusters $base $dense] clusters spares
 
 # Route the tie nets
 global_route -end_incremental -congestion_report_file $reports/congestion_spare.rpt
@@ -106,16 +74,8 @@ set start [cell_masters]
 tune_windows 1
 
 # List the spares and what the stage added and resized
-set channel [open $stage_out/spares.txt w]
-foreach inst $spares {
-  lassign [$inst getLocation] x y
-  puts $channel [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [um $x] [um $y]]
-}
-close $channel
-set channel [open $stage_out/cells.txt w]
-foreach inst $spares {
-  puts $channel "added [$inst getName]"
-}
+spare_write_lists $spares
+set channel [open $stage_out/cells.txt a]
 dict for {name master} [cell_masters] {
   if {[dict exists $start $name] && [dict get $start $name] ne $master} {
     puts $channel "resized $name"
