@@ -214,6 +214,17 @@ releases 1.2 and 1.3 keep the race.
 The lock was copied again; it already held release 1.3's RTL patch, so
 nothing changed, and ``signoff run --only lock`` passed.
 
+Rebuilt layouts and hand-off
+----------------------------
+
+``make metal-handoff`` ran the stages again with the scripts of commit
+06638d4, which report more than the ones that built the judged layouts and
+share the spare stage's cluster steps in procedures. Every DEF, GDS, LEF,
+Liberty view and netlist that the four sign-off runs judged came out with
+the hash that the run recorded among its inputs. The package holds both
+levels' GDS, views at SS, TT and FF and the SDC of each mode and corner, and
+its 12 SDC files time as the project's constraints within 0.1 ps.
+
 Lanes of make signoff
 ---------------------
 

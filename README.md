@@ -18,8 +18,9 @@ on a parity error (specification, Spare cells and the metal-only ECO). Its
 configurations are `hvx_tile-spare`, `bolson_hvx-spare`, `hvx_tile-metal` and
 `bolson_hvx-metal`. The figures below are from their sign-off runs on the
 development build, whose layouts the stages of commits 9c7551d (spare) and
-f8d7f5c (metal) built; later stage scripts only report more and give the same
-DEFs. The runs used the configurations of 9c7551d (spare) and bb70a42
+f8d7f5c (metal) built. The stages of 06638d4 rebuild every judged layout,
+view and netlist with the same hash, and `make metal-handoff` builds the
+package. The runs used the configurations of 9c7551d (spare) and bb70a42
 (metal), and `runs/signoff.csv` records their figures.
 
 | Target (specification) | Limit | Release 1.4 |
