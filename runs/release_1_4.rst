@@ -240,10 +240,22 @@ end in about three and a half hours. The scheduler ran on a selection of
 checks (``SIGNOFF_STEPS``), and its dry listing shows the 70 steps, but
 ``make signoff`` has not yet run as a whole.
 
+Release run and CI
+------------------
+
+``signoff run --release`` on ``hvx_tile-metal``, with the build of its
+sign-off run and ``runs/signoff.csv`` as committed, gave SIGNOFF PASS with 29
+checks, its record check among them (17 figures within 2%). The CI run of
+046fb56 (``.ci/run`` with an empty HOME on a fresh clone, the flow on four
+threads) passed 42 of 42 steps in 2,142 s beside that release run; the runs
+of 2b121b6 and 0cb4ec4 had passed 42 of 42 in 2,456 and 2,226 s beside two
+sign-off runs each.
+
 Not run
 -------
 
 * ``make signoff`` of all eight configurations from a clean checkout.
-* ``signoff run --release`` on the four release 1.4 configurations.
+* ``signoff run --release`` on ``hvx_tile-spare``, ``bolson_hvx-spare`` and
+  ``bolson_hvx-metal``.
 * Sign-off's single-instance clock gate mutations against the benches' clock
   gate checks.

@@ -116,3 +116,5 @@ ci_release_1_4_11,2b121b6,both,ci,,,,,,,,.ci/run from a fresh clone with an empt
 ci_release_1_4_12,0cb4ec4,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 2226 s beside two sign-off runs
 signoff_metal_top_01,bb70a42,bolson_hvx,signoff,4.1,0,2.0,,0,2220,,bolson_hvx-metal SIGNOFF PASS 30 checks; no cell added removed or moved; 9 nets rerouted (at most 19); 532.9 mW; recorded
 metal_handoff_01,06638d4,both,handoff,,,,,,,,make metal-handoff on the development build: stages rebuilt every judged layout with its recorded hash; 12 SDC files time as the project's within 0.1 ps
+release_1_4_tile_01,bb70a42,hvx_tile,release,3.1,0,5.2,,0,7448,75,signoff run --release hvx_tile-metal on the development build: SIGNOFF PASS 29 checks
+ci_release_1_4_14,046fb56,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 2142 s beside a release run

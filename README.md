@@ -55,7 +55,8 @@ record Release 1.4 gives the runs. These items stay open:
   planned for about three and a half hours, but it has not yet run as a
   whole from a clean checkout. The figures above come from single runs on
   the development build.
-- `signoff run --release` has not run on the release 1.4 configurations.
+- `signoff run --release` passed on `hvx_tile-metal` (29 checks) and has not
+  run on the other three release 1.4 configurations.
 - The margins are thin: +2.10 ps of flat setup on tile 7's `act_in[134]`,
   which a new wire slowed by 1.75 ps, and +2.06 ps of flat hold on tile 1's
   flags.
