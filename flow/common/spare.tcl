@@ -126,20 +126,22 @@ proc place_spares {spares} {
   return $moved
 }
 
+# Mean place of a cluster's cells, as {x y} in um
+proc spare_centre {cells} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + [um $x]}]
+    set sum_y [expr {$sum_y + [um $y]}]
+  }
+  return [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
+}
+
 # Farthest register from its nearest cluster, as {distance register}, in um of x plus y
 # The clusters' places are the mean places of their cells.
 proc spare_reach {clusters pattern} {
-  set centres {}
-  foreach cells $clusters {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $cells {
-      lassign [$inst getLocation] x y
-      set sum_x [expr {$sum_x + [um $x]}]
-      set sum_y [expr {$sum_y + [um $y]}]
-    }
-    lappend centres [list [expr {$sum_x / [llength $cells]}] [expr {$sum_y / [llength $cells]}]]
-  }
+  set centres [lmap cells $clusters { spare_centre $cells }]
   set worst {0.0 none}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -167,15 +169,8 @@ proc spare_shift {clusters sites} {
   set worst 0.0
   foreach cells $clusters site $sites {
     lassign $site x y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach inst $cells {
-      lassign [$inst getLocation] cx cy
-      set sum_x [expr {$sum_x + [um $cx]}]
-      set sum_y [expr {$sum_y + [um $cy]}]
-    }
-    set count [llength $cells]
-    set worst [expr {max($worst, abs($sum_x / $count - $x) + abs($sum_y / $count - $y))}]
+    lassign [spare_centre $cells] cx cy
+    set worst [expr {max($worst, abs($cx - $x) + abs($cy - $y))}]
   }
   return $worst
 }

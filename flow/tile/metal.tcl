@@ -10,7 +10,9 @@ open_corners $stage_in
 puts "metal: starting from $stage_in"
 set reports $stage_out/reports
 file mkdir $reports
-# Read the constraints again on the extracted wires, so that the port budgets
+
+# Time the start on the extracted wires
+# The constraints are read again on those wires, so that the port budgets
 # count from the register nearest the mean, as in sign-off.
 time_routes $reports/start.spef
 read_sdc $::env(FLOW_SDC)
