@@ -112,7 +112,13 @@ Sign-off reads routing and cut layers only, so the configurations now freeze
 V0, and the implant and device layers rest on ``base_layers``, which holds
 every cell and fill cell in its place. The first ``hvx_tile-spare`` run
 failed the clock tree item, which counts the 24 spare flops as added
-registers, and was stopped; the spare configurations list them under except.
+registers, and was stopped; the spare configurations list them under except:
+
+::
+
+  FAIL  frozen       5 of 6 items passed, 250 s
+          fail clock_tree: 24 changes: spare_000_flop0 (added), spare_002_flop0 (added), spare_004_flop0 (added), spare_006_flop0 (added), spare_008_flop0 (added) and 19 more
+
 Two more runs were stopped early to add ``--record`` and the
 ``nets_rerouted`` goals. The tiles' mutants leave the clock gate survivors
 105 and 106 and the tops' 7, 107 and 109, as in release 1.3, and the clock

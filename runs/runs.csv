@@ -107,7 +107,9 @@ eco_whitebox_mutants,39bf517,both,bench,,,,,,,,make whitebox on scratch copies w
 spare_tile_01,9c7551d,hvx_tile,spare,4.3,0,5.2,,0,7448,75,spare stage: 75 clusters and 849 cells in free sites with no cell moved; flow's extraction with the budgets read after it (revised stage of bb70a42 in a scratch run; same DEF)
 spare_top_01,9c7551d,bolson_hvx,spare,1.6,0,2.1,,0,2220,,spare stage: 95 clusters and 1083 cells with no cell moved; window tuning on the spare tile's views changed no cell
 metal_tile_01,f8d7f5c,hvx_tile,metal,4.3,0,5.2,,0,7448,75,metal-only stage: 12 spares rewired and 28 nets routed again with no cell changed; 42 endpoints lost over 0.5 ps (act_r0[133] 1.63 ps from coupling); revised stage of bb70a42 in a scratch run; same DEF
+metal_top_00,f8d7f5c,bolson_hvx,metal,-19.0,,-17.5,,0,2220,,metal-only stage with the top's port budgets read before extraction: the misses were the budgets' estimate and not the layout; the stage reads the constraints again after extraction
 metal_top_01,055d716,bolson_hvx,metal,1.6,0,2.0,,0,2220,,metal-only stage: 3 spares rewired and 9 nets routed again with no cell changed; 16 endpoints lost over 0.5 ps; revised stage of bb70a42 in a scratch run; same DEF
+signoff_spare_tile_00,16c5002,hvx_tile,signoff,,,,,,,,uncommitted spare stage and configuration of 9c7551d: hvx_tile-spare stopped after frozen failed its clock tree item on the 24 spare flops (added registers); the configurations now list them under except
 signoff_spare_tile_01,9c7551d,hvx_tile,signoff,2.4,0,5.2,,0,7448,75,hvx_tile-spare SIGNOFF PASS 28 checks; 849 cells added and none removed or moved; recorded
 signoff_spare_top_01,9c7551d,bolson_hvx,signoff,4.2,0,2.1,,0,2220,,bolson_hvx-spare SIGNOFF PASS 30 checks; 1083 cells added and none removed or moved; 533.0 mW; recorded
 signoff_metal_tile_00,f8d7f5c,hvx_tile,signoff,3.1,0,5.2,,0,7448,75,hvx_tile-metal SIGNOFF FAIL: frozen could not run on the implant and device layers that the configuration listed; every other check passed
