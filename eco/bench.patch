@@ -1,7 +1,7 @@
 diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
 --- a/tb/bolson_hvx_tb.sv
 +++ b/tb/bolson_hvx_tb.sv
-@@ -255,7 +255,7 @@
+@@ -258,7 +258,7 @@
      logic [5:0] opcode;
      logic [6:0] b0 = random_select();
      if (below(8) == 0) opcode = 6'(random32());
@@ -10,7 +10,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
      if (imm_only) begin
        opcode[OP_IMM_BIT] = 1'b1;
        b0 = 7'(imm_only_word);
-@@ -275,7 +275,7 @@
+@@ -278,7 +278,7 @@
    function automatic actions_t workload_slots();
      actions_t actions;
      for (int s = 0; s < SLOTS; s++) begin
@@ -19,7 +19,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        logic [6:0] b0 = opcode[OP_IMM_BIT] ? 7'(imm_pool[below(imm_pool.size())]) : 7'(below(72));
        actions[ACT_BITS*s +: ACT_BITS] = make_action(opcode,
            7'(below(72)), 7'(below(72)), 7'(below(72)), 7'(below(72)),
-@@ -1344,6 +1344,246 @@
+@@ -1351,6 +1351,246 @@
      $display("[%0t] top: both resets in test mode done, %0d vectors out", $realtime, vectors_out);
    endtask
  
@@ -266,7 +266,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    // Power virus
    task automatic test_workload();
      int count = 4000;
-@@ -1464,6 +1704,9 @@
+@@ -1474,6 +1714,9 @@
    end
  
    // Main
@@ -276,7 +276,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
-@@ -1478,7 +1721,15 @@
+@@ -1488,7 +1731,15 @@
      $display("[%0t] top: test %s seed %0d, clk %0.3f ns, ring_clk %0.1f ns", $realtime, test_name, seed, period_ns,
               RING_PERIOD_NS);
  
@@ -293,7 +293,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        "traffic": test_traffic();
        "parity": test_parity();
        "ring": test_ring();
-@@ -1490,11 +1741,17 @@
+@@ -1500,11 +1751,17 @@
        "ring_reset": test_ring_reset();
        "both_reset": test_both_reset();
        "workload": test_workload();
@@ -400,7 +400,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
  
    // Clocks
    real period_ns = 0.68;
-@@ -417,7 +417,7 @@
+@@ -424,7 +424,7 @@
  
    function automatic logic [5:0] random_opcode();
      if (below(8) == 0) return 6'(random32());
@@ -409,7 +409,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
    endfunction
  
    function automatic action_t random_action();
-@@ -787,8 +787,222 @@
+@@ -794,8 +794,222 @@
  
    task automatic test_cases();
      string path;
@@ -633,7 +633,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
    endtask
  
    // Power virus
-@@ -802,7 +1016,7 @@
+@@ -809,7 +1023,7 @@
      for (int n = 0; n < count; n++) begin
        actions_t actions;
        for (int s = 0; s < SLOTS; s++)
@@ -642,7 +642,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
              7'(below(72)), 7'(below(72)), 7'(below(72)), 7'(below(72)),
              7'(below(72)), 7'(below(72)), 7'(below(72)), 7'(below(72)),
              7'(below(72)), 4'hF, 6'h20 | 6'(random32() & 31));
-@@ -907,6 +1121,7 @@
+@@ -917,6 +1131,7 @@
        "test_mode_reset": test_test_mode_reset();
        "cases": test_cases();
        "workload": test_workload();

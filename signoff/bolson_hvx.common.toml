@@ -98,6 +98,10 @@ reason = "the top's flops are swapped for scan flops and stitched by location in
 # points on each M9 strap under every pad of its net.
 [power]
 workload = "test=workload"
+# The virus traffic alone: the bench prints these times from the first vector out, when every
+# stage holds a virus vector, to the last vector in; configuration, power-up and drain fall outside.
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 sources.VDD = [
   ["M9", 3.791, 9.420], ["M9", 3.791, 16.420], ["M9", 3.791, 23.420], ["M9", 6.791, 9.420], ["M9", 6.791, 16.420],
   ["M9", 6.791, 23.420], ["M9", 9.791, 9.420], ["M9", 9.791, 16.420], ["M9", 9.791, 23.420], ["M9", 12.791, 9.420],

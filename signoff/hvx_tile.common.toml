@@ -68,3 +68,7 @@ reason = "Scan flops are swapped in and stitched by location after placement. Th
 
 [power]
 workload = "test=workload"
+# The virus traffic alone: the bench prints these times from the first vector out, when every
+# stage holds a virus vector, to the last vector in; configuration, power-up and drain fall outside.
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"

@@ -124,6 +124,9 @@ module bolson_hvx_tb;
   int vectors_discarded = 0;
   int first_out_cycle = -1;
   int last_out_cycle = -1;
+  // Power window of the virus workload: the first vector out and the last vector in
+  realtime first_out_ns = 0.0;
+  realtime last_in_ns = 0.0;
   int requests_done = 0;
 
   task automatic report_mismatch(string domain, int at, string field, string expected, string actual);
@@ -421,7 +424,10 @@ module bolson_hvx_tb;
           report_mismatch("clk cycle", cycle, "hv_out_parity", $sformatf("%h", rec_parity[index]), $sformatf("%h", hv_out_parity));
         rec_seen[index] = 1'b1;
         vectors_out++;
-        if (first_out_cycle < 0) first_out_cycle = cycle;
+        if (first_out_cycle < 0) begin
+          first_out_cycle = cycle;
+          first_out_ns = $realtime;
+        end
         last_out_cycle = cycle;
       end else if (hv_out_valid !== 1'b0 || fate == MUST) begin
         report_mismatch("clk cycle", cycle, $sformatf("hv_out_valid (vector of cycle %0d)", cycle - LATENCY),
@@ -514,6 +520,7 @@ module bolson_hvx_tb;
       rec_parity[index] = parity_of(rec_out[index]);
       hv_in_valid = 1'b1;
       hv_in_data = stim.data;
+      last_in_ns = $realtime;
       hv_in_parity = stim.parity;
       vectors_sent++;
       vectors_since_release++;
@@ -1361,6 +1368,9 @@ module bolson_hvx_tb;
     traffic_mode = TRAFFIC_OFF;
     drain_pipe();
     $display("FIGURE vectors_per_cycle %0.4f", real'(vectors_out) / real'(last_out_cycle - first_out_cycle + 1));
+    // Every stage holds a virus vector from the first one out to the last one in.
+    $display("FIGURE virus_from_ns %0.3f", first_out_ns);
+    $display("FIGURE virus_to_ns %0.3f", last_in_ns);
     if (vectors_out != vectors_sent - sent || vectors_out < count - 10)
       report_mismatch("clk cycle", cycle, "workload vectors out", $sformatf("%0d", vectors_sent - sent), $sformatf("%0d", vectors_out));
   endtask

@@ -120,6 +120,9 @@ module hvx_tile_tb;
   int frames_out = 0;
   int first_out_cycle = -1;
   int last_out_cycle = -1;
+  // Power window of the virus workload: the first vector out and the last vector in
+  realtime first_out_ns = 0.0;
+  realtime last_in_ns = 0.0;
 
   // Input records by cycle
   bit rec_valid [32];
@@ -206,7 +209,10 @@ module hvx_tile_tb;
         compare_vector(cycle, "hv_out_data", rec_out[index], hv_out_data);
         flag_expected = predicates_of(rec_out[index]);
         vectors_out++;
-        if (first_out_cycle < 0) first_out_cycle = cycle;
+        if (first_out_cycle < 0) begin
+          first_out_cycle = cycle;
+          first_out_ns = $realtime;
+        end
         last_out_cycle = cycle;
       end else if (hv_out_valid !== 1'b0 || fate == MUST)
         report_mismatch("clk cycle", cycle, "hv_out_valid", $sformatf("%0d", fate == MUST), $sformatf("%b", hv_out_valid));
@@ -225,6 +231,7 @@ module hvx_tile_tb;
     index = cycle & 31;
     rec_valid[index] = stim.valid;
     if (stim.valid) begin
+      last_in_ns = $realtime;
       rec_out[index] = stim.given ? stim.expected : tile_step(stim.data, stim.actions, cfg_model);
       vectors_in++;
     end
@@ -815,6 +822,9 @@ module hvx_tile_tb;
     if (vectors_out != count)
       report_mismatch("clk cycle", cycle, "vectors out", $sformatf("%0d", count), $sformatf("%0d", vectors_out));
     $display("FIGURE vectors_per_cycle %0.4f", real'(vectors_out) / real'(last_out_cycle - first_out_cycle + 1));
+    // Every stage holds a virus vector from the first one out to the last one in.
+    $display("FIGURE virus_from_ns %0.3f", first_out_ns);
+    $display("FIGURE virus_to_ns %0.3f", last_in_ns);
   endtask
 
 `ifdef HVX_WHITE_BOX

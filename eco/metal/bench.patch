@@ -1,7 +1,7 @@
 diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
 --- a/tb/bolson_hvx_tb.sv
 +++ b/tb/bolson_hvx_tb.sv
-@@ -251,8 +251,12 @@
+@@ -254,8 +254,12 @@
      endcase
    endfunction
  
@@ -14,7 +14,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
      logic [6:0] b0 = random_select();
      if (below(8) == 0) opcode = 6'(random32());
      else opcode = {1'(random32()), 5'(1 + below(26))};
-@@ -261,9 +265,11 @@
+@@ -264,9 +268,11 @@
        b0 = 7'(imm_only_word);
      end else if (opcode[OP_IMM_BIT])
        b0 = 7'(imm_pool[below(imm_pool.size())]);
@@ -29,7 +29,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    endfunction
  
    function automatic actions_t random_slots();
-@@ -272,6 +278,8 @@
+@@ -275,6 +281,8 @@
      return actions;
    endfunction
  
@@ -38,7 +38,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    function automatic actions_t workload_slots();
      actions_t actions;
      for (int s = 0; s < SLOTS; s++) begin
-@@ -280,7 +288,7 @@
+@@ -283,7 +291,7 @@
        actions[ACT_BITS*s +: ACT_BITS] = make_action(opcode,
            7'(below(72)), 7'(below(72)), 7'(below(72)), 7'(below(72)),
            b0, 7'(below(72)), 7'(below(72)), 7'(below(72)),
@@ -47,7 +47,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
      end
      return actions;
    endfunction
-@@ -479,6 +487,9 @@
+@@ -485,6 +493,9 @@
        first_vector_after_reset = cycle;
      end
  
@@ -57,7 +57,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
      index = cycle & (HISTORY - 1);
      // Set the default first, because Verilator 5.046 loses pops written as if-else around pop_front.
      stim = '0;
-@@ -506,6 +517,11 @@
+@@ -512,6 +523,11 @@
        if (traffic_mode == TRAFFIC_SINGLE) single_sent = 1'b1;
        vector = ingress(stim.data, stim.parity);
        for (int k = 0; k < TILES; k++) begin
@@ -69,7 +69,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
          vector = tile_step(vector, stim.actions[k], cfg_model[k]);
          rec_flags[index][k] = predicates_of(vector);
          rec_act[index][k] = stim.actions[k];
-@@ -853,6 +869,12 @@
+@@ -860,6 +876,12 @@
        $display("[%0t] top: traffic round %0d, %0d vectors out", $realtime, round, vectors_out);
      end
      traffic_for(300);
@@ -82,7 +82,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    endtask
  
    // Parity errors and byte 68
-@@ -1584,6 +1606,160 @@
+@@ -1591,6 +1613,160 @@
      run_queue("IPv4 TTL and incremental checksum");
    endtask
  
@@ -243,7 +243,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    // Power virus
    task automatic test_workload();
      int count = 4000;
-@@ -1721,7 +1897,7 @@
+@@ -1731,7 +1907,7 @@
      $display("[%0t] top: test %s seed %0d, clk %0.3f ns, ring_clk %0.1f ns", $realtime, test_name, seed, period_ns,
               RING_PERIOD_NS);
  
@@ -252,7 +252,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
      first_test = test_name;
      foreach (test_name[i])
        if (test_name[i] == ",") begin
-@@ -1742,15 +1918,30 @@
+@@ -1752,15 +1928,30 @@
        "both_reset": test_both_reset();
        "workload": test_workload();
        "add1c": test_add1c(1'b0);
@@ -347,7 +347,7 @@ diff -ruN a/tb/hvx_ref_pkg.sv b/tb/hvx_ref_pkg.sv
 diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
 --- a/tb/hvx_tile_tb.sv
 +++ b/tb/hvx_tile_tb.sv
-@@ -420,12 +420,26 @@
+@@ -427,12 +427,26 @@
      return {1'(random32()), 5'(1 + below(26))};
    endfunction
  
@@ -377,7 +377,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
    function automatic actions_t random_slots();
      actions_t actions;
      for (int s = 0; s < SLOTS; s++) actions[ACT_BITS*s +: ACT_BITS] = random_action();
-@@ -474,7 +488,7 @@
+@@ -481,7 +495,7 @@
            actions[ACT_BITS*s +: ACT_BITS] = make_action(6'(op),
                7'(4*s), 7'(4*s+1), 7'(4*s+2), 7'(4*s+3),
                (op >= 32) ? 7'(word_index) : 7'(20+4*s), 7'(21+4*s), 7'(22+4*s), 7'(23+4*s),
@@ -386,7 +386,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
          end
          send(data, actions);
          checked++;
-@@ -610,6 +624,7 @@
+@@ -617,6 +631,7 @@
        drain_vectors();
        $display("[%0t] tile: random round %0d done, %0d vectors out", $realtime, round, vectors_out);
      end
@@ -394,7 +394,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
    endtask
  
    // Ring frames and resets
-@@ -869,7 +884,7 @@
+@@ -876,7 +891,7 @@
            end else begin
              // Word 0 reads as zero, so A comes back unchanged
              int word = (form == 1) ? 1 + i : 0;
@@ -403,7 +403,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
              action[ACT_B_SEL +: 7] = {2'(random32()), 5'(word)};
              action[ACT_B_SEL + 7 +: 21] = 21'(random32());
              expected = (form == 1) ? sum : a;
-@@ -1005,7 +1020,293 @@
+@@ -1012,7 +1027,293 @@
      $display("[%0t] tile: ADD1C random mix done, %0d vectors out", $realtime, vectors_out);
    endtask
  
@@ -697,7 +697,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
    task automatic test_workload();
      words_t words = random_words(1'b1);
      vector_t data = random_vector();
-@@ -1019,8 +1320,12 @@
+@@ -1026,8 +1327,12 @@
          actions[ACT_BITS*s +: ACT_BITS] = make_action({1'(random32()), 5'(1 + below(26))},
              7'(below(72)), 7'(below(72)), 7'(below(72)), 7'(below(72)),
              7'(below(72)), 7'(below(72)), 7'(below(72)), 7'(below(72)),
@@ -711,7 +711,7 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
        send(data, actions);
        throttle();
        if (n % 1000 == 999) $display("[%0t] tile: workload %0d vectors sent", $realtime, n + 1);
-@@ -1028,6 +1333,10 @@
+@@ -1035,6 +1340,10 @@
      drain_vectors();
      if (vectors_out != count)
        report_mismatch("clk cycle", cycle, "vectors out", $sformatf("%0d", count), $sformatf("%0d", vectors_out));
@@ -720,9 +720,9 @@ diff -ruN a/tb/hvx_tile_tb.sv b/tb/hvx_tile_tb.sv
 +      report_mismatch("clk cycle", cycle, "cycles from the first workload vector out to the last", $sformatf("%0d", count),
 +                      $sformatf("%0d", last_out_cycle - first_out_cycle + 1));
      $display("FIGURE vectors_per_cycle %0.4f", real'(vectors_out) / real'(last_out_cycle - first_out_cycle + 1));
-   endtask
- 
-@@ -1122,6 +1431,7 @@
+     // Every stage holds a virus vector from the first one out to the last one in.
+     $display("FIGURE virus_from_ns %0.3f", first_out_ns);
+@@ -1132,6 +1441,7 @@
        "cases": test_cases();
        "workload": test_workload();
        "add1c": test_add1c();

@@ -1,7 +1,7 @@
 diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
 --- a/tb/bolson_hvx_tb.sv
 +++ b/tb/bolson_hvx_tb.sv
-@@ -552,6 +552,7 @@
+@@ -559,6 +559,7 @@
    int rsp_count = 0;
    int abort_count = 0;
    bit outstanding = 1'b0;
@@ -9,7 +9,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    bit background_done = 1'b1;
    logic [1:0] req_op;
    int req_tile;
-@@ -570,6 +571,7 @@
+@@ -577,6 +578,7 @@
        if (outstanding)
          report_mismatch("ring_clk cycle", ring_cycle, "ring_req_ready with a request outstanding", "0", "1");
        outstanding = 1'b1;
@@ -17,7 +17,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        req_op = ring_req_op;
        req_tile = int'(ring_req_tile);
        req_addr = int'(ring_req_addr);
-@@ -783,8 +785,21 @@
+@@ -790,8 +792,21 @@
      repeat (count) @(posedge ring_clk);
    endtask
  
@@ -41,7 +41,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
    endtask
  
    task automatic wait_hold(logic level);
-@@ -1002,7 +1017,7 @@
+@@ -1009,7 +1024,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -50,7 +50,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        occupied = vectors_inside(cycle);
        $display("[%0t] top: release sent with %0d vectors inside", $realtime, occupied);
        if (occupied == 0) report_mismatch("clk cycle", cycle, "vectors inside when the release was sent", "> 0", "0");
-@@ -1174,7 +1189,7 @@
+@@ -1181,7 +1196,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -59,7 +59,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        core_reset_request = length;
        wait (background_done);
        clk_cycles(length + 60);
-@@ -1191,7 +1206,7 @@
+@@ -1198,7 +1213,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -68,7 +68,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        ring_cycles(2);
        core_reset_request = 16;
        violate = 1'b1;
-@@ -1227,7 +1242,7 @@
+@@ -1234,7 +1249,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -77,7 +77,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        ring_cycles(2);
        ring_reset_request = length;
        wait (background_done);
-@@ -1267,7 +1282,7 @@
+@@ -1274,7 +1289,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -86,7 +86,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        ring_cycles(1 + below(6));
        ring_reset_request = length;
        wait (background_done);
-@@ -1288,7 +1303,7 @@
+@@ -1295,7 +1310,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -95,7 +95,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        ring_cycles(1);
        ring_reset_request = length;
        wait (background_done);
-@@ -1301,10 +1316,14 @@
+@@ -1308,10 +1323,14 @@
    // Both resets at minimum length
    task automatic test_both_reset();
      logic [31:0] value;
@@ -111,7 +111,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        traffic_lag = below(5);
        traffic_for(100 + below(200));
        if (round % 2 == 1) begin
-@@ -1318,7 +1337,7 @@
+@@ -1325,7 +1344,7 @@
            background_done = 1'b1;
          end
        join_none
@@ -120,7 +120,7 @@ diff -ruN a/tb/bolson_hvx_tb.sv b/tb/bolson_hvx_tb.sv
        ring_cycles(below(4));
        clk_cycles(below(8));
        core_reset_request = 16;
-@@ -1335,8 +1354,8 @@
+@@ -1342,8 +1361,8 @@
        host_release();
        traffic_for(300);
        host_status(3'b100, 3'b111);
