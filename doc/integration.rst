@@ -333,7 +333,11 @@ and send one release after the last of them.
        effect, then send a release.
    * - Core reset alone
      - Nothing more. If a drain was requested, the pipe restarts drained and
-       stays held until the release that the host sends as usual.
+       stays held until the release that the host sends as usual. Vectors
+       that reach the block during the reset are lost. When it restarts
+       drained, so are those that reach it before the release, and they set
+       the drain violation flag, even from an upstream that kept the hold
+       rule (interface, Drain handshake).
 
 Resets
 ------

@@ -56,7 +56,10 @@ flags. The header vector registers and the configuration words have no reset.
      - 3 synchronizer stages, 2 distribution stages and one cycle in reset,
        with margin
 
-Both clocks must run during either reset.
+Both clocks must run during either reset. ``ring_clk`` may stop while no
+request is outstanding and ``ring_rst_n`` is 1. The pipe keeps the state that
+the last request left it in, running or held, and requests are served again
+once ``ring_clk`` runs.
 
 .. list-table:: What each reset does
    :header-rows: 1
@@ -64,11 +67,16 @@ Both clocks must run during either reset.
    * - Event
      - Effect
    * - ``rst_n`` alone
-     - Vectors inside the block are discarded and never emitted.
-       ``hv_out_valid`` is 0 from at most 6 cycles after ``rst_n`` falls until
-       the first vector accepted after the reset leaves. ``hv_in_hold`` is 1
-       from at most 6 cycles after ``rst_n`` falls. ``flag_t0`` to ``flag_t7``
-       read 0 after the reset. The configuration words are kept. When the
+     - ``hv_out_valid`` is 0 from at most 6 cycles after ``rst_n`` falls until
+       the first vector accepted after the reset leaves. A vector due to leave
+       before then still leaves intact and in order, which is every vector
+       due up to 4 cycles after the fall and can be the one due 5 cycles
+       after it. Every later vector inside the block, and every vector that
+       arrives during the reset, is discarded and never emitted.
+       ``hv_in_hold`` is 1 from at most 6 cycles after ``rst_n`` falls.
+       ``flag_t0`` to ``flag_t7`` read 0 from at most 7 cycles after
+       ``rst_n`` falls, and until then can still take the flags of a vector
+       leaving its tile. The configuration words are kept. When the
        reset ends, drain control starts in DRAINED if the ring requests a
        drain, and in RUN otherwise.
    * - ``ring_rst_n`` alone
@@ -83,7 +91,8 @@ Both clocks must run during either reset.
 
 The raw ``ring_rst_n`` is combined into the drain request on its way into the
 ``clk`` domain, so drain control sees a drain request within 3 ``clk`` cycles
-of ``ring_rst_n`` falling, whatever state the ring logic starts in.
+of ``ring_rst_n`` falling, whatever state the ring logic starts in, and
+``hv_in_hold`` is 1 from at most 4 ``clk`` cycles after the fall.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ring_req_ready`` is 0, and ``hv_in_valid`` is ignored. The first transfer
@@ -244,7 +253,9 @@ Top ports
 A transfer on ``hv_in`` or ``hv_out`` happens in each cycle in which the valid
 bit is 1. There is no backpressure on either edge. The data ports are sampled
 and driven only with their valid bit. ``hv_out_data``, ``hv_out_parity`` and
-the flags hold their last value while no vector leaves.
+the flags hold their last value while no vector leaves, except that a core
+reset can change ``hv_out_data`` and ``hv_out_parity`` once as it takes
+effect.
 
 Header vector
 -------------
@@ -620,27 +631,42 @@ backpressure on the response.
      - Name
      - Action
      - Response data
+     - Response latency (``ring_clk`` cycles)
    * - 0
      - read
      - Sends a read frame at once, whether the pipe is drained or not
      - The word's value
+     - 10 after the transfer, for every tile
    * - 1
      - write
      - Asserts the drain request and waits until the synchronized drain
        acknowledge reads 1, then sends the write frame. The drain request
        stays asserted after the write.
      - The written data
+     - 10 after the synchronized acknowledge first reads 1, so 11 after the
+       transfer on a drained pipe
    * - 2
      - release
      - If the drain request is asserted, waits until the synchronized drain
        acknowledge has read 1, then drops the drain request. In every case it
        then waits until the synchronized drain acknowledge reads 0.
      - 0
+     - 2 after the synchronized acknowledge reads 0, so 3 after the transfer
+       with no drain request and 5 from DRAINED at the functional periods
    * - 3
      - status
      - None
      - Bit 0 drain request, bit 1 synchronized drain acknowledge, bit 2
        synchronized drain violation, bits 11:8 SLOTS, other bits 0
+     - 1 after the transfer
+
+A latency counts the ``ring_clk`` edges from the transfer to the edge that
+samples ``ring_rsp_valid`` at 1. A read frame passes the master's frame
+register and all eight ring stops, whichever tile it targets. The drain wait
+of a write depends on the traffic and on the ratio of the clocks. At the
+functional periods a write on a running pipe is answered about 23 cycles
+after the transfer when no vector is inside the block, and about 30 cycles
+after it when the upstream sends for its full 66 cycles after the hold.
 
 ``ring_rsp_error`` is 1 with a read or write response whose frame came back
 with rsp clear, which only a broken ring can give. It is 0 otherwise.
@@ -683,6 +709,13 @@ asserted. The pipe is empty after the reset, so the acknowledge rises at once,
 and every vector presented before the release is discarded as above. The
 upstream must present no vector after a reset until it sees ``hv_in_hold`` at
 0. Without a drain request drain control starts in RUN.
+
+This rule cannot hold for vectors that the upstream has already sent. If
+``rst_n`` is asserted while a drain is requested, within the 66 cycles after
+``hv_in_hold`` rises in which the upstream may still send, the vectors that
+reach the block during the reset are lost. Those that reach it after the
+reset and before the release are lost too, and set the drain violation flag,
+although the upstream kept every rule.
 
 Requests that meet
 ------------------
