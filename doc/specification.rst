@@ -1204,6 +1204,13 @@ The virus drives every slot in every cycle on random bytes, inverts the data
 each cycle and toggles the predicates, so nearly every node switches every
 cycle.
 
+The virus power is the average over the virus traffic alone. The workload
+test of each testbench prints the figures ``virus_from_ns``, when the first
+vector leaves and every stage holds a virus vector, and ``virus_to_ns``, when
+the last vector enters. Both levels' sign-off configurations take them as the
+power window, so the configuration writes, the power-up and the drain are
+left out.
+
 * Flops: about 3 fJ a flop a cycle, 7,000 x 3 fJ x 1.47 GHz = about 31 mW a
   tile.
 * Logic: about 0.5 fJ a logic cell a cycle (assumed for the crossbar's long

@@ -22,3 +22,14 @@ spare-ir-rails:
 	@$(MAKE) --no-print-directory ir-rails IR_TILE_SIGNOFF=build/signoff/$(TILE)-spare IR_TOP_SIGNOFF=build/signoff/$(TOP)-spare
 metal-ir-rails:
 	@$(MAKE) --no-print-directory ir-rails IR_TILE_SIGNOFF=build/signoff/$(TILE)-metal IR_TOP_SIGNOFF=build/signoff/$(TOP)-metal
+
+# IR maps and hot spots of the metal layouts, from their sign-off runs
+METAL_IR_OUT := build/metal/ir_virus
+.PHONY: metal-ir-virus
+metal-ir-virus:
+	@mkdir -p $(IR_VIRUS_PICTURES)
+	python3 scripts/ir_virus.py report --tile build/signoff/$(TILE)-metal --top build/signoff/$(TOP)-metal \
+	  --tile-config signoff/$(TILE)_metal.toml --top-config signoff/$(TOP)_metal.toml --out $(METAL_IR_OUT) \
+	  --caption "release 1.4 metal-only layouts, from their sign-off runs"
+	@for png in $(IR_VIRUS_PNGS); do cp $(METAL_IR_OUT)/$$png $(IR_VIRUS_PICTURES)/metal_$$png || exit 1; done
+	@echo "metal-ir-virus: report $(METAL_IR_OUT)/ir_virus.rpt, maps $(IR_VIRUS_PICTURES)/metal_ir_*.png"

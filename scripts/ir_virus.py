@@ -60,8 +60,8 @@ def read_toml(path):
 
 # Configuration of a level
 
-def level_settings(level):
-    config = read_toml(Path("signoff") / f"{level}.toml")
+def level_settings(level, config_path=None):
+    config = read_toml(config_path or Path("signoff") / f"{level}.toml")
     limits = read_toml(Path("signoff") / f"{level}.limits.toml")
     try:
         layout = config["files"]["def"]
@@ -529,8 +529,8 @@ def picture(path, level, rail, worst, places, full_mv, figures, boxes, hottest, 
 
 # One level
 
-def analyse_level(level, folder, out, caption, tile=None):
-    layout, share = level_settings(level)
+def analyse_level(level, folder, out, caption, tile=None, config=None):
+    layout, share = level_settings(level, config)
     report = signoff_figures(folder)
     figures = report.get("figures", {})
     if "power_mw" not in figures:
@@ -632,8 +632,9 @@ def write_report(path, results):
                          f"{result['tiles_mw'] / result['tiles']:.2f} mW (estimate: each tile at its own run's power)")
         inputs = f", data inputs {activity['input_toggles']:.2f}" if activity["input_toggles"] is not None else ""
         if activity["valid_share"] is not None:
-            inputs += f"; hv_in_valid high {activity['valid_share']:.0%} of the run"
-        lines.append(f"    activity of the whole run ({result['workload_ns']:.1f} ns, clk {activity['clk_ghz']:.3f} GHz): "
+            inputs += f"; hv_in_valid high {activity['valid_share']:.0%} of the time"
+        lines.append(f"    activity in sign-off's power window (workload {result['workload_ns']:.1f} ns, "
+                     f"clk {activity['clk_ghz']:.3f} GHz): "
                      f"{activity['flop_outputs']} flop outputs toggle {activity['flop_toggles']:.2f} a cycle "
                      f"on average{inputs}")
         lines.append(f"    sign-off's ir item: {result['ir_status']}, limit {result['share_pct']:g}%")
@@ -716,8 +717,6 @@ def write_report(path, results):
                  "not from the top's virus activity inside the tiles.")
     lines.append("  The top's analysis draws each tile's current at the middle of the tile's M6 pins, not where "
                  "the tile's cells draw it; the top's cells beside the tiles show the grid there.")
-    lines.append("  Power is the average of the whole workload run, configuration and drain included, "
-                 "not of its vectors alone.")
     lines.append("  The sum adds each level's worst point, which need not lie in one place: an upper bound.")
     lines.append(f"  The {LOAD_MARGIN:g} times figures scale the static solution; glitch power is left out of both.")
     path.write_text("\n".join(lines) + "\n")
@@ -748,6 +747,8 @@ def main():
     report.add_argument("--top", required=True, type=Path, help="the top's sign-off folder")
     report.add_argument("--out", required=True, type=Path)
     report.add_argument("--caption", default="", help="the layouts' state, printed under each map")
+    report.add_argument("--tile-config", type=Path, help="the tile's configuration, for its layout")
+    report.add_argument("--top-config", type=Path, help="the top's configuration, for its layout")
     args = parser.parse_args()
 
     if args.command == "top-config":
@@ -757,8 +758,8 @@ def main():
         for name in ("report.json", "ir/VDD.voltage.csv", "ir/VSS.voltage.csv"):
             need(folder / name)
     args.out.mkdir(parents=True, exist_ok=True)
-    tile = analyse_level("hvx_tile", args.tile, args.out, args.caption)
-    top = analyse_level("bolson_hvx", args.top, args.out, args.caption, tile)
+    tile = analyse_level("hvx_tile", args.tile, args.out, args.caption, config=args.tile_config)
+    top = analyse_level("bolson_hvx", args.top, args.out, args.caption, tile, args.top_config)
     results = {"hvx_tile": tile, "bolson_hvx": top}
     write_report(args.out / "ir_virus.rpt", results)
     (args.out / "ir_virus.json").write_text(json.dumps(results, indent=1, default=float) + "\n")
