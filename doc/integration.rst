@@ -464,7 +464,8 @@ The specification allows 3% of static drop on each rail at 1.25 times the
 virus power. Sign-off measures at the virus power itself, so the 2.4% that
 this leaves is shared as 0.6% for the tile and 1.8% for the top (see IR drop
 split in the specification). The virus power is that of the testbench's
-virus workload at TT.
+virus workload at TT, averaged over the virus traffic alone (specification,
+Virus power).
 
 .. list-table:: Virus power and static IR drop
    :header-rows: 1
@@ -474,19 +475,21 @@ virus workload at TT.
      - Drop (share)
      - Run
    * - ``hvx_tile``
-     - 63.4 mW a tile
-     - 0.39% on ``VDD`` (0.6%)
-     - Full sign-off run of commit 9ad9ffd
+     - 73.3 mW a tile
+     - 0.45% on ``VDD``, 0.43% on ``VSS`` (0.6%)
+     - Sign-off of ``hvx_tile-metal`` in ``make signoff`` of commit ea067b4
    * - ``bolson_hvx``
-     - 522 mW for the block with its tiles
-     - 1.41% on ``VDD``, 0.61% on ``VSS`` (1.8%)
-     - Full sign-off run of commit 9ad9ffd
+     - 610 mW for the block with its tiles
+     - 1.63% on ``VDD``, 0.99% on ``VSS`` (1.8%)
+     - Sign-off of ``bolson_hvx-metal`` in the same run
 
-The two drops add to 1.80% on ``VDD`` at the virus power, 2.25% at 1.25 times
-it when scaled with the current (estimate), so your own grid has 0.75% of
-``VDD`` left at the block's worst point. No hot spot stands, as the
-specification defines one (run record IR drop at the virus load). At 0.70 V the block draws about
-0.75 A, about 28 mA for each of the 27 ``VDD`` bumps on average (estimate).
+The two drops add to 2.09% on ``VDD`` at the virus power, 2.61% at 1.25 times
+it when scaled with the current (estimate), so your own grid has 0.39% of
+``VDD`` left at the block's worst point. The top's drop at each tile's node
+(10.9 to 11.4 mV) is above the 80% of its share that makes a hot spot, so each
+tile's outline counts as one, while the top's own cells stay below 7.2 mV (run
+record Power window of the virus workload). At 0.70 V the block draws about
+0.87 A, about 32 mA for each of the 27 ``VDD`` bumps on average (estimate).
 The current of single bumps is not measured.
 
 Hand-off views

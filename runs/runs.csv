@@ -120,3 +120,14 @@ signoff_metal_top_01,bb70a42,bolson_hvx,signoff,4.1,0,2.0,,0,2220,,bolson_hvx-me
 metal_handoff_01,06638d4,both,handoff,,,,,,,,make metal-handoff on the development build: stages rebuilt every judged layout with its recorded hash; 12 SDC files time as the project's within 0.1 ps
 release_1_4_tile_01,bb70a42,hvx_tile,release,3.1,0,5.2,,0,7448,75,signoff run --release hvx_tile-metal on the development build: SIGNOFF PASS 29 checks
 ci_release_1_4_14,046fb56,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 2142 s beside a release run
+signoff_window_run_01,ea067b4,both,signoff,,,,,,,,make signoff on an empty build folder: 62 of 70 steps passed; hvx_tile and hvx_tile-eco failed only the record check (power moved with the window and only release 1.4 records); bolson_hvx-spare killed by the out-of-memory killer when a second lane started beside it; every layout unchanged
+signoff_window_tile_metal_01,ea067b4,hvx_tile,signoff,3.1,0,5.2,,0,7448,75,hvx_tile-metal SIGNOFF PASS 28 checks; power over the virus window 73.33 mW (64.84 whole run); IR VDD 0.454% VSS 0.428%; recorded
+signoff_window_tile_spare_01,ea067b4,hvx_tile,signoff,2.4,0,5.2,,0,7448,75,hvx_tile-spare SIGNOFF PASS 28 checks; 73.35 mW in the window; IR VDD 0.454%; recorded
+signoff_window_top_metal_01,ea067b4,bolson_hvx,signoff,4.1,0,2.0,,0,2220,,bolson_hvx-metal SIGNOFF PASS 30 checks in 67 min; 610.0 mW in the window (532.9 whole run); IR VDD 1.631% VSS 0.989%; recorded
+window_record_01,ea067b4,both,signoff,,,,,,,,signoff --only bench and power with --record on hvx_tile hvx_tile-eco bolson_hvx bolson_hvx-eco: 71.71 73.34 597.01 610.07 mW
+signoff_window_tile_02,ea067b4,hvx_tile,signoff,3.0,0,5.2,,0,7230,,hvx_tile SIGNOFF PASS 28 checks after the record; 71.71 mW; IR VDD 0.449% VSS 0.420%
+signoff_window_top_02,ea067b4,bolson_hvx,signoff,3.2,0,2.9,,0,2109,,bolson_hvx SIGNOFF PASS 30 checks; 597.0 mW; IR VDD 1.595% VSS 0.988%; make ir-rails PASS VDD 2.556% at 1.25 times
+signoff_window_tile_eco_02,ea067b4,hvx_tile,signoff,3.5,0,5.0,,0,7363,,hvx_tile-eco SIGNOFF PASS 29 checks after the record; 73.34 mW; IR VDD 0.454%
+metal_ir_rails_window_01,ea067b4,both,ir,,,,,,,,make metal-ir-rails PASS: VDD 2.085% and 2.607% at 1.25 times (limit 3%); VSS 1.417% and 1.771%
+metal_ir_virus_01,49fc435,both,ir,,,,,,,,make metal-ir-virus on the metal sign-off runs of ea067b4: tile no hot spot (hottest square 30% of share); top 8 VDD hot spots on the tiles' outlines (10.92 to 11.42 mV against 10.08); top's own cells 7.11 mV at most
+signoff_window_top_spare_02,ea067b4,bolson_hvx,signoff,4.2,0,2.1,,0,2220,,bolson_hvx-spare SIGNOFF PASS 30 checks run again alone; 610.15 mW in the window; IR VDD 1.632% VSS 0.989%; make spare-ir-rails PASS VDD 2.607% at 1.25 times; recorded

@@ -16,12 +16,11 @@ first change after tapeout as a metal-only ECO on them: a predicate select
 with bits 5:4 at 11 now means "never", and the egress sets mirror with drop
 on a parity error (specification, Spare cells and the metal-only ECO). Its
 configurations are `hvx_tile-spare`, `bolson_hvx-spare`, `hvx_tile-metal` and
-`bolson_hvx-metal`. The figures below are from their sign-off runs on the
-development build, whose layouts the stages of commits 9c7551d (spare) and
-f8d7f5c (metal) built. The stages of 06638d4 rebuild every judged layout,
-view and netlist with the same hash, and `make metal-handoff` builds the
-package. The runs used the configurations of 9c7551d (spare) and bb70a42
-(metal), and `runs/signoff.csv` records their figures.
+`bolson_hvx-metal`. The figures below are from `make signoff` of commit
+ea067b4, which built every release from an empty build folder, and from the
+runs made again after it (run record Power window of the virus workload).
+Power and IR drop are taken over the virus traffic alone. `runs/signoff.csv`
+records the figures, and `make metal-handoff` builds the package.
 
 | Target (specification) | Limit | Release 1.4 |
 |---|---|---|
@@ -36,8 +35,8 @@ package. The runs used the configurations of 9c7551d (spare) and bb70a42
 | Top's own logic | planned 6,000 (corrected from 20,000) | 6,309 synthesized from release 1.4's RTL, with the full adder barred as for release 1.3's tile (5,817 in release 1.2) |
 | Outline at RTL freeze | tile at most 10,400 um2, die at most 109,500 um2 | unchanged (87.75 x 117.99 um, 820.85 x 132.84 um) |
 | SLVT share | at most 32% of cells | tile 4.5%, top 16.7% |
-| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.39% at 64.8 mW; top VDD 1.44%, VSS 0.61% at 532.9 mW |
-| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.30%, VSS 1.23% (`make metal-ir-rails`) |
+| Static IR at virus power | tile 0.6%, top 1.8% | tile 0.45% at 73.3 mW; top VDD 1.63%, VSS 0.99% at 610.0 mW |
+| Static IR at 1.25 x virus power, both levels | 3% | VDD 2.61%, VSS 1.77% (`make metal-ir-rails`) |
 | Router DRC, DRC deck, LVS | clean | clean at both levels |
 | Coverage, lines and branches | 90% | tile 100% and 100%; top 99.2% and 98.4% |
 | Mutants caught, all and control | 85% and 70% | tile 100% and 90%; top 96.7% and 90% |
@@ -45,16 +44,22 @@ package. The runs used the configurations of 9c7551d (spare) and bb70a42
 
 ## Closed and open
 
-All four configurations of release 1.4 give SIGNOFF PASS, and the project's
-checks pass on the spare and metal layouts: scan shift, four-state reset,
-flat timing, port skew, SLVT share, IR per rail, floorplan checks,
-equivalence with each release's RTL, the views and the pin orders. The run
-record Release 1.4 gives the runs. These items stay open:
+All four configurations of release 1.4 give SIGNOFF PASS with the power
+window, and the project's checks pass on the spare and metal layouts: scan
+shift, four-state reset, flat timing, port skew, SLVT share, IR per rail,
+floorplan checks, equivalence with each release's RTL, the views and the pin
+orders. The run records Release 1.4 and Power window of the virus workload
+give the runs. These items stay open:
 
-- `make signoff` now builds and signs off all eight configurations, in lanes
-  planned for about three and a half hours, but it has not yet run as a
-  whole from a clean checkout. The figures above come from single runs on
-  the development build.
+- `make signoff` of ea067b4 did not pass as a whole. Releases 1.2 and 1.3
+  failed sign-off's record check, since the window moved their recorded
+  power and the target records only release 1.4's runs, and the spare top's
+  run was killed for lack of memory when a second lane was started beside
+  it. Those runs passed when made again by hand.
+- The top has eight IR hot spots as the specification defines them, one on
+  each tile's outline, where the top's drop at the tile's node (10.9 to
+  11.4 mV) exceeds 80% of its share. The shares and the 3% limit hold, so no
+  layout change was made to clear them.
 - `signoff run --release` passed on `hvx_tile-metal` (29 checks) and has not
   run on the other three release 1.4 configurations.
 - The margins are thin: +2.10 ps of flat setup on tile 7's `act_in[134]`,
