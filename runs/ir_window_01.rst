@@ -77,6 +77,12 @@ Release 1.2's tile VSS drop before is taken from its sum at 1.25 times
      - 1.41%, 1.595%
      - 0.61%, 0.988%
      - 1.8%
+   * - ``bolson_hvx-eco``
+     - 532.94 mW
+     - 610.07 mW
+     - 1.44%, 1.631%
+     - 0.61%, 0.989%
+     - 1.8%
    * - ``bolson_hvx-spare``
      - 533.01 mW
      - 610.15 mW
@@ -102,8 +108,9 @@ the whole run. Every level stays within its share, so no layout changed.
    ir_rails: PASS: both levels within 3% at 1.25 times the virus power
 
 It gave VDD 2.30% and VSS 1.23% at 1.25 times the whole-run power.
-``make spare-ir-rails`` gives the same sums to 0.001%, and ``make ir-rails``
-on release 1.2 gives VDD 2.556% and VSS 1.760% (2.25% and 1.22% before).
+``make spare-ir-rails`` and release 1.3's ``ir-rails`` give the same sums to
+0.001%, and ``make ir-rails`` on release 1.2 gives VDD 2.556% and VSS 1.760%
+(2.25% and 1.22% before).
 
 Hot spots
 ---------
@@ -157,8 +164,8 @@ sign-off began. Three of its runs failed:
      - SIGNOFF PASS, 30 checks, recorded, 66 minutes
    * - ``hvx_tile``, ``hvx_tile-eco`` (again, by hand, after the record)
      - SIGNOFF PASS, 28 and 29 checks
-   * - ``bolson_hvx`` (by hand)
-     - SIGNOFF PASS, 30 checks
+   * - ``bolson_hvx``, ``bolson_hvx-eco`` (by hand)
+     - SIGNOFF PASS, 30 and 31 checks
    * - ``bolson_hvx-spare`` (again, alone)
      - SIGNOFF PASS, 30 checks, recorded
 

@@ -131,3 +131,5 @@ signoff_window_tile_eco_02,ea067b4,hvx_tile,signoff,3.5,0,5.0,,0,7363,,hvx_tile-
 metal_ir_rails_window_01,ea067b4,both,ir,,,,,,,,make metal-ir-rails PASS: VDD 2.085% and 2.607% at 1.25 times (limit 3%); VSS 1.417% and 1.771%
 metal_ir_virus_01,49fc435,both,ir,,,,,,,,make metal-ir-virus on the metal sign-off runs of ea067b4: tile no hot spot (hottest square 30% of share); top 8 VDD hot spots on the tiles' outlines (10.92 to 11.42 mV against 10.08); top's own cells 7.11 mV at most
 signoff_window_top_spare_02,ea067b4,bolson_hvx,signoff,4.2,0,2.1,,0,2220,,bolson_hvx-spare SIGNOFF PASS 30 checks run again alone; 610.15 mW in the window; IR VDD 1.632% VSS 0.989%; make spare-ir-rails PASS VDD 2.607% at 1.25 times; recorded
+signoff_window_top_eco_02,ea067b4,bolson_hvx,signoff,4.2,0,2.1,,0,2109,,bolson_hvx-eco SIGNOFF PASS 31 checks; 610.07 mW; IR VDD 1.631% VSS 0.989%; ir-rails of release 1.3 PASS VDD 2.607% at 1.25 times
+ci_window_01,752576a,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 1783 s beside two sign-off runs

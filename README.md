@@ -94,6 +94,10 @@ give the runs. These items stay open:
 - Release 1.3, ADD1C as a functional ECO, `make signoff` of 0121806 with all
   33 steps passing and both release runs passing (run record Release 1.3).
 
+Releases 1.2 and 1.3 take the power window from the common configurations,
+and all four of their sign-off runs passed again with it (run record Power
+window of the virus workload).
+
 ## Using the repository
 
 You need the machine's `signoff` command, which signs off a level only with
@@ -109,7 +113,7 @@ with the specification's limits locked in `signoff/*.limits.toml`.
 | `make tile-final`, `make top-final` | One level's flow, then `tile-gds`, `top-gds` and `tile-views` |
 | `make eco`, `make spare`, `make metal` | Release 1.3's functional ECO, the spare cells and release 1.4's metal-only ECO, each on the layouts before it |
 | `make equiv`, `scan-sim`, `xcheck`, `whitebox`, `flat-timing`, `port-skew`, `vt-share`, `ir-rails`, `ir-report`, `check-views`, `check-floorplan`, `pin-order-check`, `flow-check` | The project's checks, most with `eco-`, `spare-` and `metal-` forms for the later layouts, and `eco-whitebox-mutants`, `metal-whitebox-mutants` |
-| `make pictures`, `make spare-pictures`, `make ir-virus`, `make pin-order` | Pictures in `runs/pictures/`, IR maps and the pin orders in `doc/pins/` |
+| `make pictures`, `make spare-pictures`, `make ir-virus`, `make metal-ir-virus`, `make pin-order` | Pictures in `runs/pictures/`, IR maps of releases 1.2 and 1.4, and the pin orders in `doc/pins/` |
 | `signoff run signoff/hvx_tile.toml` | Sign-off of one level |
 
 `make help` lists the stages, and results go to `build/`.
