@@ -26,8 +26,8 @@ sign-off power item names the window in its notes::
 The window is 2,714.6 ns of the tile's run (3,992 cycles) and 2,678.5 ns of
 the top's (3,939 cycles). Inside it ``hv_in_valid`` is high in every cycle,
 and the flop outputs toggle 0.62 times a cycle in the tile and 0.70 at the
-top, against 0.54 and 0.34 over the whole runs (run record IR drop at the
-virus load).
+top. Over the whole runs of release 1.2's layouts they toggled 0.54 and 0.34
+times (run record IR drop at the virus load).
 
 Results
 -------
