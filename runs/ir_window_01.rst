@@ -147,11 +147,22 @@ sign-off began. Three of its runs failed:
 * ``hvx_tile`` and ``hvx_tile-eco`` failed only the record check, since their
   recorded power had moved with the window. ``make signoff`` records only
   release 1.4's runs. The new power and bench figures of releases 1.2 and 1.3
-  (both levels) were recorded with ``--only bench,power --record``, and the
-  whole runs were then made again by hand.
+  (both levels) were recorded with ``--only bench,power --record``. The
+  whole runs of release 1.2 were then made by the same script with only
+  those steps selected, and those of release 1.3 from the shell::
+
+     FAIL  record       15 of 17 items passed, 0 s
+             fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_virus_from_ns, bench_virus_to_ns
+             fail power_mw: 71.708, recorded as 63.431 (within 1.27)
+
 * ``bolson_hvx-spare`` was killed by the kernel's out-of-memory killer
-  53 minutes in, when the second lane started beside it brought five runs
-  onto the machine. It was run again alone.
+  53 minutes in, after its gatesim item had passed, when the second lane
+  started beside it brought five runs onto the machine. The script logged
+  ``spare-top-signoff FAIL 53m09s (no verdict)``, and the kernel::
+
+     Out of memory: Killed process 29534 (python3) total-vm:14447348kB, anon-rss:10391112kB
+
+  It was run again alone.
 
 .. list-table:: Sign-off runs with the window
    :header-rows: 1
@@ -162,9 +173,9 @@ sign-off began. Three of its runs failed:
      - SIGNOFF PASS, 28 checks each, recorded
    * - ``bolson_hvx-metal`` (in ``make signoff``)
      - SIGNOFF PASS, 30 checks, recorded, 66 minutes
-   * - ``hvx_tile``, ``hvx_tile-eco`` (again, by hand, after the record)
+   * - ``hvx_tile``, ``hvx_tile-eco`` (again, after the record)
      - SIGNOFF PASS, 28 and 29 checks
-   * - ``bolson_hvx``, ``bolson_hvx-eco`` (by hand)
+   * - ``bolson_hvx``, ``bolson_hvx-eco``
      - SIGNOFF PASS, 30 and 31 checks
    * - ``bolson_hvx-spare`` (again, alone)
      - SIGNOFF PASS, 30 checks, recorded

@@ -55,7 +55,7 @@ give the runs. These items stay open:
   failed sign-off's record check, since the window moved their recorded
   power and the target records only release 1.4's runs, and the spare top's
   run was killed for lack of memory when a second lane was started beside
-  it. Those runs passed when made again by hand.
+  it. Those runs passed when made again outside the target.
 - The top has eight IR hot spots as the specification defines them, one on
   each tile's outline, where the top's drop at the tile's node (10.9 to
   11.4 mV) exceeds 80% of its share. The shares and the 3% limit hold, so no
