@@ -298,6 +298,7 @@ help:
 	@echo "  in build/handoff/LEVEL; pin-order writes the edges' pin orders in doc/pins, pin-order-check compares them"
 	@echo "ir-virus: sign-off's power and IR of both levels at the virus load, maps and hot spots in build/ir_virus"
 	@echo "  metal-ir-virus: the maps and hot spots from the metal layouts' sign-off runs, in build/metal/ir_virus"
+	@echo "  metal-ir-hot-spots: fails where either metal level has a hot spot at the virus power (make signoff runs it)"
 	@echo "pictures: units, clock trees and worst setup paths in runs/pictures (TILE_PATH_REPORT, TOP_PATH_REPORT)"
 	@echo "THREADS=$(THREADS); databases and logs under build/LEVEL/"
 

@@ -33,3 +33,12 @@ metal-ir-virus:
 	  --caption "release 1.4 metal-only layouts, from their sign-off runs"
 	@for png in $(IR_VIRUS_PNGS); do cp $(METAL_IR_OUT)/$$png $(IR_VIRUS_PICTURES)/metal_$$png || exit 1; done
 	@echo "metal-ir-virus: report $(METAL_IR_OUT)/ir_virus.rpt, maps $(IR_VIRUS_PICTURES)/metal_ir_*.png"
+
+# The hot spot rule (specification, IR drop) on the metal layouts' sign-off runs: the step fails
+# where a level has a hot spot at the virus power on either rail
+METAL_HOT_SPOTS_OUT := build/metal/ir_hot_spots
+.PHONY: metal-ir-hot-spots
+metal-ir-hot-spots:
+	python3 scripts/ir_virus.py report --tile build/signoff/$(TILE)-metal --top build/signoff/$(TOP)-metal \
+	  --tile-config signoff/$(TILE)_metal.toml --top-config signoff/$(TOP)_metal.toml --out $(METAL_HOT_SPOTS_OUT) \
+	  --caption "release 1.4 metal-only layouts, from their sign-off runs" --fail-on-hot-spots

@@ -749,6 +749,8 @@ def main():
     report.add_argument("--caption", default="", help="the layouts' state, printed under each map")
     report.add_argument("--tile-config", type=Path, help="the tile's configuration, for its layout")
     report.add_argument("--top-config", type=Path, help="the top's configuration, for its layout")
+    report.add_argument("--fail-on-hot-spots", action="store_true",
+                        help="end with FAIL, and exit 1, where either level has a hot spot on either rail")
     args = parser.parse_args()
 
     if args.command == "top-config":
@@ -764,6 +766,25 @@ def main():
     write_report(args.out / "ir_virus.rpt", results)
     (args.out / "ir_virus.json").write_text(json.dumps(results, indent=1, default=float) + "\n")
     say(f"wrote {args.out / 'ir_virus.rpt'}")
+    if args.fail_on_hot_spots:
+        judge_hot_spots(results)
+
+
+def judge_hot_spots(results):
+    """The specification's rule: no level may have a hot spot at the virus power, on either rail."""
+    found = 0
+    for level, result in results.items():
+        threshold = HOT_SHARE * result["share_pct"] / 100 * result["supply"] * 1e3
+        for rail in RAILS:
+            figures = result["rails"][rail]
+            spots = figures["spots"]
+            found += len(spots)
+            peaks = "".join(f"; {spot['peak_instance']} {spot['peak_mv']:.2f} mV" for spot in spots)
+            say(f"{level} {rail}: {len(spots)} hot spots over {threshold:.2f} mV, hottest square "
+                f"{figures['hottest_mv']:.2f} mV{peaks}")
+    if found:
+        fail(f"{found} hot spots at the virus power")
+    say("PASS: no hot spot on either rail of either level at the virus power")
 
 
 if __name__ == "__main__":

@@ -102,6 +102,8 @@ for release in "" eco- spare- metal-; do
     check ${release}pin-order-check "$layouts" ${release}pin-order-check
   fi
 done
+# The hot spot rule on the current release's runs; the earlier releases keep their grid
+check metal-ir-hot-spots "metal-tile-signoff metal-top-signoff" metal-ir-hot-spots
 check eco-whitebox-mutants "" eco-whitebox-mutants
 check metal-whitebox-mutants "" metal-whitebox-mutants
 builds=$(for name in "${order[@]}"; do [ "${kind[$name]}" = build ] && echo "$name"; done | tr '\n' ' ')
