@@ -53,9 +53,21 @@ $(METAL_TOP_DB) $(METAL_TOP_DB:.odb=.def) $(METAL_TOP_DB:.odb=.v) $(METAL_TOP_DB
 	  METAL_EDITS=eco/metal/top_edits.tcl THREADS=$(TOP_ROUTE_THREADS) $(PNR_CMD) -exit flow/top/metal.tcl \
 	  > $(METAL_TOP_LOGS)/12_metal.log 2>&1 || { tail -n 20 $(METAL_TOP_LOGS)/12_metal.log; exit 1; }
 
-$(METAL_TOP_FINAL) $(METAL_TOP_FINAL:.odb=.def) $(METAL_TOP_FINAL:.odb=.v) $(METAL_TOP_FINAL:.odb=.spef) &: $(METAL_TOP_DB)
+# Add VDD metal into the middles of the tiles, with no cell or signal wire changed
+# (specification, Power grid)
+METAL_GRID_DB := $(METAL_TOP)/13_grid/$(TOP).odb
+$(METAL_TOP_STAMPS)/grid.sha: $(METAL_TOP_DB) FORCE
+	$(call write_stamp,flow/top/grid_eco.tcl flow/common/metal.tcl flow/grid.cfg.tcl $(TOP_COMMON) \
+	  $(METAL_TOP_DB) $(METAL_TOP_DB:.odb=.def))
+$(METAL_GRID_DB) $(METAL_GRID_DB:.odb=.def) $(METAL_GRID_DB:.odb=.v) $(METAL_GRID_DB:.odb=.spef) &: $(METAL_TOP_STAMPS)/grid.sha
+	mkdir -p $(@D) $(METAL_TOP_LOGS)
+	FLOW_CFG=$(TOP_CFG) FLOW_IN=$(METAL_TOP_DB) FLOW_OUT=$(@D) TILE_VIEWS=$(METAL_TILE_VIEWS) THREADS=$(TOP_ROUTE_THREADS) \
+	  $(PNR_CMD) -exit flow/top/grid_eco.tcl > $(METAL_TOP_LOGS)/13_grid.log 2>&1 || \
+	  { tail -n 20 $(METAL_TOP_LOGS)/13_grid.log; exit 1; }
+
+$(METAL_TOP_FINAL) $(METAL_TOP_FINAL:.odb=.def) $(METAL_TOP_FINAL:.odb=.v) $(METAL_TOP_FINAL:.odb=.spef) &: $(METAL_GRID_DB)
 	mkdir -p $(@D)
-	for kind in odb def v spef; do cp $(METAL_TOP_DB:.odb=.$$kind) $(METAL_TOP_FINAL:.odb=.$$kind); done
+	for kind in odb def v spef; do cp $(METAL_GRID_DB:.odb=.$$kind) $(METAL_TOP_FINAL:.odb=.$$kind); done
 
 $(METAL_TOP_STAMPS)/gds.sha: $(METAL_TOP_FINAL) $(METAL_TILE_GDS) FORCE
 	$(call write_stamp,flow/top/gds.py $(METAL_TILE_VIEWS)/$(TILE).lef $(METAL_TILE_GDS) $(METAL_TOP_FINAL:.odb=.def))
