@@ -58,3 +58,11 @@ $(PICTURES_DIR)/$(TOP)_spares.png: FORCE
 	$(layout_picture) spares --def $(METAL_TOP_FINAL:.odb=.def) --lef $(PICTURE_CELL_LEFS) $(METAL_TILE_VIEWS)/$(TILE).lef \
 	  --used $(dir $(METAL_TOP_DB))used.txt --edited $(PICTURES_OUT)/$(TOP)_edited.txt --width 880 \
 	  --window 790 0 821 133 --window 800 112 821 133 --out $@
+
+# Release 1.4's top power grid over a tile's middle, before and after the grid ECO
+.PHONY: grid-picture
+grid-picture: $(PICTURES_DIR)/$(TOP)_grid.png
+$(PICTURES_DIR)/$(TOP)_grid.png: FORCE
+	$(layout_picture) grid --def $(METAL_GRID_DB:.odb=.def) --before $(METAL_TOP_DB:.odb=.def) \
+	  --lef $(METAL_TILE_VIEWS)/$(TILE).lef --window 331 52 391 76 --width 880 \
+	  --title "Top power grid over u_tile3's middle, release 1.4" --out $@

@@ -1180,9 +1180,85 @@ def spares_picture(args):
     write_png(args.out, image)
 
 
+# Power grid
+
+GRID_INKS = {("M8", "VDD"): (110, 40, 40), ("M8", "VSS"): (35, 55, 115),
+             ("M7", "VDD"): (235, 80, 70), ("M7", "VSS"): (80, 140, 245)}
+ADDED_INKS = {"M8": (215, 150, 40), "M7": (255, 235, 90)}
+SPECIAL_PATH = re.compile(r"(?:ROUTED|NEW) (M\d+) (\d+) \+ SHAPE \w+ \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)")
+
+
+def grid_wires(path, layers):
+    """Straps of the supply nets on the given layers, as (net, layer) and a box in um."""
+    say(f"reading {path}")
+    units, net, inside, wires = None, None, False, set()
+    with open(need(path)) as handle:
+        for line in handle:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("SPECIALNETS"):
+                inside = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif inside:
+                stripped = line.strip()
+                if stripped.startswith("- "):
+                    net = stripped.split()[1]
+                found = SPECIAL_PATH.search(stripped)
+                if found and found.group(1) in layers:
+                    layer, width, x0, y0, x1, y1 = found.groups()
+                    half = int(width) // 2
+                    x0, y0 = int(x0), int(y0)
+                    x1 = x0 if x1 == "*" else int(x1)
+                    y1 = y0 if y1 == "*" else int(y1)
+                    if x0 == x1:
+                        box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+                    else:
+                        box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+                    wires.add((net, layer, box))
+    if units is None or not wires:
+        fail(f"no units or no supply straps on {', '.join(layers)} in {path}")
+    return {(net, layer, tuple(value / units for value in box)) for net, layer, box in wires}
+
+
+def grid_picture(args):
+    """The supply straps of M7 and M8 in a window, before and after a grid change, with the VDD that it added."""
+    if not args.before or not args.window or len(args.window) != 1:
+        fail("grid needs --before and one --window")
+    window = args.window[0]
+    layers = ("M8", "M7")
+    before = grid_wires(args.before, layers)
+    after = grid_wires(args.def_file, layers)
+    scale = (args.width - 20) / (window[2] - window[0])
+    panels = []
+    for title, wires, mark in (("before", before, set()), ("after", after, {w for w in after - before if w[0] == "VDD"})):
+        canvas = Canvas(window, scale, window=window)
+        for layer in layers:
+            for net in ("VSS", "VDD"):
+                chosen = [box for name, kind, box in wires
+                          if name == net and kind == layer and (name, kind, box) not in mark
+                          and box[2] > window[0] and box[0] < window[2] and box[3] > window[1] and box[1] < window[3]]
+                if chosen:
+                    canvas.boxes(np.array(chosen), GRID_INKS[(layer, net)])
+            added = [box for name, kind, box in mark if kind == layer
+                     and box[2] > window[0] and box[0] < window[2] and box[3] > window[1] and box[1] < window[3]]
+            if added:
+                canvas.boxes(np.array(added), ADDED_INKS[layer])
+        canvas.label(window[0] + 1 / scale, window[3] - 1 / scale, title, INK)
+        panels.append(canvas.image)
+    entries = [("box", GRID_INKS[("M8", "VDD")], "VDD M8", ""), ("box", GRID_INKS[("M8", "VSS")], "VSS M8", ""),
+               ("box", GRID_INKS[("M7", "VDD")], "VDD M7", ""), ("box", GRID_INKS[("M7", "VSS")], "VSS M7", ""),
+               ("box", ADDED_INKS["M8"], "VDD M8, new", "was VSS"), ("box", ADDED_INKS["M7"], "VDD M7, new", "")]
+    notes = [f"window {window[0]:g}, {window[1]:g} to {window[2]:g}, {window[3]:g} um; M9 and the vias are not drawn",
+             f"before: {args.before}", f"after: {args.def_file}"]
+    image = compose(args.title or "Power grid, M7 and M8", stack(panels), legend(entries, args.width, 145), notes,
+                    beside=False)
+    write_png(args.out, image)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw a placed or routed DEF into a PNG.")
-    parser.add_argument("mode", choices=("units", "clock", "path", "spares"))
+    parser.add_argument("mode", choices=("units", "clock", "path", "spares", "grid"))
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--lef", required=True, nargs="+", type=Path, help="cell and block LEFs")
     parser.add_argument("--out", required=True, type=Path)
@@ -1202,8 +1278,11 @@ def main():
     parser.add_argument("--used", type=Path, help="spares: names of the used spare cells, one a line")
     parser.add_argument("--edited", type=Path, help="spares: names of the edited registers, one a line")
     parser.add_argument("--window", nargs=4, type=float, action="append", metavar=("X0", "Y0", "X1", "Y1"),
-                        help="spares: a box in um drawn close up under the map; may be given more than once")
+                        help="spares: a box in um drawn close up under the map, may be given more than once; "
+                        "grid: the one box drawn")
     parser.add_argument("--close-height", type=int, default=480, help="spares: close-up height in pixels")
+    parser.add_argument("--before", type=Path, help="grid: the DEF before the grid change")
+    parser.add_argument("--title", help="grid: the picture's title")
     args = parser.parse_args()
 
     for lef in args.lef:
@@ -1211,10 +1290,11 @@ def main():
     need(args.def_file)
     if args.mode == "path" and not args.report and not args.list:
         fail("path needs --report or --list")
-    for extra in (args.rtl, args.report, args.used, args.edited):
+    for extra in (args.rtl, args.report, args.used, args.edited, args.before):
         if extra:
             need(extra)
-    {"units": units_picture, "clock": clock_picture, "path": path_picture, "spares": spares_picture}[args.mode](args)
+    {"units": units_picture, "clock": clock_picture, "path": path_picture, "spares": spares_picture,
+     "grid": grid_picture}[args.mode](args)
 
 
 if __name__ == "__main__":
