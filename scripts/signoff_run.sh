@@ -110,9 +110,10 @@ builds=$(for name in "${order[@]}"; do [ "${kind[$name]}" = build ] && echo "$na
 add layouts-unchanged check "$builds" compare_layouts
 
 # Memory in GB and cores that each kind of step holds
-# Two tiles and two tops side by side left 1.3 GB of 47 GB free, and a top's
-# run alone holds about 9.6 GB, so a tile's run is taken as 13 GB.
-declare -A step_memory=([build]=6 [tile]=13 [top]=10 [check]=3)
+# A tile's run holds up to about 13 GB, and a top's main process alone reached
+# 11.6 GB when the kernel killed it with a tile and two other tops beside it on
+# 47 GB, so both are taken as 13 GB: three runs go side by side.
+declare -A step_memory=([build]=6 [tile]=13 [top]=13 [check]=3)
 declare -A step_cores=([build]=8 [tile]=$jobs [top]=$jobs [check]=4)
 
 # Refuse an unknown step name
