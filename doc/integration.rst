@@ -477,18 +477,20 @@ Virus power).
    * - ``hvx_tile``
      - 73.3 mW a tile
      - 0.45% on ``VDD``, 0.43% on ``VSS`` (0.6%)
-     - Sign-off of ``hvx_tile-metal`` in ``make signoff`` of commit ea067b4
+     - Sign-off of ``hvx_tile-metal`` in ``make signoff`` of commit 1af2876
    * - ``bolson_hvx``
      - 610 mW for the block with its tiles
-     - 1.63% on ``VDD``, 0.99% on ``VSS`` (1.8%)
+     - 1.35% on ``VDD``, 1.16% on ``VSS`` (1.8%)
      - Sign-off of ``bolson_hvx-metal`` in the same run
 
-The two drops add to 2.09% on ``VDD`` at the virus power, 2.61% at 1.25 times
-it when scaled with the current (estimate), so your own grid has 0.39% of
-``VDD`` left at the block's worst point. The top's drop at each tile's node
-(10.9 to 11.4 mV) is above the 80% of its share that makes a hot spot, so each
-tile's outline counts as one, while the top's own cells stay below 7.2 mV (run
-record Power window of the virus workload). At 0.70 V the block draws about
+The two drops add to 1.81% on ``VDD`` at the virus power, 2.26% at 1.25 times
+it when scaled with the current (estimate), so your own grid has 0.74% of
+``VDD`` left at the block's worst point; on ``VSS`` they add to 1.59%, 1.98% at
+1.25 times, leaving 1.02%. Neither level has a hot spot: the top's drop at
+each tile's node, which counts for the tile's whole outline, is 8.84 to
+9.46 mV, under the 10.08 mV (80% of the top's share) that makes one, after
+the top's power grid ECO (specification, Power grid; run record Hot spots of
+the top's grid). At 0.70 V the block draws about
 0.87 A, about 32 mA for each of the 27 ``VDD`` bumps on average (estimate).
 The current of single bumps is not measured.
 

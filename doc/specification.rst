@@ -334,10 +334,12 @@ Power grid
      -
    * - M7
      -
-     - Vertical straps over the whole die, landing on the tiles' M6 pins
+     - Vertical straps over the whole die, landing on the tiles' M6 pins; in
+       release 1.4 also a ``VDD`` strap in each gap between them over the tiles
    * - M8
      -
-     - Horizontal straps
+     - Horizontal straps; in release 1.4 five ``VDD`` to one ``VSS`` over the
+       ``VSS`` bump columns' M9 straps
    * - M9
      -
      - Vertical straps under the bump columns
@@ -357,6 +359,27 @@ the leaf clock buffers, and strap tracks there come from the congested layers.
 Hot spots are cleared by added straps and vias and by spreading the clock
 buffers, with timing kept closed in every mode.
 
+The top's analysis draws each tile's current at the middle of the tile's M6
+pins, so at the top the hot spots stand on the tiles' outlines, where each
+tile's ``VDD`` current must reach its vertical centre line under a ``VSS``
+bump column. Release 1.4's top clears them with a power grid ECO after its
+metal-only ECO (``flow/top/grid_eco.tcl``), which changes power metal alone:
+
+* Over each ``VSS`` bump column's group of M9 straps, every other ``VSS`` M8
+  strap becomes ``VDD``, with V7 vias onto the ``VDD`` M7 straps. There
+  ``VSS`` needs M8 only to step down from its M9 straps to M7, and ``VDD``
+  crosses the group on M8 to the tile's middle. The spans keep 0.16 um apart
+  on each M8 track.
+* Each gap between the M7 straps over a tile takes a 0.288 um ``VDD`` strap on
+  the M7 tracks, at least 0.2 um from its neighbours, with a V6 via onto each
+  ``VDD`` pin of the tile and a V7 via onto each ``VDD`` M8 strap, so the
+  pins meet a ``VDD`` strap every 0.54 to 1.1 um.
+
+No cell and no signal wire changes, and the vias are the grid's own. The
+tiles' hot spots are not clock buffers, so the clock buffers stay where they
+are. Releases 1.2 and 1.3 and release 1.4's spare layouts keep the grid
+without these changes.
+
 A hot spot is a square of 10 um by 10 um in which the drop map of a level
 averages more than 80% of the level's share of the IR drop at the virus power,
 that is 0.48% of the supply in the tile and 1.44% at the top (3.36 mV and
@@ -365,7 +388,8 @@ that is 0.48% of the supply in the tile and 1.44% at the top (3.36 mV and
 counts where at least half of its 1 um squares hold supply pins, and at the
 top each tile's outline takes the top's drop at that tile. Overlapping hot
 squares are one hot spot. ``make ir-virus`` draws the maps and lists the hot
-spots.
+spots, and ``make metal-ir-hot-spots``, a step of ``make signoff``, fails
+where either level of the current release has a hot spot on either rail.
 
 The IR drop is judged on the routed levels from sign-off's static analysis at
 the virus load. ``make ir-rails`` reads the drop of each rail from the sign-off
