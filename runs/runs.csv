@@ -133,3 +133,8 @@ metal_ir_virus_01,49fc435,both,ir,,,,,,,,make metal-ir-virus on the metal sign-o
 signoff_window_top_spare_02,ea067b4,bolson_hvx,signoff,4.2,0,2.1,,0,2220,,bolson_hvx-spare SIGNOFF PASS 30 checks run again alone; 610.15 mW in the window; IR VDD 1.632% VSS 0.989%; make spare-ir-rails PASS VDD 2.607% at 1.25 times; recorded
 signoff_window_top_eco_02,ea067b4,bolson_hvx,signoff,4.2,0,2.1,,0,2109,,bolson_hvx-eco SIGNOFF PASS 31 checks; 610.07 mW; IR VDD 1.631% VSS 0.989%; ir-rails of release 1.3 PASS VDD 2.607% at 1.25 times
 ci_window_01,752576a,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 1783 s beside two sign-off runs
+hot_spot_rule_01,55b6c06,both,check,,,,,,,,make metal-ir-hot-spots on the metal sign-off runs of ea067b4: FAIL with 8 hot spots on the top's VDD (10.92 to 11.42 mV against 10.08); none in the tile or on VSS
+grid_eco_scratch_01,02a24c7,bolson_hvx,ir,,,,,,,,scratch: sign-off's IR scripts of the metal top run on variants of its database; VDD M7 straps over the tiles alone 9.65 to 10.50 mV at the tiles; with every other VSS M8 strap over the VSS M9 groups as VDD 8.86 to 9.43 mV and VSS 8.11 mV (chosen); all VSS M8 there or three to one over the die disconnect a rail
+grid_eco_stage_01,e5be7db,bolson_hvx,grid,,,,,,,,grid ECO stage on the metal top: 328 M8 spans of 41 VSS straps to VDD and 629 VDD M7 straps over the tiles; cells and signal wires unchanged; scratch analysis of its DEF VDD 8.84 to 9.46 mV at the tiles and VSS 8.11 mV
+signoff_grid_stopped_01,e5be7db,both,signoff,,,,,,,,make signoff SIGNOFF_RECORD=1 stopped: the kernel killed release 1.2's top run 12 minutes in (out of memory with a tile and two tops beside it); 3 tile runs had passed
+signoff_grid_01,1af2876,bolson_hvx,signoff,4.1,0,2.0,,0,,,make signoff SIGNOFF_RECORD=1 PASS all 71 steps in 2h34m; bolson_hvx-metal SIGNOFF PASS 30 checks; 610.0 mW; IR VDD 1.351% (9.46 mV at u_tile2) VSS 1.158%; metal-ir-hot-spots PASS with no hot spot; metal-ir-rails VDD 2.257% VSS 1.983% at 1.25 times; 11 nets rerouted of 19
