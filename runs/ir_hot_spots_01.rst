@@ -115,7 +115,9 @@ The grid ECO stage
 ------------------
 
 ``flow/top/grid_eco.tcl`` runs on ``build/metal/bolson_hvx/12_metal`` and
-writes ``13_grid``, which ``final`` copies. It logged::
+writes ``13_grid``, which ``final`` copies. It builds on the metal-only ECO's
+database, so every earlier stage, script and patch stays in the build. It
+logged::
 
    grid: 8 VSS bump columns, M9 groups 36.927-83.927, 136.927-183.927, 236.927-283.927, 336.927-383.927, 436.927-483.927, 536.927-583.927, 636.927-683.927, 736.927-783.927 um
    grid: 328 spans of 41 of the 82 VSS M8 straps became VDD, with 6888 V7 vias; 12464 VSS vias removed from them
@@ -219,6 +221,9 @@ again from these runs.
 
    Top, ``VSS``, at 610.0 mW after the grid ECO (``make metal-ir-virus``)
 
+``make metal-handoff`` then built release 1.4's package again with the new
+top, and each of its 12 SDC files timed as the project's within 0.1 ps.
+
 A run stopped
 ~~~~~~~~~~~~~
 
@@ -235,6 +240,14 @@ the checks that needed no top run had passed. The run was stopped, the
 script's estimate of a top's run raised to 13 GB (commit 1af2876), so that
 no more than three runs share the machine, and ``make signoff`` was made
 again whole.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 1af2876 with an empty ``HOME`` passed 42 of 42
+steps in 1,653 s. CI does not run the top's later stages or the sign-off
+runs, which ``make signoff`` makes. The later commits change documents,
+records and pictures only.
 
 Not checked
 -----------

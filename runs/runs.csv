@@ -138,3 +138,4 @@ grid_eco_scratch_01,02a24c7,bolson_hvx,ir,,,,,,,,scratch: sign-off's IR scripts 
 grid_eco_stage_01,e5be7db,bolson_hvx,grid,,,,,,,,grid ECO stage on the metal top: 328 M8 spans of 41 VSS straps to VDD and 629 VDD M7 straps over the tiles; cells and signal wires unchanged; scratch analysis of its DEF VDD 8.84 to 9.46 mV at the tiles and VSS 8.11 mV
 signoff_grid_stopped_01,e5be7db,both,signoff,,,,,,,,make signoff SIGNOFF_RECORD=1 stopped: the kernel killed release 1.2's top run 12 minutes in (out of memory with a tile and two tops beside it); 3 tile runs had passed
 signoff_grid_01,1af2876,bolson_hvx,signoff,4.1,0,2.0,,0,,,make signoff SIGNOFF_RECORD=1 PASS all 71 steps in 2h34m; bolson_hvx-metal SIGNOFF PASS 30 checks; 610.0 mW; IR VDD 1.351% (9.46 mV at u_tile2) VSS 1.158%; metal-ir-hot-spots PASS with no hot spot; metal-ir-rails VDD 2.257% VSS 1.983% at 1.25 times; 11 nets rerouted of 19
+ci_grid_01,1af2876,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 1653 s, beside the last top sign-off run and make metal-handoff
