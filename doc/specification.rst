@@ -360,10 +360,11 @@ Hot spots are cleared by added straps and vias and by spreading the clock
 buffers, with timing kept closed in every mode.
 
 The top's analysis draws each tile's current at the middle of the tile's M6
-pins, so at the top the hot spots stand on the tiles' outlines, where each
-tile's ``VDD`` current must reach its vertical centre line under a ``VSS``
-bump column. Release 1.4's top clears them with a power grid ECO after its
-metal-only ECO (``flow/top/grid_eco.tcl``), which changes power metal alone:
+pins, and each tile's outline takes the top's drop there, so the top's drop
+peaks where each tile's ``VDD`` current reaches the tile's vertical centre
+line, under a ``VSS`` bump column. Release 1.4's top holds those drops under
+the hot spot threshold with a power grid ECO after its metal-only ECO
+(``flow/top/grid_eco.tcl``), which changes power metal alone:
 
 * Over each ``VSS`` bump column's group of M9 straps, every other ``VSS`` M8
   strap becomes ``VDD``, with V7 vias onto the ``VDD`` M7 straps. There
@@ -375,8 +376,8 @@ metal-only ECO (``flow/top/grid_eco.tcl``), which changes power metal alone:
   ``VDD`` pin of the tile and a V7 via onto each ``VDD`` M8 strap, so the
   pins meet a ``VDD`` strap every 0.54 to 1.1 um.
 
-No cell and no signal wire changes, and the vias are the grid's own. The
-tiles' hot spots are not clock buffers, so the clock buffers stay where they
+No cell and no signal wire changes, and the vias are the grid's own. No
+clock buffer stands at a tile's node, so the clock buffers stay where they
 are. Releases 1.2 and 1.3 and release 1.4's spare layouts keep the grid
 without these changes.
 
