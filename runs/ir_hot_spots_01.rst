@@ -33,14 +33,14 @@ Cause
 Sign-off's analysis of the top draws each tile's current at one node, which
 it joins to the middle of each of the tile's M6 pins. Each tile's middle lies
 1.1 to 7.5 um from the middle of a ``VSS`` bump column's M9 group, 50 um from
-the ``VDD`` columns on either side. So each
-tile's 105 mA of ``VDD`` travels about 42 um on M8 from the nearest ``VDD``
+the ``VDD`` columns on either side. So each tile's 105 mA of ``VDD`` travels about 42 um on M8 from the nearest ``VDD``
 pad's straps to the tile's middle, and then along the 0.288 um M6 pins
 (1.3 ohm an um) to the nearest ``VDD`` M7 strap, which stood 0.56 to 1.06 um
 from the middle. The ``VSS`` current of the tiles comes straight down from
 the ``VSS`` M9 straps above, so ``VSS`` read 2.4 to 3.8 mV at the tiles. The
-top's own cells beside the tiles read at most 7.11 mV on ``VDD``: the rest of
-the 10.9 to 11.4 mV is the last few um to the tiles' middles.
+top's own cells beside the tiles read at most 7.11 mV on ``VDD``; the tiles'
+nodes read 10.9 to 11.4 mV, since the whole tile's current converges on the
+middle line.
 
 Each hot spot's box holds 1 to 4 of the top's leaf clock buffers, in the
 strips beside the tile, where the top's cells read at most 7.11 mV. The drop
