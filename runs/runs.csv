@@ -140,4 +140,4 @@ signoff_grid_stopped_01,e5be7db,both,signoff,,,,,,,,make signoff SIGNOFF_RECORD=
 signoff_grid_01,1af2876,bolson_hvx,signoff,4.1,0,2.0,,0,,,make signoff SIGNOFF_RECORD=1 PASS all 71 steps in 2h34m; bolson_hvx-metal SIGNOFF PASS 30 checks; 610.0 mW; IR VDD 1.351% (9.46 mV at u_tile2) VSS 1.158%; metal-ir-hot-spots PASS with no hot spot; metal-ir-rails VDD 2.257% VSS 1.983% at 1.25 times; 11 nets rerouted of 19
 ci_grid_01,1af2876,both,ci,,,,,,,,.ci/run from a fresh clone with an empty HOME: 42 of 42 steps in 1653 s, beside the last top sign-off run and make metal-handoff
 grid_eco_drc_strips_01,e5be7db,bolson_hvx,drc,,,,,,,,scratch: the flow's KLayout deck on two strips of the new top's GDS (13 and 12 um wide at u_tile3's middle and at the east end of its changed M8 spans) and the same strips of the spare top; no judged rule gained a marker; V8.W.1 at a strip's edge fell from 656 to 328
-metal_handoff_grid_01,9be5031,both,handoff,,,,,,,,make metal-handoff on the layouts of make signoff of 1af2876: package built again with the new top; its 12 SDC files time as the project's within 0.1 ps
+metal_handoff_grid_01,1af2876,both,handoff,,,,,,,,make metal-handoff on the layouts of make signoff of 1af2876: package built again with the new top; its 12 SDC files time as the project's within 0.1 ps
